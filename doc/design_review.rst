@@ -1,0 +1,264 @@
+==========================
+Kalinite-DPD design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+had only the requirements and the plan. Each finding below was shown with a
+failing case, and the plan was corrected as stated in its fix. A second review
+of the plan then worked five more cases through it (S1 to S5). All five held,
+and the specification now settles each of them.
+
+A test named test=NAME is a run of the self-checking testbench, and a flow run
+is named by its stage. The RTL and the testbench are being written, so no test
+or run in these tables has been run yet. The State column marks bench tests as
+planned and flow runs and sign-off checks as not yet run.
+
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 25 28 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - R1
+     - With clk_obs edges 0.4 clk_dsp cycles after the even clk_dsp edges, one
+       CAPTURE sent on an even or an odd slot shifted the two captures by 2
+       samples against each other, and by 4 more when the synchronizer
+       resolved late.
+     - high
+     - Free-running sample counters per domain. The output capture starts at a
+       start count T held under the request, the loopback capture at T + DELAY,
+       whose low two bits shift the write path.
+     - test=capture: loop delay modulo 4, eight clk_obs phases, both slot
+       parities. All 2,048 pairs match, and repeated captures are identical.
+     - planned
+   * - R2
+     - At two taps the first new output uses x(n−1) shaped with the old taps,
+       so a model written from the claim that no sample mixes two sets
+       disagreed with the RTL at every swap.
+     - medium
+     - The swap boundary is defined by slot, with the pipeline history not
+       recomputed, and the model follows it.
+     - test=swap: sets that differ in every field, compared sample by sample
+       with the model.
+     - planned
+   * - R3
+     - LOAD 6 and SWAP one slot later. The load needs about 18 cycles of the
+       single port, but the strobe copied the FIR taps after 2 cycles and the
+       gains after 12, so a mixed set became active. Stream and learner
+       writes met the port in no order.
+     - high
+     - One sequencer owns the port and the shadow bank, in the order stream,
+       load, write-back. A swap waits for the load, and a load waits until the
+       previous strobe has passed the last stage. A reset mid-load is defined.
+     - test=swap: SWAP from −20 to +20 cycles around a LOAD, stream writes and
+       a learner write during a load. test=reset_dsp: reset during each. Every
+       output matches one whole set.
+     - planned
+   * - R4
+     - Set B loaded, then rst_dsp_n while idle. The shadow bank's clock gate
+       was closed, so its synchronous reset saw no edge, and a SWAP right after
+       reset installed B instead of the identity set.
+     - high
+     - Every clock gate enable is ORed with its domain's synchronized reset.
+     - test=reset_dsp: reset while idle after a LOAD, SWAP in the first slot
+       after reset, identity set expected.
+     - planned
+   * - R5
+     - With stat_ready low, more reads than the queue holds arrived on
+       consecutive slots. Two replies vanished, and every later reply was
+       paired with the wrong request. A register reply inside a readout
+       shifted every later sample word.
+     - high
+     - Every reply has a header with type, tag, status and length, and replies
+       never interleave. One 16-word queue, and a command whose reply does not
+       fit is dropped whole and counted in DROPS.
+     - test=replies: reads beyond the queue depth with stat_ready low, then
+       released. A readout with 20 interleaved reads under random stat_ready
+       and one 5,000-cycle stall. Every reply once and in order, the readout
+       unbroken, DROPS right.
+     - planned
+   * - R6
+     - A CAPTURE during a fit overwrote output words that the learner had not
+       read and collided with its reads on the single-port macros. A readout
+       overlapping a capture returned mixed data.
+     - medium
+     - Capture, learner and readout own the memories one at a time, and a
+       conflicting command is refused with BUSY.
+     - test=owners: CAPTURE during a fit and during a readout is refused, and
+       both results are unchanged.
+     - planned
+   * - R7
+     - rst_obs_n for 8 clk_obs cycles at word 300 of 512. The clk_obs side
+       restarted on the still-high request about 312 words late and
+       acknowledged, and the learner fitted pairs 1,250 samples apart. After a
+       one-cycle rst_dsp_n, a stale acknowledge completed the next request at
+       once.
+     - high
+     - Each domain's reset state is synchronized into the other. The clk_dsp
+       side aborts with ERRORS bit 0, which blocks the learner, and the
+       clk_obs side aborts when the request falls. A new request waits for the
+       acknowledge to fall and the other side to leave reset.
+     - test=reset_obs and test=reset_dsp: each reset alone at word 300, then a
+       CAPTURE in the first slot after. Error bit set where due, NOT_READY, no
+       learning, next capture aligned.
+     - planned
+   * - R8
+     - A 60 ps early SRAM clock tap is about 33 ps at FF, which leaves about
+       12 ps against 50 ps macro hold and 10 ps uncertainty, so repair still
+       buffered all SRAM inputs. At SS the same tap is about 104 ps and broke
+       the 80 ps skew target.
+     - high
+     - SRAM clock pins stay balanced with the flops, and one hold buffer per
+       SRAM input (about 70 µm²) is budgeted in the channels.
+     - Clock tree run, runs/ table: skew at SS over every sink including the
+       macro clock pins. Signoff timing hold at FF on the SRAM pins. Hold-area
+       script.
+     - not yet run
+   * - R9
+     - In shift, clk_scan reached the clk_obs sinks at about 265 ps and the
+       clk_dsp sinks at about 385 ps, a skew of about 120 ps. Crossing paths
+       became same-clock paths and missed hold by about 25 ps at FF at the
+       synchronizer first stages.
+     - high
+     - The clk_obs tree is padded to the clk_dsp tree's insertion within
+       20 ps at SS and FF, with matched clk_scan feeds to both muxes and
+       insertion counted through the mux. Crossing paths get ordinary hold
+       repair, with no exception.
+     - Signoff timing in shift at SS and FF. TT hold script, and the skew and
+       insertion script per domain in both modes.
+     - not yet run
+   * - R10
+     - 888.9 − 26.7 uncertainty − 88 clock-to-output − 21 setup, then the 5%
+       derate and 20 ps of skew leave about 690 ps, so a stage filled to
+       740 ps missed setup by 23 to 68 ps.
+     - high
+     - 680 ps of LVT and RVT logic per stage, SLVT kept for repair, and the
+       two spare cycles used where a stage cannot fit.
+     - Synthesis run and placement run, runs/ table: slack per stage at SS.
+       SLVT-share script.
+     - not yet run
+   * - R11
+     - Registering all 17 rows of a 16 × 16 product left the second stage
+       with 6 compressor levels and a 32-bit carry-propagate add (830 to
+       910 ps) and added 2,100 to 4,200 flops.
+     - high
+     - The first stage reduces products and addend to two rows, and only those
+       two rows are registered.
+     - Synthesis run, runs/ table: slack per stage and flop count against the
+       plan.
+     - not yet run
+   * - R12
+     - 100.3 µm of macros and four 12 µm channels need 148 to 154 µm against
+       an outline of 155 µm, and a rescale for area at 10% less cell area
+       gave 145 µm.
+     - medium
+     - The width is set by the macro row (at least 160 µm, 165 µm taken) and
+       the height by area.
+     - Placement run, runs/ table, and the floorplan check script in CI.
+     - not yet run
+   * - R13
+     - The macros' fixed 17 mW draw more current at 0.63 V while 3% falls from
+       21.0 to 18.9 mV, so a 2.5% pass at TT is 3.1% at SS.
+     - medium
+     - The locked limits set the power corner to SS with 3% per rail. A share
+       for the chip grid is not taken, because the 3% is the slice's own at
+       its pins, and the integration notes state that the chip grid's drop
+       comes on top.
+     - Signoff IR at SS for VDD and VSS.
+     - not yet run
+   * - R14
+     - SDFHx1 at FF gives about 32 ps clock-to-output into SI against 4 to 6 ps
+       hold and 10 ps uncertainty, so hops with a later capture clock need
+       buffers. Half of 7,000 hops is about 255 µm².
+     - medium
+     - Chains are stitched in placement order, hop hold is counted in the
+       hold-buffer budget, and the chain order is revisited after the tree if
+       the count is high.
+     - Signoff timing in shift at FF after the clock tree. Hold-area script.
+     - not yet run
+
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 12 28 18 8
+
+   * - ID
+     - Case
+     - Held against the plan
+     - What the specification now says
+     - Test
+     - State
+   * - S1
+     - Each sample counter was cleared only by its own reset. Releasing
+       rst_obs_n 10 µs after rst_dsp_n leaves the loopback counter 22,500
+       samples behind, so the two 2,048-sample captures share nothing and
+       correlation finds no peak. In the other order the loopback counter has
+       passed the start and the capture holds the memories until it wraps. An
+       idle reset of one domain voids the calibrated delay without an error.
+     - Yes. Nothing related the two counters.
+     - After every reset, once both domains run, cnt_obs is loaded from
+       cnt_dsp through one handshake (STATUS bit 6). Any reset clears STATUS
+       bits 6 and 7, CAPTURE is refused with NOT_READY until the counters are
+       synchronized, and writing DELAY sets bit 7 again.
+     - test=capture with the resets released 10 µs apart in both orders.
+       test=reset_obs with an idle reset.
+     - planned
+   * - S2
+     - The output capture holds codes taken after the gain g, so the learner
+       fits g times the chain, and the predistorter applies g again to what
+       it loads. With g = 0.5 and a modulator y − 0.2y³ the cubic error grows
+       from −0.025x³ to 0.075x³, and further passes repeat the fit. A model
+       written from the plan has the same fault.
+     - Yes. The plan's learner fitted the chain alone.
+     - The write-back multiplies a3 by g² and a5 by g⁴ with the destination
+       set's gains, and the unscaled weights stay in the learner.
+     - test=learn, a closed loop with g = 0.5 and a cubic modulator model in
+       the bench.
+     - planned
+   * - S3
+     - The learner had written three of six words of its result to set 3 when
+       LOAD 3 arrived. The load had priority, read three new and three old
+       words, and the next swap drove a polynomial that nobody produced,
+       without an error.
+     - Yes. Only a write-back waited for a load, not the reverse.
+     - A load of a set whose write-back has begun waits for its last word, so
+       a load returns the whole old or the whole new set. Stream writes to a
+       set being loaded or written back are refused with SET_IN_USE.
+     - test=learn: LOAD of the destination set during and before the
+       write-back, and STORE_WRITE to it during the write-back.
+     - planned
+   * - S4
+     - With set A in the shadow bank the host sent SWAP, LOAD B and SWAP on
+       consecutive slots. The load waited for the first strobe, the second
+       swap saw no load in progress and activated A again, and B stayed in
+       the shadow bank.
+     - Yes. A swap waited only for a load in progress.
+     - A swap waits for every load received before it, started or not. One
+       load and one swap may wait, and a further one is refused with BUSY.
+       B is active from the 32nd slot after the first swap.
+     - test=swap: the three commands on consecutive slots, and a fourth that
+       finds the waiting place full.
+     - planned
+   * - S5
+     - cnt_dsp advances by 2 samples a cycle and cnt_obs by 4, so a start
+       count T could be 2 modulo 4. With DELAY 8 and T = 102 the target 110
+       never equals the loopback counter, so an equality compare hangs and a
+       greater-or-equal compare starts 2 samples late. A calibrated delay
+       then held for only about half the captures.
+     - Yes. The plan fixed neither T modulo 4 nor the source of the shift.
+     - T = (cnt_dsp + 128) & ~3. The loopback capture starts at the word that
+       contains T + DELAY and shifts by (T + DELAY) & 3, which is DELAY & 3.
+     - test=capture: DELAY with each of the four residues, many captures for
+       each, identical alignment and no hang.
+     - planned

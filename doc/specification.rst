@@ -1,0 +1,718 @@
+==========================
+Kalinite-DPD specification
+==========================
+
+Kalinite-DPD is one slice of the transmit predistortion array of a coherent
+optical DSP. Every clk_dsp cycle (1.125 GHz) it takes two 10-bit samples on each
+of the I and Q tributaries of one polarization, shapes them with a 4-tap FIR,
+predistorts them with a real odd-order memory polynomial and drives four 8-bit
+DAC codes, without stalls. Configuration words ride the sample stream, and
+replies leave on a 32-bit status port. A capture unit records 2,048 samples per
+tributary of the predistorter output and of the receive-side loopback, and a
+time-shared learner fits new coefficients to that pair by indirect learning.
+
+The slice is implemented flat as one level, ``kalinite_dpd``, in ASAP7 with about
+50,000 cells and nine fakeram macros. The chip places it 32 times, 16 per
+polarization. The ports, word formats, commands and registers are specified in
+*Kalinite-DPD interface*, and this document refers to them by name.
+
+
+Data flow
+=========
+
+Samples enter at the west edge and codes leave at the east edge. Every slot
+passes the same 16 stages, so the slice delivers four codes a cycle whatever
+the configuration traffic. The packet filter takes a command slot out of the
+stream and passes four zero samples in its place.
+
+::
+
+   samp_* --> input register --> packet filter --> shaper --> predistorter --> output register --> dac_code
+                                   |       |                      ^                  |
+                 stat_* <-- reply queue    |                 active bank             v
+                                           v                      ^            output capture
+                               coef_store sequencer --> shadow bank                  |
+                                           ^                                         |
+                                           +--------- learner <----------------------+
+                                                         ^
+   obs_* --> loopback input register --> sample shift --> loopback capture
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - packet_filter
+     - Input register, command decode, registers, reply queue, capture readout
+       engine and the status port.
+   * - linear_shaper
+     - 4-tap real FIR per tributary, two outputs a cycle, 12-bit taps and
+       12-bit output.
+   * - predistorter
+     - Per sample lane and memory tap, the chain s = x², t = a5·s + a3,
+       u = t·s + a1, p = u·x, then the tap sum, the gain, rounding and
+       saturation to 8 bits.
+   * - coef_bank
+     - Shadow and active registers for the 8 FIR taps, 2 × 3 × MEMORY_TAPS
+       polynomial coefficients and 2 gains (312 active flops at two taps).
+   * - coef_store
+     - The 256x32 SRAM with sixteen sets of 16 words, and the sequencer that
+       owns its port and the shadow bank.
+   * - capture
+     - Output capture (4 × fakeram7_128x64 on clk_dsp), loopback capture
+       (4 × fakeregfile_128x64 written on clk_obs), the sample counters and
+       both handshakes.
+   * - learner
+     - One pipelined 18 × 18 multiply-add engine that runs the decimated LMS
+       fit and writes the result to a chosen set.
+   * - wrappers
+     - clock_mux, clock_gate, sync_2ff, reset_sync and one wrapper per SRAM
+       type, each with its own simulation model.
+
+The earlier lane's delayed sample x(n−1) is the later lane's sample of the
+previous cycle, and its square is reused from there. A lane therefore needs one
+square and three multiply-adds per memory tap.
+
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - 1
+     - Input register (samp_data, samp_type)
+   * - 2
+     - Packet filter: command decode, zero samples for a command slot
+   * - 3–4
+     - Shaper products, sum, round, saturate to 12 bits
+   * - 5–6
+     - Square s
+   * - 7–8
+     - t = a5·s + a3
+   * - 9–10
+     - u = t·s + a1
+   * - 11–12
+     - p = u·x per tap
+   * - 13
+     - Tap sum
+   * - 14–15
+     - Gain, round, saturate to 8 bits
+   * - 16
+     - Output register (dac_code)
+
+The input register captures slot i at clk_dsp edge i, each later stage takes
+one edge, and the output register loads the codes of slot i at edge i + 15. You
+sample them at edge i + 16, so the latency is exactly 16 cycles. The bound is
+18 cycles, set by the framer's alignment of all slices, and the two spare
+cycles are kept for a stage that does not fit its budget.
+
+Each multiply-add takes two stages. Stage A forms the partial products and
+reduces them with the addend and the rounding constant to two rows, and only
+those two rows are registered. Stage B does the carry-propagate add, the shift
+and the saturation. The addend can join the array as a row because it is a
+whole number of output units (a3 shifted left by 15, for example).
+
+The logic budget of one stage at SS is derived from the clk_dsp period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period at 1.125 GHz
+     - 888.9
+   * - Setup uncertainty, 3% of the period
+     - −26.7
+   * - Clock-to-output, LVT flop
+     - −88
+   * - Setup time
+     - −21
+   * - OCV derate of 5%, taken on the period
+     - −44.4
+   * - Skew between neighbouring stages
+     - −20
+   * - Left for logic
+     - 688.8
+
+A stage is planned with at most 680 ps of LVT and RVT logic, which keeps about
+9 ps and leaves SLVT cells as the reserve for setup repair.
+
+
+Arithmetic
+==========
+
+All values are two's complement unless marked unsigned. Two helpers are used:
+rnd(v, s) = (v + 2^(s−1)) >>> s for s ≥ 1, which rounds half up, and satN(v),
+which clamps to [−2^(N−1), 2^(N−1) − 1] (usatN clamps to [0, 2^N − 1]). Sums are
+formed exactly before a rounding. The tributaries are independent, and for
+each sample n the steps are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 64
+
+   * - Quantity
+     - Bits
+     - Unit
+     - Rule
+   * - x_in(n)
+     - 10
+     - 2^−9
+     - Input sample. Samples before the first accepted slot after a reset and
+       those of a command slot are 0.
+   * - h0..h3
+     - 12
+     - 2^−10
+     - FIR taps
+   * - xs(n)
+     - 12
+     - 2^−11
+     - sat12(rnd(h0·x_in(n) + h1·x_in(n−1) + h2·x_in(n−2) + h3·x_in(n−3), 8))
+   * - s(n)
+     - 17
+     - 2^−15
+     - rnd(xs(n)², 7), from 0 to 32768
+   * - a1, a3, a5
+     - 16
+     - 2^−12
+     - Coefficients of memory tap m
+   * - t
+     - 18
+     - 2^−12
+     - sat18(rnd(a5·s(n−m), 15) + a3)
+   * - u
+     - 18
+     - 2^−12
+     - sat18(rnd(t·s(n−m), 15) + a1)
+   * - p_m
+     - 20
+     - 2^−15
+     - sat20(rnd(u·xs(n−m), 8))
+   * - y
+     - 20
+     - 2^−15
+     - sat20(p_0 + ... + p_(MEMORY_TAPS−1)), summed wide and saturated once
+   * - g
+     - 12, unsigned
+     - 2^−10
+     - Gain of the tributary
+   * - code
+     - 8
+     - 2^−7
+     - sat8(rnd(y·g, 18))
+
+xs(n−m) and s(n−m) before the first accepted slot after a reset are 0. The
+identity set has h = (1024, 0, 0, 0), a1 = 4096 for tap 0, every other
+coefficient 0 and g = 1024. With it the code is rnd(x_in, 2) for −508 < x_in < 508,
+and the Python model is the reference for every other case.
+
+The polynomial form, its evaluation as a chain of multiply-adds and the scaling
+into DAC range by a gain after the polynomial follow *A VLSI Design for Digital
+Pre-distortion with Pipelined CORDIC Processors* (Journal of Semiconductor
+Technology and Science, 2014), section II.4. Its CORDIC conversion between the
+I/Q and amplitude/phase domains is not used, because the modulator
+nonlinearity acts on each tributary separately.
+
+
+Coefficient sets and the swap
+=============================
+
+The coefficient store holds sixteen sets of 16 words at address
+set × 16 + word. The layout of a set is given in *Kalinite-DPD interface*,
+section Coefficient store. The predistorter computes from an active bank,
+and a LOAD fills a shadow bank from the store. A SWAP copies the shadow bank
+to the active bank, and the shadow bank keeps its contents, so a second SWAP
+without a new LOAD changes nothing. A reset sets both banks to the identity
+set. The banks hold only the fields used at the built MEMORY_TAPS.
+
+The swap strobe travels down the pipeline beside the slot from which the new
+set applies, and each coefficient group switches when that slot reaches the
+stage that uses it, from the FIR taps at stage 3 to the gains at stage 14.
+This also splits the fanout of about 300 active flops into groups by stage.
+
+The swap boundary is defined by slots (review R2). A swap takes effect from a
+slot j. Every computation for a sample of slot j or later uses the new set at
+every stage, and every computation for an earlier slot uses the old set.
+History is not recomputed:
+
+* xs(n−m) and s(n−m) of earlier slots keep the values formed with the old FIR
+  taps.
+* The FIR for the samples of slot j applies the new taps to the raw inputs
+  x_in(n−1) to x_in(n−3) of earlier slots.
+
+The first MEMORY_TAPS − 1 samples of each tributary after the boundary
+therefore apply the new polynomial to samples shaped with the old taps.
+
+
+Coefficient store sequencer
+===========================
+
+The sequencer owns the single port of the store and the shadow bank (review
+R3, S3, S4). It serves one access a cycle in a fixed order: a stream write, a
+stream read, a load read, a learner write-back access. Stream accesses come
+first because the sample stream cannot stall. It holds at most one waiting
+LOAD and one waiting SWAP and refuses another with BUSY. The flags below record
+whether the waiting swap was received before the waiting load, so a swap
+waits for every load received before it, including one that has not started.
+A load waits until the previous swap strobe has passed the last stage, so
+that no group copies a half-loaded shadow bank.
+
+The model and the RTL implement the following literally, the RTL with a
+constant offset. Cycle k is the one in which the command of slot k is
+decoded, and the state is read at the start of the cycle.
+
+.. code-block:: text
+
+   state: load_act, load_set, load_rd (0..14), load_wait, load_wait_set,
+          swap_wait, swap_first, strobe_hold (0..14), wb_act, wb_set
+
+   1 command of cycle k
+       STORE_WRITE(a): if (load_act and set(a) == load_set) or
+                          (wb_act and set(a) == wb_set): refuse SET_IN_USE
+                       else accept, port_write = 1
+       STORE_READ(a):  accept, port_read = 1
+       LOAD(s):        if load_wait: refuse BUSY
+                       else load_wait = 1, load_wait_set = s, swap_first = swap_wait
+       SWAP:           if swap_wait: refuse BUSY
+                       else swap_wait = 1, swap_first = not load_wait
+
+   2 swap start
+       if swap_wait and not load_act and not (load_wait and not swap_first):
+           strobe for slot k+1, swap_wait = 0, strobe_hold = 14,
+           active set number = shadow set number
+
+   3 load start
+       if load_wait and not load_act and strobe_hold == 0
+          and not (swap_wait and swap_first)
+          and not (wb_act and wb_set == load_wait_set):
+           load_act = 1, load_set = load_wait_set, load_rd = 0, load_wait = 0
+
+   4 port, one access
+       port_write, else port_read,
+       else if load_act and load_rd < 14: read word load_rd of load_set, load_rd += 1
+       else the write-back access, if one is pending
+
+   5 a load read issued in cycle c writes its shadow word at the end of cycle c+2
+     load_act clears at the end of the cycle that writes word 13
+     shadow set number = load_set at that point
+
+   6 strobe_hold decrements at the end of each cycle in which it is above 0
+     and was not set in that cycle
+
+With the port free, a LOAD in slot k followed by a SWAP in slot k + 1 makes the
+new set active from slot k + 17. SWAP, LOAD B and SWAP in slots k, k + 1 and
+k + 2 activate the old shadow set from slot k + 1 and set B from slot k + 32.
+
+The learner's write-back has the lowest priority. It starts (wb_act = 1,
+wb_set = S) in a cycle in which set S is not being loaded, and a waiting load
+of S does not start while the write-back to S runs. A load therefore returns
+either the whole old set or the whole new one. Stream writes to S are refused
+with SET_IN_USE while S is loaded or written back. wb_act clears after the last
+word is written. The write-back timing is not cycle-exact in the model.
+
+A clk_dsp reset in the middle of a load or a write-back abandons it. Both banks
+return to the identity set and waiting commands are dropped. Store words that a
+write-back had already written stay written, so the set may hold a mixture, and
+you rewrite it.
+
+
+Capture and alignment
+=====================
+
+Output capture
+   Four fakeram7_128x64 on clk_dsp hold 512 words of 64 bits. Word w is in
+   macro w / 128 at address w mod 128 and holds slots 2w and 2w + 1 of
+   dac_code.
+
+Loopback capture
+   Four fakeregfile_128x64, written on clk_obs and read on clk_dsp, hold 512
+   words. Word w holds loopback samples 4w to 4w + 3 of I and of Q. The write
+   mask is tied on.
+
+The two captures are aligned by time and not by the arrival of a request
+(review R1). Each domain runs a 16-bit sample counter. cnt_dsp is the sample
+index of the earlier sample at dac_code and advances by 2 each clk_dsp cycle.
+cnt_obs is the index of the oldest sample of the obs_data word being
+registered and advances by 4 each clk_obs cycle. Each is cleared by its own
+domain's reset.
+
+Counters are synchronized after every reset (S1). As soon as both domains are
+out of reset and the counters are not synchronized, the clk_dsp side holds
+V = (cnt_dsp + 64) & ~3 stable and raises a request. The clk_obs side loads
+cnt_obs = V in the cycle in which it sees the synchronized request and
+acknowledges, and STATUS bit 6 is set. The offset between the counters is then
+fixed until the next reset of either domain. It depends on how the synchronizer
+resolved, so it is not specified, and any reset clears STATUS bits 6 and 7
+(calibration valid). V is taken 64 samples ahead, so cnt_obs leads and the loop
+delay that you calibrate is positive.
+
+A CAPTURE is accepted when the memories are free, the counters are
+synchronized, the clk_obs domain is out of reset and the previous handshake has
+returned to idle. The clk_dsp side then picks T = (cnt_dsp + 128) & ~3, a
+multiple of four (S5), holds T and DELAY stable and raises the capture request.
+
+* The output capture writes the 1,024 slots whose earlier sample index is T,
+  T + 2, ..., which are dac_code samples T to T + 2047 of each tributary.
+* With X = T + DELAY (16-bit wrap), the loopback capture starts at the clk_obs
+  word whose cnt_obs equals X & ~3 and writes 512 words. Word j holds loopback
+  samples X + 4j to X + 4j + 3, and the shift X & 3 takes samples from the
+  next obs word where needed. Because T is a multiple of four, the shift is
+  DELAY & 3 for every capture.
+* cnt_obs is a multiple of four after synchronization, so the compare always
+  matches. The clk_obs side sees the request about 16 clk_obs cycles before its
+  counter reaches T, and X is never earlier than T, so it never waits for the
+  counter to wrap.
+
+The capture completes when both sides are done. STATUS bit 8 (capture valid)
+is then set and the busy bit cleared. Loopback sample n of a capture is paired
+with output sample n, which is output index T + n against loopback index
+T + DELAY + n. You calibrate once after each reset by correlating the two
+readouts of one capture and writing the loop delay to DELAY, which sets STATUS
+bit 7. The pairing then holds for every later capture.
+
+
+Learner
+=======
+
+The learner fits a post-inverse from the captured loopback to the captured
+output codes and copies it to the predistorter. This is the indirect learning
+of the SDR 04 Technical Conference paper on the FPGA implementation of a
+Volterra series PA predistorter, section 2.2, with the basis vector and the
+LMS update of its equations 2 to 4 restricted to real odd orders. LEARN(S, wb)
+runs over the stored pair, the I tributary first and then Q, with weights
+w[t][m][k] of 24 bits in units of 2^−20. After a reset or LEARN_CLEAR the
+weights are the identity (w[t][0][0] = 2^20, all others 0), and otherwise they
+persist between LEARN commands. LB[t][n] and OC[t][n] are sample n of the
+loopback and output captures, and D = 2^dshift and mu come from LEARN_CTRL.
+
+.. code-block:: text
+
+   for n = MT-1, MT-1+D, MT-1+2D, ... < 2048          (MT = MEMORY_TAPS)
+       for m in 0 .. MT-1
+           v  = LB[t][n-m] * 256                      (Q2.15, 18 bits)
+           v2 = rnd(v*v, 15)
+           v3 = rnd(v2*v, 15)
+           v5 = rnd(v3*v2, 15)
+           phi[m] = (v, v3, v5)
+       wh[m][k] = w[m][k] >>> 6                       (18 bits, units 2^-14)
+       z = sat18(rnd(sum over m, k of wh[m][k]*phi[m][k], 14))
+       e = sat18(OC[t][n]*256 - z)
+       for all m, k: w[m][k] = sat24(w[m][k] + rnd(e*phi[m][k], 10 + mu))
+
+The predistorter drives the DAC with g·P(x), while the learner fits F from the
+loopback to the codes, which already carry g (S2). The loop is linear with gain
+g when the drive is F(g·x), so g·P(x) = F(g·x) and P(x) = Σ a_k·g^(k−1)·x^k for
+the fitted a_k. a1 is therefore written as fitted, a3 times g² and a5 times g⁴.
+
+For the write-back (wb = 1), after both tributaries, word 13 of set S is read
+for the gains, and for each tributary with its gain g:
+
+.. code-block:: text
+
+   g2 = rnd(g*g, 10)
+   g4 = usat17(rnd(g2*g2, 10))
+   for m < MT:  a1 = sat16(rnd(w[m][0], 8))
+                a3 = sat16(rnd(wh[m][1]*g2, 12))
+                a5 = sat16(rnd(wh[m][2]*g4, 12))
+   for m >= MT: a1 = a3 = a5 = 0
+
+Words 4 to 12 of set S are written (nine writes). The unscaled weights stay in
+the learner for the next pass, and you make the result active with LOAD S and
+SWAP.
+
+
+Resets
+======
+
+Each reset is asserted asynchronously at its port, synchronized in its own
+domain by reset_sync and used synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The internal reset ends two rising edges after the port
+reset is released. Each domain's reset state is also synchronized into the
+other domain. Every clock gate enable is ORed with its domain's synchronized
+reset, so gated flops see the reset (R4). No port accepts a transfer while the
+logic behind it is in reset.
+
+A clk_dsp reset alone
+   returns the datapath, the registers, both coefficient banks (identity set),
+   the reply queue, the readout, the learner (identity weights) and the
+   clk_dsp side of capture to idle, and drives zero codes. A load or
+   write-back in progress is abandoned as described for the sequencer. The
+   coefficient store keeps its contents. The clk_obs side drops a capture when
+   it sees the request fall or the clk_dsp reset state, and the counters are
+   synchronized again once both domains run.
+
+A clk_obs reset alone
+   aborts a capture in progress. The clk_dsp side sees the clk_obs reset
+   state, ends the capture with ERRORS bit 0, leaves capture valid at 0 and
+   refuses LEARN with NOT_READY (ERRORS bit 2). The sample stream and the
+   replies continue. The counters are synchronized again after the release.
+
+After a reset of either domain a new CAPTURE waits until the acknowledge has
+fallen, the other side is out of reset and the counters are synchronized, and
+is refused with NOT_READY before that (R7). You also rewrite DELAY, because the
+counter offset changes. The outcome at each port is given in
+*Kalinite-DPD interface*, section Reset.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 46
+
+   * - Clock
+     - Period
+     - Uncertainty setup / hold
+     - Reaches
+   * - clk_dsp
+     - 888.889 ps
+     - 26.7 / 10 ps
+     - Every register except the loopback write side
+   * - clk_obs
+     - 1,777.778 ps
+     - 53.3 / 10 ps
+     - Loopback input register, cnt_obs, regfile write ports, loopback
+       capture control
+   * - clk_scan
+     - 10 ns
+     - 300 / 10 ps
+     - Every scan flop in shift, through a clock_mux at each functional root
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks at the registers
+   * - func
+     - 0
+     - 0
+     - clk_dsp and clk_obs, asynchronous to each other. clk_scan reaches no
+       register.
+   * - shift
+     - 1
+     - 1
+     - clk_scan on both trees. Functional crossings become same-clock paths
+       and get ordinary hold repair, with no exception.
+
+The constraints of each mode hold scan_mode and scan_en constant. Each tree is
+built with LVT buffers on M5 and above, to an insertion delay of at most 350 ps
+and a skew of at most 80 ps per domain at SS in both modes, counted from the
+clock port through the mux. In shift, clk_scan runs down both trees, so the
+clk_obs tree is padded to the insertion of the clk_dsp tree within 20 ps at SS
+and FF, and the two muxes get matched clk_scan feeds (R9). SRAM clock pins stay
+on the balanced tree (R8).
+
+clk_dsp and clk_obs are asynchronous. A crossing is a single-bit request or
+acknowledge level through sync_2ff, or data held stable while a level
+qualifies it (V, T and DELAY). Every crossing path is bounded by a maximum delay
+of one clk_dsp period. The regfiles carry the loopback samples across and are
+read only after the capture acknowledge has crossed.
+
+Clock gates (clock_gate on ICGx1 cells, test enable on scan_en) cover the
+learner, the capture control, the shadow bank and the register file. The
+datapath runs every cycle and is not gated. SRAM write enables are held off
+while scan_en is high.
+
+
+Scan
+====
+
+Every functional flop is a scan flop in one of 16 chains, balanced to within one
+flop. The two stages of every sync_2ff and reset_sync are left out. Synthesis
+maps flops to DFFHQNx cells with synchronous reset logic (DFFHQx4 is not used),
+and a project Tcl step swaps them to SDFH cells and stitches the chains in
+placement order after global placement, because scan_replace fails on ASAP7.
+The clk_obs flops sit at the heads of their chains, and a lock-up latch follows
+the last of them. The latch is open while the clk_obs branch is low, so the
+next clk_dsp flop takes the data half a clk_scan cycle later, and the shift
+path between the two separately built trees is safe for hold. The scan ports are declared in the RTL, and scan_out is
+tied low until stitching.
+
+
+Floorplan
+=========
+
+The outline is fixed at RTL freeze for 56% utilization, and its width is set by
+the macro row along the south edge. Every macro has its signal pins on M4 along
+its west edge, so macros are placed R0 or MY only. They stand in pairs that
+face each other across a channel holding their write and read registers and
+the hold buffers of their inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - South row
+     - µm
+   * - 4 × fakeregfile_128x64 (8.36 µm wide)
+     - 33.44
+   * - 4 × fakeram7_128x64 (16.72 µm wide)
+     - 66.88
+   * - 4 pin channels of at least 12 µm
+     - 48.0
+   * - 3 gaps of one 2 µm halo between the pairs
+     - 6.0
+   * - Core margins of about 3 µm at both ends
+     - 6.0
+   * - Minimum width
+     - 160.3
+
+The outline is 165 µm wide, and the spare 4.7 µm widens the channels. The
+height follows from the area. About 7,500 µm² of cells (after scan, clock tree
+and repair) and 2,919 µm² of macros (4 × 280.9 + 4 × 361.2 + 351.1) need
+10,419 / 0.56 = 18,605 µm² of core. With a core 159 µm wide that is 117 µm high,
+so the outline is about 165 × 123 µm.
+
+::
+
+                                   north: stat_*, clk_scan, scan_*
+             +-----------------------------------------------------------------------------+
+             | [coef RAM]  packet filter, registers, reply queue, readout                  |
+             |                                                                             |
+    samp_* W | input      shaper I    predistorter I, 2 lanes    gain    output            | E dac_code
+             | registers  shaper Q    predistorter Q, 2 lanes    gain    registers         |
+             |                                                                             |
+             |               learner                        capture control                |
+             | [RF0]  ch  [RF1] [RF2]  ch  [RF3] [ OC0 ]  ch  [ OC1 ] [ OC2 ]  ch  [ OC3 ] |
+             +-----------------------------------------------------------------------------+
+                        south: obs_*, clk_obs, rst_obs_n
+
+Data flows west to east through the middle, and the memories sit under the
+logic that uses them. In each pair the left macro is placed MY and the right one
+R0, so both face the channel (ch). Macros keep a 2 µm halo from the rows, and
+none blocks the datapath band. Pins are on M4 on the west and east edges and on
+M5 on the north and south edges. The obs_* pins lie on the stretch of the south
+edge under the regfile pairs and route north over the macros, which block only
+up to M4. The pin sides are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Pins
+     - Budget
+   * - West
+     - clk_dsp, rst_dsp_n, samp_data, samp_type (43)
+     - input 360 ps
+   * - East
+     - dac_code (32)
+     - output 440 ps
+   * - South
+     - clk_obs, rst_obs_n, obs_data (66)
+     - input 900 ps on clk_obs
+   * - North
+     - stat_data, stat_valid, stat_ready, clk_scan, scan_mode, scan_en,
+       scan_in, scan_out (69)
+     - 400 ps
+
+The west input budget leaves about 440 ps from the pin to the input register
+(888.9 − 360 − 26.7 − 21 − 44.4), so the input and output registers are placed
+at their edges.
+
+
+Power grid and IR drop
+======================
+
+Signals route on M1 to M7, and the flow routes from M2. Power uses M1
+followpin rails, M2 rails, M5 and M6 straps, and M8 and M9 straps with the
+supply pins on M9. Macro grids join the SRAMs' M4 supply pins from the M5
+straps. The M6 to M7 vias use a 0.34 µm cut pitch.
+
+The static drop is judged at SS and must stay within 3% of each rail,
+0.03 × 0.63 V = 18.9 mV, fed at the M9 pins. The estimate is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Load
+     - mW
+   * - 8 × 128x64 macros at 2 mW
+     - 16
+   * - 1 × 256x32 at 1 mW
+     - 1
+   * - Logic at 1.125 GHz (estimate)
+     - 30
+   * - Total
+     - 47
+
+At 0.63 V this is about 75 mA per rail, so the grid may present about
+18.9 mV / 75 mA = 0.25 Ω from the M9 pins to the worst instance. The macro
+figures rest on the stated macro power, not on a model, so the result is an
+estimate. The 3% is the slice's own, fed at its pins. The chip grid's drop comes
+on top and is stated in the integration notes.
+
+
+Hold budget
+===========
+
+Hold buffers may take at most 8% of the standard-cell area, 0.08 × 7,500 =
+600 µm². The fakeram views are typical-only, so the constraints derate them by
+10%, and their 50 ps hold at every corner is met by one hold buffer on each SRAM
+input (R8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - µm²
+   * - SRAM inputs: 4 × 80 (regfile, masks tied) + 4 × 73 + 42 = 654 pins
+       at about 0.11 µm²
+     - 70
+   * - Shift hops: about half of 7,000 hops at about 0.073 µm² (R14)
+     - 255
+   * - Left for ports and short paths at FF
+     - 275
+
+Repair runs at SS and FF together with about 15 ps of hold margin, and the
+project's own script checks TT hold. If the shift hops take more than planned,
+the chain order is revisited after the clock tree.
+
+
+Sizing parameter
+================
+
+MEMORY_TAPS sets the number of memory taps (2 as built, 1 to 3 accepted). It
+moves the size most, and leaves the throughput and the 16-cycle latency
+unchanged, because the tap sum of stage 13 takes up to three terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - MEMORY_TAPS
+     - 1
+     - 2
+     - 3
+   * - Predistorter multiplies, 4 lanes × (1 + 3 × taps)
+     - 16
+     - 28
+     - 40
+   * - Active coefficient flops, 120 + 96 × taps
+     - 216
+     - 312
+     - 408
+   * - ID register
+     - 0x4B41
+     - 0x4B42
+     - 0x4B43
+
+The shaper's 16 and the gain's 4 multiplies are fixed. The store layout and the
+learner's weight registers always have room for three taps, and coefficients of
+taps at or above MEMORY_TAPS are stored but ignored. The value is confirmed
+from the first synthesis count, and the outline above is derived for 2.
