@@ -1,0 +1,27 @@
+// Coefficient store memory
+
+module store_ram_256x32 (
+  input  logic        clk,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+  input  logic        scan_en
+);
+
+  logic write_allowed;
+
+  // Hold writes off during scan shift
+  assign write_allowed = write_enable & ~scan_en;
+
+  fakeram7_256x32 u_ram (
+    .clk(clk),
+    .ce_in(chip_enable),
+    .we_in(write_allowed),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule

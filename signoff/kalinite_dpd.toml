@@ -1,0 +1,45 @@
+# Kalinite-DPD sign-off configuration
+
+include = "signoff/kalinite_dpd.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/1_2_yosys.v"
+odb = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.odb"
+gds = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/kalinite_dpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kalinite_dpd_shift.sdc", "constraints/kalinite_dpd_scan.sdc"]
+
+# SRAM macros, typical-only views from the kit, models of our own
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Scan chains stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched after global placement"
