@@ -2,6 +2,7 @@
 # Vector case generator
 
 import argparse
+import re
 import os
 import random
 import sys
@@ -349,7 +350,90 @@ def build_identity(rng):
     return case, "identity set after reset, every input code, full-scale and saturating values"
 
 
-CASES = [("workload", build_workload), ("swap", build_swap), ("identity", build_identity)]
+def scaled(rng, bits):
+    # Draw a signed value whose magnitude has a random number of bits, so that every bit gets used
+    length = rng.randint(0, bits - 1)
+    value = rng.getrandbits(length) if length else 0
+    if length:
+        value |= 1 << (length - 1)
+    return -value - rng.randint(0, 1) if rng.randint(0, 1) else value
+
+
+def stress_set(rng, family):
+    fir = []
+    for _ in range(2):
+        if family == "overflow":
+            taps = [rng.randint(1200, 2047)] + [rng.randint(0, 300) for _ in range(3)]
+        else:
+            taps = [rng.randint(400, 1400)] + [scaled(rng, 12) for _ in range(3)]
+        fir.append(taps)
+    poly = []
+    gain = []
+    for _ in range(2):
+        if family == "gain":
+            g = rng.randint(2048, 4095)
+            first = [int(4096 * 1024 / g * rng.uniform(0.3, 0.9)), scaled(rng, 13), scaled(rng, 13)]
+            taps = [first] + [[scaled(rng, 12), scaled(rng, 12), scaled(rng, 12)] for _ in range(2)]
+        elif family == "polynomial":
+            g = rng.choice([rng.randint(1, 63), rng.randint(64, 4095), 1 << rng.randint(0, 11)])
+            taps = [[rng.randint(-32768, 32767) for _ in range(3)] for _ in range(3)]
+        elif family == "overflow":
+            g = rng.choice([rng.randint(1, 40), rng.randint(40, 300), 1024, 4095])
+            sign = rng.choice([-1, 1])
+            taps = [[sign * rng.randint(20000, 32767), rng.randint(-4000, 4000), rng.randint(-4000, 4000)]
+                    for _ in range(3)]
+        else:
+            g = max(1, abs(scaled(rng, 13)))
+            taps = [[scaled(rng, 16) for _ in range(3)] for _ in range(3)]
+        poly.append(taps)
+        gain.append(g)
+    return km.CoefficientSet(fir, poly, gain).to_words() + [0, 0]
+
+
+def build_datapath(rng):
+    case = CaseBuilder(rng)
+    case.samples(40)
+    families = ["gain", "polynomial", "overflow", "scaled"]
+    for index in range(48):
+        words = stress_set(rng, families[index % 4])
+        number = index % 16
+
+        # Write the next set while the previous one runs
+        for w, word in enumerate(words[:14]):
+            case.write_word(number * km.SET_WORDS + w, word)
+            stress_samples(case, rng, 1)
+        case.load(number)
+        stress_samples(case, rng, 20)
+        case.swap()
+        stress_samples(case, rng, 160)
+    case.samples(40)
+    return case, "stress sets for every partial product: large gains, full-range coefficients, tap sum overflow"
+
+
+def stress_samples(case, rng, count):
+    # Hold an amplitude over a run of slots, with same-sign runs for the tap sum
+    while count > 0:
+        length = min(count, rng.randint(4, 24))
+        amplitude = rng.choice([512, 512, 256, 128, 48])
+        sign = rng.choice([0, 0, 1, -1])
+        for _ in range(length):
+            values = []
+            for _ in range(2):
+                pair = []
+                for _ in range(2):
+                    if sign == 0:
+                        pair.append(rng.randint(-amplitude, amplitude - 1))
+                    elif sign > 0:
+                        pair.append(rng.randint(amplitude // 2, amplitude - 1))
+                    else:
+                        pair.append(-rng.randint(amplitude // 2, amplitude))
+                values.append(pair)
+            case.sample_values(values)
+        count -= length
+
+
+CASES = [("workload", build_workload), ("swap", build_swap), ("identity", build_identity),
+         ("datapath", build_datapath)]
 
 
 def run_case(case, memory_taps):
@@ -384,13 +468,26 @@ def write_case(directory, description, case, codes, replies, memory_taps):
         stream.write("description %s\n" % description)
 
 
+def rtl_memory_taps():
+    # Read the top's default, so that the committed cases follow the RTL
+    top = os.path.join(os.path.dirname(CASES_DIR.rstrip("/")), "..", "rtl", "kalinite_dpd.sv")
+    with open(os.path.normpath(top)) as stream:
+        match = re.search(r"parameter\s+int\s+MEMORY_TAPS\s*=\s*(\d+)", stream.read())
+    if not match:
+        raise SystemExit("no MEMORY_TAPS default found in " + top)
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the vector cases into tests/cases.")
-    parser.add_argument("--memory-taps", type=int, default=2, choices=[1, 2, 3])
+    parser.add_argument("--memory-taps", type=int, default=None, choices=[1, 2, 3])
     parser.add_argument("--out", default=CASES_DIR)
     arguments = parser.parse_args()
 
-    suffix = "" if arguments.memory_taps == 2 else "_taps%d" % arguments.memory_taps
+    design_taps = rtl_memory_taps()
+    if arguments.memory_taps is None:
+        arguments.memory_taps = design_taps
+    suffix = "" if arguments.memory_taps == design_taps else "_taps%d" % arguments.memory_taps
     for name, build in CASES:
         rng = random.Random("%s-%d" % (name, SEED))
         case, description = build(rng)

@@ -1,7 +1,7 @@
 // Kalinite-DPD top
 
 module kalinite_dpd #(
-  parameter int MEMORY_TAPS = 2
+  parameter int MEMORY_TAPS = 1
 ) (
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,

@@ -7,9 +7,9 @@ module linear_shaper (
   output logic [1:0][11:0] shaped
 );
 
-  localparam int ROWS = 41;
+  localparam int ROWS = 25;
   localparam int WIDTH = 24;
-  localparam int LEVELS = 8;
+  localparam int LEVELS = 7;
 
   typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
   typedef logic [1:0][WIDTH-1:0] pair_t;
@@ -58,31 +58,45 @@ module linear_shaper (
   assign window[0] = {older_odd, last_slot[0], last_slot[1], samples[0]};
   assign window[1] = {last_slot[0], last_slot[1], samples[0], samples[1]};
 
-  // Stage 3 products and rounding offset as two rows
+  // Stage 3 products and rounding offset as two rows, radix-4 Booth digits of the samples
   pair_t rows3 [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      rows_t rows;
+      rows_t            rows;
       logic [WIDTH-1:0] constant;
-      logic product_bit;
+      logic [10:0]      digit_bits;
+      logic             one;
+      logic             two;
+      logic             negative;
+      logic             magnitude;
+      logic             product_bit;
       rows = '0;
       constant = WIDTH'(128);
       for (int tap = 0; tap < 4; tap++) begin
-        for (int i = 0; i < 10; i++) begin
-          for (int j = 0; j < 12; j++) begin
-            product_bit = taps[tap][j] & window[lane][tap][i];
-            if ((j == 11) != (i == 9)) begin
-              rows[10 * tap + i][i + j] = ~product_bit;
-              constant = constant - (WIDTH'(1) << (i + j));
+        digit_bits = {window[lane][tap], 1'b0};
+        for (int i = 0; i < 5; i++) begin
+          one = digit_bits[2 * i + 1] ^ digit_bits[2 * i];
+          two = (digit_bits[2 * i + 2] ^ digit_bits[2 * i + 1]) & ~one;
+          negative = digit_bits[2 * i + 2];
+          for (int j = 0; j < 13; j++) begin
+            magnitude = (one & taps[tap][j < 12 ? j : 11]) | (two & (j > 0 ? taps[tap][j - 1] : 1'b0));
+            product_bit = magnitude ^ negative;
+            if (j == 12) begin
+              rows[5 * tap + i][2 * i + j] = ~product_bit;
+              constant = constant - (WIDTH'(1) << (2 * i + j));
             end else begin
-              rows[10 * tap + i][i + j] = product_bit;
+              rows[5 * tap + i][2 * i + j] = product_bit;
             end
           end
+          if (i < 4)
+            rows[5 * tap + i + 1][2 * i] = negative;
+          else
+            rows[20 + tap][8] = negative;
         end
       end
-      rows[40] = constant;
-      rows3[lane] = reduce(rows, 41);
+      rows[24] = constant;
+      rows3[lane] = reduce(rows, 25);
     end
   end
 

@@ -14,9 +14,9 @@ module predistorter #(
   output logic [31:0] dac_code
 );
 
-  localparam int ROWS = 18;
+  localparam int ROWS = 12;
   localparam int WIDTH = 33;
-  localparam int LEVELS = 6;
+  localparam int LEVELS = 5;
 
   typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
   typedef logic [1:0][WIDTH-1:0] pair_t;
@@ -48,7 +48,7 @@ module predistorter #(
     return {rows[1], rows[0]};
   endfunction
 
-  // Form a * b + addend + offset as two rows, one partial product per bit of b
+  // Form a * b + addend + offset as two rows, one row per radix-4 Booth digit of b
   function automatic pair_t multiply_add(
     input logic [WIDTH-1:0] a,
     input int               a_width,
@@ -62,31 +62,76 @@ module predistorter #(
   );
     rows_t            rows;
     logic [WIDTH-1:0] constant;
+    logic [WIDTH:0]   a_extended;
+    logic [WIDTH+1:0] b_extended;
+    logic             one;
+    logic             two;
+    logic             negative;
+    logic             magnitude;
     logic             product_bit;
-    bit               negative;
+    logic             last_negative;
+    int               digits;
+    int               row_width;
+    int               count;
+
+    // Extend operands, b_extended[0] is the bit below b
+    a_extended = '0;
+    for (int j = 0; j <= WIDTH; j++) begin
+      if (j < a_width)
+        a_extended[j] = a[j];
+      else if (a_signed)
+        a_extended[j] = a[a_width - 1];
+    end
+    b_extended = '0;
+    for (int k = 0; k <= WIDTH; k++) begin
+      if (k < b_width)
+        b_extended[k + 1] = b[k];
+      else if (b_signed)
+        b_extended[k + 1] = b[b_width - 1];
+    end
+    digits = (b_width + (b_signed ? 0 : 1) + 1) / 2;
+    row_width = a_width + (a_signed ? 0 : 1) + 1;
+
+    // Partial product rows with inverted sign bits
     rows = '0;
     constant = offset;
-    for (int i = 0; i < ROWS - 2; i++) begin
-      for (int j = 0; j < WIDTH; j++) begin
-        if (i < b_width && j < a_width && i + j < WIDTH) begin
-          product_bit = a[j] & b[i];
-          negative = (a_signed && j == a_width - 1) != (b_signed && i == b_width - 1);
-          if (negative) begin
-            rows[i][i + j] = ~product_bit;
-            constant = constant - (WIDTH'(1) << (i + j));
-          end else begin
-            rows[i][i + j] = product_bit;
+    last_negative = 1'b0;
+    for (int i = 0; i < ROWS; i++) begin
+      if (i < digits) begin
+        one = b_extended[2 * i + 1] ^ b_extended[2 * i];
+        two = (b_extended[2 * i + 2] ^ b_extended[2 * i + 1]) & ~one;
+        negative = b_extended[2 * i + 2];
+        for (int j = 0; j <= WIDTH; j++) begin
+          if (j < row_width && 2 * i + j < WIDTH) begin
+            magnitude = (one & a_extended[j]) | (two & (j > 0 ? a_extended[j - 1] : 1'b0));
+            product_bit = magnitude ^ negative;
+            if (j == row_width - 1) begin
+              rows[i][2 * i + j] = ~product_bit;
+              constant = constant - (WIDTH'(1) << (2 * i + j));
+            end else begin
+              rows[i][2 * i + j] = product_bit;
+            end
           end
         end
+        if (i < digits - 1)
+          rows[i + 1][2 * i] = negative;
+        else
+          last_negative = negative;
       end
     end
-    if (has_addend) begin
-      rows[b_width] = addend;
-      rows[b_width + 1] = constant;
-      return reduce(rows, b_width + 2);
+
+    // Last negation bit, addend and constant
+    count = digits;
+    if (b_signed) begin
+      rows[count][2 * (digits - 1)] = last_negative;
+      count = count + 1;
     end
-    rows[b_width] = constant;
-    return reduce(rows, b_width + 1);
+    if (has_addend) begin
+      rows[count] = addend;
+      count = count + 1;
+    end
+    rows[count] = constant;
+    return reduce(rows, count + 1);
   endfunction
 
   // Coefficients
@@ -194,7 +239,7 @@ module predistorter #(
       shaped7 <= shaped6;
     end
 
-    // Stage 8 t add
+    // Stage 8 t add. As t lies in [-65536, 65534], sat18 never acts and is left out.
     logic [1:0][MEMORY_TAPS-1:0][16:0] t8;
     logic [1:0][15:0]                  square8;
     logic [1:0][15:0]                  square8_last;
@@ -243,7 +288,7 @@ module predistorter #(
       shaped9 <= shaped8;
     end
 
-    // Stage 10 u add
+    // Stage 10 u add. As u lies in [-98304, 98301], sat18 never acts and is left out.
     logic [1:0][MEMORY_TAPS-1:0][17:0] u10;
     logic [1:0][11:0]                  shaped10;
     logic [1:0][11:0]                  shaped10_last;
@@ -360,7 +405,8 @@ module predistorter #(
 
   assign codes = {tributary[1].codes15, tributary[0].codes15};
 
-  // Output mask after reset, until the first accepted slot reaches stage 16
+  // Hold dac_code at 0 for 15 cycles after reset. Slots from before reset are
+  // still in the pipeline, and the codes of the discarded slots are 0 anyway.
   logic [3:0] warm_up;
 
   always_ff @(posedge clk) begin
