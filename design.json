@@ -42,7 +42,9 @@
       "+test=reset_obs",
       "+test=reset_dsp",
       "+test=learn",
-      "+test=owners"
+      "+test=owners",
+      "+test=datapath",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

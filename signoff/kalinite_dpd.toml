@@ -12,7 +12,7 @@ gds = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/kalinite_dpd_func.sdc"]
+sdc = ["constraints/kalinite_dpd_func.sdc", "constraints/kalinite_dpd_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -43,3 +43,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after global placement"
+
+# Lock-up latches between the clk_obs and clk_dsp parts of a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lock-up latch follows the last clk_obs flop of each chain, so a shift hop between the two clock trees holds"

@@ -59,6 +59,8 @@ module kalinite_dpd_tb;
   real period_ns = 0.8889;
   realtime half_dsp = 0.444;
   realtime half_obs = 0.888;
+  realtime quarter_dsp = 0.222;
+  realtime quarter_obs = 0.444;
   int errors = 0;
   int watchdog_limit = 400000;
   int memory_taps = 2;
@@ -86,6 +88,13 @@ module kalinite_dpd_tb;
   bit [31:0] sample_state = 32'h1234_5678;
   bit [31:0] ready_state = 32'h8765_4321;
   int ready_mode = 1;
+  bit [31:0] junk_state = 32'h2545_F491;
+
+  // Input values for the next rising edge, driven only in a window around it
+  logic [39:0] next_samp_data = '0;
+  logic next_samp_type = 1'b0;
+  logic next_stat_ready = 1'b0;
+  logic [63:0] next_obs_data = '0;
 
   // Histories: sample n of a tributary is lane n % 2 of slot n / 2
   shortint x_hist [2][MAX_SAMPLES];
@@ -137,6 +146,7 @@ module kalinite_dpd_tb;
   // Captures read back
   int cap_oc [2][2048];
   int cap_lb [2][2048];
+  logic [63:0] cap_words [2][512];
   int delay_value = 0;
   int mod4_epoch = -1;
   int mod4_value = 0;
@@ -144,6 +154,23 @@ module kalinite_dpd_tb;
 
   // Learner reference
   longint ref_w [2][3][3];
+
+  // Requests to the check processes
+  bit reply_pending = 1'b0;
+  int reply_id;
+  int reply_status;
+  int reply_length;
+  int reply_index;
+  bit window_pending = 1'b0;
+  set_t window_words;
+  int window_start;
+  int window_end;
+  string window_what;
+  bit check_pending = 1'b0;
+  int check_parity;
+  bit check_aligned;
+  int check_output_base;
+  int check_loop_base;
 
   // Reporting
 
@@ -193,6 +220,8 @@ module kalinite_dpd_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     half_dsp = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     half_obs = 2.0 * half_dsp;
+    quarter_dsp = $rtoi(period_ns * 250.0 + 0.5) / 1000.0;
+    quarter_obs = 2.0 * quarter_dsp;
     obs_phase = 0.23 * 2.0 * half_obs;
     sample_state = xorshift(32'h9E37_79B9 ^ seed);
     ready_state = xorshift(32'h7F4A_7C15 ^ (seed * 7919));
@@ -228,13 +257,11 @@ module kalinite_dpd_tb;
     dac_hist[1][2 * cycle] = byte'($signed(dac_code[23:16]));
     dac_hist[1][2 * cycle + 1] = byte'($signed(dac_code[31:24]));
 
-    // Check outputs in reset
-    if (cycle >= dsp_assert_cycle + 3 && cycle <= dsp_release_cycle + 2) begin
-      if (dac_code != 32'h0)
-        fail($sformatf("dac_code %08h in reset", dac_code));
-      if (stat_valid)
-        fail("stat_valid high in reset");
-    end
+    // Check outputs in reset and up to the first accepted slot's code
+    if (cycle >= dsp_assert_cycle + 3 && cycle < dsp_accept + LATENCY && dac_code != 32'h0)
+      fail($sformatf("dac_code %08h before the first accepted slot's code", dac_code));
+    if (cycle >= dsp_assert_cycle + 3 && cycle <= dsp_release_cycle + 2 && stat_valid)
+      fail("stat_valid high in reset");
 
     // Status port
     case (ready_mode)
@@ -245,7 +272,7 @@ module kalinite_dpd_tb;
         ready = ready_state[7];
       end
     endcase
-    stat_ready = ready;
+    next_stat_ready = ready;
     if (ready && stat_valid)
       take_word(stat_data);
 
@@ -285,8 +312,8 @@ module kalinite_dpd_tb;
       for (int lane = 0; lane < 4; lane++)
         data[10 * lane +: 10] = 10'(random_below(2 * sample_amplitude + 1) - sample_amplitude);
     end
-    samp_type = is_command;
-    samp_data = data;
+    next_samp_type = is_command;
+    next_samp_data = data;
     for (int lane = 0; lane < 2; lane++) begin
       x_hist[0][2 * cycle + lane] = (accepted && !is_command) ? shortint'($signed(data[10 * lane +: 10])) : 16'sd0;
       x_hist[1][2 * cycle + lane] = (accepted && !is_command) ? shortint'($signed(data[20 + 10 * lane +: 10])) : 16'sd0;
@@ -297,6 +324,37 @@ module kalinite_dpd_tb;
       $display("BENCH FAIL watchdog at cycle %0d in %s", cycle, test_name);
       $finish;
     end
+  end
+
+  // Drive inputs from a quarter period before to a quarter period after the capturing edge, junk
+  // elsewhere, so that a register on the wrong clock edge takes junk
+  function automatic bit [31:0] junk();
+    junk_state = xorshift(junk_state);
+    return junk_state;
+  endfunction
+
+  always @(negedge clk_dsp) begin
+    #(quarter_dsp);
+    samp_data = next_samp_data;
+    samp_type = next_samp_type;
+    stat_ready = next_stat_ready;
+  end
+
+  always @(posedge clk_dsp) begin
+    #(quarter_dsp);
+    samp_data = {junk(), junk()};
+    samp_type = junk_state[9];
+    stat_ready = junk_state[17];
+  end
+
+  always @(negedge clk_obs) begin
+    #(quarter_obs);
+    obs_data = next_obs_data;
+  end
+
+  always @(posedge clk_obs) begin
+    #(quarter_obs);
+    obs_data = {junk(), junk()};
   end
 
   // Reply parser
@@ -361,7 +419,7 @@ module kalinite_dpd_tb;
       word[8 * i +: 8] = (index >= 0) ? 8'(loop_model(dac_hist[0][index])) : 8'h0;
       word[32 + 8 * i +: 8] = (index >= 0) ? 8'(loop_model(dac_hist[1][index])) : 8'h0;
     end
-    obs_data = word;
+    next_obs_data = word;
     obs_ptr = obs_ptr + 4;
     obs_cycle++;
   end
@@ -404,7 +462,24 @@ module kalinite_dpd_tb;
   endtask
 
   // status -1 accepts BUSY or NOT_READY
+  // Reply, window and capture checks each run in a process of their own, so that the simulator
+  // builds them once instead of once per call
   task automatic expect_reply(input int id, input int status, input int length, output int r);
+    reply_id = id;
+    reply_status = status;
+    reply_length = length;
+    reply_pending = 1'b1;
+    wait (!reply_pending);
+    r = reply_index;
+  endtask
+
+  always begin
+    wait (reply_pending);
+    reply_check(reply_id, reply_status, reply_length, reply_index);
+    reply_pending = 1'b0;
+  end
+
+  task automatic reply_check(input int id, input int status, input int length, output int r);
     logic [31:0] header;
     next_reply(r);
     header = rep_hdr[r];
@@ -628,13 +703,24 @@ module kalinite_dpd_tb;
   endfunction
 
   task automatic check_window(input set_t words, input int first, input int last, input string what);
-    int count;
-    while (cycle <= last + LATENCY + 2)
-      @(posedge clk_dsp);
-    count = window_mismatches(words, first, last, 1'b1);
-    if (count != 0)
-      fail($sformatf("%s: %0d codes of slots %0d..%0d differ", what, count, first, last));
+    window_words = words;
+    window_start = first;
+    window_end = last;
+    window_what = what;
+    window_pending = 1'b1;
+    wait (!window_pending);
   endtask
+
+  always begin
+    int count;
+    wait (window_pending);
+    while (cycle <= window_end + LATENCY + 2)
+      @(posedge clk_dsp);
+    count = window_mismatches(window_words, window_start, window_end, 1'b1);
+    if (count != 0)
+      fail($sformatf("%s: %0d codes of slots %0d..%0d differ", window_what, count, window_start, window_end));
+    window_pending = 1'b0;
+  end
 
   // Capture helpers
 
@@ -702,6 +788,7 @@ module kalinite_dpd_tb;
     logic [63:0] word;
     for (int w = 0; w < 512; w++) begin
       word = {word_log[p + 2 * w + 1], word_log[p + 2 * w]};
+      cap_words[source][w] = word;
       for (int i = 0; i < 4; i++)
         if (source) begin
           cap_lb[0][4 * w + i] = int'($signed(word[8 * i +: 8]));
@@ -711,6 +798,32 @@ module kalinite_dpd_tb;
           cap_oc[1][4 * w + (i % 2) + 2 * (i / 2)] = int'($signed(word[32 * (i / 2) + 16 + 8 * (i % 2) +: 8]));
         end
     end
+  endtask
+
+  // Short readouts from every macro and across the wrap must repeat the words of a full readout.
+  // The first words of a readout are fetched on consecutive cycles, so a read one word off shows here.
+  task automatic readout_spots(input int count);
+    int id;
+    int r;
+    int first;
+    int words;
+    int w;
+    logic [63:0] word;
+    for (int i = 0; i < count; i++)
+      for (int source = 0; source < 2; source++) begin
+        first = (i % 5 == 4) ? 512 - 1 - random_below(3) : 128 * (i % 4) + random_below(124);
+        words = 2 + random_below(7);
+        issue(OP_READOUT, readout_payload(source[0], first, words), id);
+        expect_reply(id, ST_OK, 2 * words, r);
+        for (int k = 0; k < words; k++) begin
+          w = (first + k) % 512;
+          word = {word_log[rep_pos[r] + 2 * k + 1], word_log[rep_pos[r] + 2 * k]};
+          if (word != cap_words[source][w]) begin
+            fail($sformatf("READOUT source %0d from word %0d: word %0d is %016h, a full readout gave %016h", source, first, w, word, cap_words[source][w]));
+            break;
+          end
+        end
+      end
   endtask
 
   // Find the dac history index of the first captured output sample
@@ -753,11 +866,27 @@ module kalinite_dpd_tb;
 
   // Capture, read both sides back and find them in the dac history
   task automatic capture_check(input int parity, input bit aligned, output int output_base, output int loop_base);
+    check_parity = parity;
+    check_aligned = aligned;
+    check_pending = 1'b1;
+    wait (!check_pending);
+    output_base = check_output_base;
+    loop_base = check_loop_base;
+  endtask
+
+  always begin
+    wait (check_pending);
+    capture_check_steps(check_parity, check_aligned, check_output_base, check_loop_base);
+    check_pending = 1'b0;
+  end
+
+  task automatic capture_check_steps(input int parity, input bit aligned, output int output_base, output int loop_base);
     int accept;
     capture_start(parity, ST_OK, accept);
     capture_wait(accept);
     read_capture(1'b0);
     read_capture(1'b1);
+    readout_spots(5);
     output_base = locate_output();
     loop_base = locate_loopback();
     if (output_base < 0)
@@ -766,6 +895,11 @@ module kalinite_dpd_tb;
       fail("loopback capture is not a run of consecutive loopback samples");
     if (aligned && output_base != loop_base)
       fail($sformatf("capture pairs offset by %0d samples", loop_base - output_base));
+
+    // T is 128 samples past the output sample at acceptance, rounded down to a multiple of four,
+    // and acceptance comes at most eight cycles after the command slot
+    if (output_base >= 0 && (output_base - 2 * accept < 125 || output_base - 2 * accept > 144))
+      fail($sformatf("capture starts %0d samples after the CAPTURE slot's sample", output_base - 2 * accept));
     if (output_base >= 0) begin
       if (mod4_epoch != dsp_epoch) begin
         mod4_epoch = dsp_epoch;
@@ -908,6 +1042,11 @@ module kalinite_dpd_tb;
     run_vectors("swap", per_cycle);
   endtask
 
+  task automatic run_datapath();
+    real per_cycle;
+    run_vectors("datapath", per_cycle);
+  endtask
+
   // Vector case, then an access in the first accepted slot after a reset
   task automatic run_identity();
     real per_cycle;
@@ -975,6 +1114,36 @@ module kalinite_dpd_tb;
     reg_expect(REG_DROPS, 16'hFFFF, 16'd11, "DROPS after 19 reads");
     reg_write(REG_DROPS, 16'h0);
     reg_expect(REG_DROPS, 16'hFFFF, 16'd0, "DROPS after clearing");
+
+    phase("queue filled to the last word by replies of one and two words");
+    reg_write(REG_ERRORS, 16'h0007);
+    ready_mode = 0;
+    words_before = word_count;
+    for (int i = 0; i < 7; i++)
+      issue(OP_REG_READ, {REG_ID, 24'h0}, reads[i]);
+    issue(OP_REG_WRITE, {REG_DELAY, 8'h0, 16'h0456}, reads[7]);
+    issue(OP_STORE_READ, 32'h0, reads[8]);
+    issue(OP_STORE_LOW, 32'h0, reads[9]);
+    issue(4'hC, 32'h0, reads[10]);
+    issue(OP_REG_WRITE, {REG_DELAY, 8'h0, 16'h0789}, reads[11]);
+    wait_sent(reads[11]);
+    wait_cycles(20);
+    if (word_count != words_before)
+      fail("a word transferred while stat_ready was low");
+    ready_mode = 1;
+    for (int i = 0; i < 7; i++)
+      expect_reply(reads[i], ST_OK, 1, r);
+    expect_reply(reads[7], ST_OK, 0, r);
+    expect_reply(reads[9], ST_OK, 0, r);
+    wait_cycles(20);
+    if (rep_count != rep_read)
+      fail("a request that did not fit the queue got a reply");
+    rep_read = rep_count;
+    reg_expect(REG_DROPS, 16'hFFFF, 16'd3, "DROPS after filling the queue");
+    reg_expect(REG_DELAY, 16'hFFFF, 16'h0456, "DELAY after a dropped write");
+    reg_expect(REG_ERRORS, 16'h0007, 16'h0000, "ERRORS after a dropped BAD_OP");
+    reg_write(REG_DELAY, 16'h0123);
+    reg_write(REG_DROPS, 16'h0);
 
     phase("capture for the readout");
     capture_start(0, ST_OK, r);
@@ -1062,8 +1231,14 @@ module kalinite_dpd_tb;
     reg_expect(REG_ERRORS, 16'h0007, 16'h0002, "refused CAPTURE");
     command(OP_LEARN, 32'h0, ST_NOT_READY, r);
     reg_expect(REG_ERRORS, 16'h0007, 16'h0006, "refused LEARN");
-    reg_write(REG_ERRORS, 16'h0007);
-    reg_expect(REG_ERRORS, 16'h0007, 16'h0000, "ERRORS after clearing");
+    reg_write(REG_ERRORS, 16'h0000);
+    reg_expect(REG_ERRORS, 16'h0007, 16'h0006, "ERRORS after writing zeros");
+    reg_write(REG_ERRORS, 16'h0002);
+    reg_expect(REG_ERRORS, 16'h0007, 16'h0004, "ERRORS after clearing bit 1");
+    reg_write(REG_ERRORS, 16'hFFFB);
+    reg_expect(REG_ERRORS, 16'h0007, 16'h0004, "ERRORS after writing ones beside bit 2");
+    reg_write(REG_ERRORS, 16'h0004);
+    reg_expect(REG_ERRORS, 16'h0007, 16'h0000, "ERRORS after clearing bit 2");
     while (cycle < dsp_release_cycle + int'(10000.0 / (2.0 * half_dsp)))
       @(posedge clk_dsp);
     obs_hold_reset = 1'b0;
@@ -1150,6 +1325,7 @@ module kalinite_dpd_tb;
 
   task automatic run_reset_dsp();
     set_t set_b;
+    int ids [4];
     int output_base;
     int loop_base;
     int accept;
@@ -1177,7 +1353,19 @@ module kalinite_dpd_tb;
     set_coefficient(set_b, 12, -800);
     set_b[13] = 32'h0390_0320;
     write_set(5, set_b);
-    load_and_swap(5);
+    issue(OP_LOAD, 32'h5, ids[0]);
+    issue(OP_REG_READ, {REG_STATUS, 24'h0}, ids[1]);
+    issue(OP_SWAP, 32'h0, ids[2]);
+    issue(OP_REG_READ, {REG_STATUS, 24'h0}, ids[3]);
+    expect_reply(ids[0], ST_OK, 0, r);
+    expect_reply(ids[1], ST_OK, 1, r);
+    if (word_log[rep_pos[r]][1:0] != 2'b01)
+      fail($sformatf("STATUS %04h right after LOAD", word_log[rep_pos[r]][15:0]));
+    expect_reply(ids[2], ST_OK, 0, r);
+    expect_reply(ids[3], ST_OK, 1, r);
+    if (word_log[rep_pos[r]][1:0] != 2'b11)
+      fail($sformatf("STATUS %04h right after SWAP behind a load", word_log[rep_pos[r]][15:0]));
+    wait_status(16'h0003, 16'h0000, 400, 4, "load and swap");
     reg_expect(REG_STATUS, 16'hF800, 16'h5800, "active set 5");
     check_window(set_b, cycle + 8, cycle + 208, "set 5 active");
 
@@ -1190,7 +1378,7 @@ module kalinite_dpd_tb;
     if (cmd_cycle[id] != dsp_accept)
       fail("ID read was not in the first accepted slot");
     reg_expect(REG_STATUS, 16'h0980, 16'h0000, "STATUS after rst_dsp_n");
-    check_window(identity_set(), release_cycle + 8, release_cycle + 300, "identity after rst_dsp_n");
+    check_window(identity_set(), release_cycle, release_cycle + 300, "identity after rst_dsp_n");
 
     phase("reset while idle after a load, SWAP in the first cycle");
     command(OP_LOAD, 32'h5, ST_OK, r);
@@ -1204,7 +1392,7 @@ module kalinite_dpd_tb;
       fail("SWAP was not in the first accepted slot");
     wait_cycles(30);
     reg_expect(REG_STATUS, 16'h0803, 16'h0000, "identity active after SWAP");
-    check_window(identity_set(), release_cycle + 8, release_cycle + 300, "identity after reset and SWAP");
+    check_window(identity_set(), release_cycle, release_cycle + 300, "identity after reset and SWAP");
 
     phase("one-cycle rst_dsp_n in a capture");
     delay_value = 0;
@@ -1342,6 +1530,52 @@ module kalinite_dpd_tb;
     end
   endtask
 
+  // Write word 15 of the set until the learner is idle: the writes are refused SET_IN_USE in one
+  // unbroken stretch while the set is written back, and accepted before and after it
+  task automatic stream_writes_during_writeback(input int set_number, output logic [15:0] last_data);
+    int id;
+    int r;
+    int count;
+    int refused;
+    int stretches;
+    bit was_refused;
+    logic [15:0] status;
+    count = 0;
+    refused = 0;
+    stretches = 0;
+    was_refused = 1'b0;
+    last_data = 16'h0;
+    forever begin
+      issue(OP_STORE_WRITE, store_write_payload(set_number * 16 + 15, 16'(count)), id);
+      next_reply(r);
+      if (rep_hdr[r][31:28] != OP_STORE_WRITE || rep_hdr[r][10:0] != 0)
+        fail($sformatf("stream write reply %08h", rep_hdr[r]));
+      else if (rep_hdr[r][23:20] == 4'(ST_SET_IN_USE)) begin
+        refused++;
+        if (!was_refused)
+          stretches++;
+        was_refused = 1'b1;
+      end else if (rep_hdr[r][23:20] == 4'(ST_OK)) begin
+        last_data = 16'(count);
+        was_refused = 1'b0;
+      end else
+        fail($sformatf("stream write reply %08h", rep_hdr[r]));
+      count++;
+      if (count % 64 == 0) begin
+        read_status(status);
+        if (!status[3])
+          break;
+      end
+      if (count > 20000) begin
+        fail("learner busy after 20000 stream writes");
+        break;
+      end
+    end
+    $display("  %0d stream writes, %0d refused in %0d stretches", count, refused, stretches);
+    if (refused == 0 || stretches != 1 || was_refused)
+      fail("stream writes were not refused in one stretch during the write-back");
+  endtask
+
   task automatic wait_learner();
     wait_status(16'h0008, 16'h0000, 200000, 200, "learner");
   endtask
@@ -1387,6 +1621,8 @@ module kalinite_dpd_tb;
     int r;
     real ratio_before;
     real ratio_after;
+    logic [15:0] last_data;
+    logic [31:0] value;
 
     loop_mode = 1;
     sample_amplitude = 460;
@@ -1417,13 +1653,30 @@ module kalinite_dpd_tb;
     check_weights("first pass");
     check_store_set(7, start_set, "store after a pass without write-back");
 
-    phase("second pass with write-back");
-    command(OP_LEARN, 32'h0000_0017, ST_OK, r);
+    phase("LEARN_CLEAR, then a pass with mu 1 and decimation 32");
+    command(OP_LEARN_CLEAR, 32'h0, ST_OK, r);
+    reference_clear();
+    check_weights("LEARN_CLEAR after a pass");
+    reg_write(REG_LEARN_CTRL, 16'h0051);
+    reg_expect(REG_LEARN_CTRL, 16'h007F, 16'h0051, "LEARN_CTRL");
+    command(OP_LEARN, 32'h0000_0007, ST_OK, r);
     wait_learner();
+    reference_pass(1, 5);
+    check_weights("pass with decimation 32");
+    reg_write(REG_LEARN_CTRL, 16'h0040);
+
+    phase("second pass with write-back, stream writes to the set meanwhile");
+    command(OP_STORE_LOW, 32'h0000_5A5A, ST_OK, r);
+    command(OP_LEARN, 32'h0000_0017, ST_OK, r);
+    stream_writes_during_writeback(7, last_data);
     reference_pass(0, 4);
     check_weights("second pass");
     learned = reference_writeback(start_set);
+    learned[15] = {last_data, 16'h5A5A};
     check_store_set(7, learned, "write-back");
+    store_read(7 * 16 + 15, value);
+    if (value != learned[15])
+      fail($sformatf("word 15 of set 7 is %08h after the stream writes, expected %08h", value, learned[15]));
 
     phase("loop with the learned set");
     load_and_swap(7);
@@ -1434,6 +1687,118 @@ module kalinite_dpd_tb;
     $display("  cubic to linear ratio after learning %0.4f", ratio_after);
     if ((ratio_after < 0.0 ? -ratio_after : ratio_after) > 0.85 * (ratio_before < 0.0 ? -ratio_before : ratio_before))
       fail("cubic error of the loop did not fall");
+  endtask
+
+  // Registers, weights and STATUS after a clk_dsp reset
+  task automatic check_reset_values(input string what);
+    reg_expect(REG_ID, 16'hFFFF, 16'h4B40 + 16'(memory_taps), what);
+    reg_expect(REG_ERRORS, 16'hFFFF, 16'h0000, what);
+    reg_expect(REG_DROPS, 16'hFFFF, 16'h0000, what);
+    reg_expect(REG_DELAY, 16'hFFFF, 16'h0000, what);
+    reg_expect(REG_LEARN_CTRL, 16'hFFFF, 16'h0026, what);
+    reg_expect(REG_STATUS, 16'h099F, 16'h0000, what);
+    reference_clear();
+    check_weights(what);
+  endtask
+
+  // Start one pulse of rst_dsp_n and wait for the first accepted slot
+  task automatic pulse_dsp_reset(input int length);
+    dsp_pulse_left = length;
+    wait_cycles(1);
+    while (cycle <= dsp_accept)
+      @(posedge clk_dsp);
+    delay_value = 0;
+  endtask
+
+  task automatic run_resets();
+    set_t words;
+    int ids [24];
+    int accept;
+    int r;
+    int id;
+    int count;
+    int words_before;
+    logic [15:0] status;
+
+    start_run(4);
+    read_id();
+    wait_synchronized();
+
+    phase("rst_dsp_n with every register changed and replies queued");
+    reg_write(REG_DELAY, 16'h0ABC);
+    reg_write(REG_LEARN_CTRL, 16'h0013);
+    command(OP_LEARN, 32'h0, ST_NOT_READY, r);
+    command(4'hC, 32'h0, ST_BAD_OP, r);
+    reg_expect(REG_ERRORS, 16'h0007, 16'h0006, "ERRORS before the reset");
+    reg_expect(REG_STATUS, 16'h00C0, 16'h00C0, "STATUS before the reset");
+    ready_mode = 0;
+    for (int i = 0; i < 24; i++)
+      issue(OP_REG_READ, {REG_DELAY, 24'h0}, ids[i]);
+    wait_sent(ids[23]);
+    wait_cycles(10);
+    words_before = word_count;
+    pulse_dsp_reset(2);
+    ready_mode = 1;
+    wait_cycles(40);
+    if (word_count != words_before)
+      fail("replies queued before rst_dsp_n left after it");
+    rep_read = rep_count;
+    check_reset_values("after rst_dsp_n with replies queued");
+
+    phase("rst_dsp_n during a load with a swap waiting");
+    words = identity_set();
+    set_coefficient(words, 0, 2500);
+    set_coefficient(words, 9, 6000);
+    words[13] = 32'h0300_0500;
+    write_set(3, words);
+    issue(OP_LOAD, 32'h3, ids[0]);
+    issue(OP_SWAP, 32'h0, ids[1]);
+    expect_reply(ids[0], ST_OK, 0, r);
+    expect_reply(ids[1], ST_OK, 0, r);
+    pulse_dsp_reset(1);
+    reg_expect(REG_STATUS, 16'h0803, 16'h0000, "STATUS after rst_dsp_n in a load");
+    command(OP_SWAP, 32'h0, ST_OK, r);
+    wait_cycles(30);
+    reg_expect(REG_STATUS, 16'h0803, 16'h0000, "STATUS after a SWAP of the reset shadow");
+    check_window(identity_set(), dsp_accept, cycle + 100, "identity after rst_dsp_n in a load");
+    load_and_swap(3);
+    check_window(words, cycle + 8, cycle + 100, "set 3 after the reset");
+
+    phase("rst_dsp_n during a fit");
+    wait_synchronized();
+    capture_start(0, ST_OK, accept);
+    capture_wait(accept);
+    reg_write(REG_LEARN_CTRL, 16'h0072);
+    command(OP_LEARN, 32'h0000_0013, ST_OK, r);
+    wait_cycles(500);
+    reg_expect(REG_STATUS, 16'h0108, 16'h0108, "learner busy");
+    pulse_dsp_reset(1);
+    check_reset_values("after rst_dsp_n in a fit");
+    command(OP_LEARN, 32'h0, ST_NOT_READY, r);
+
+    phase("rst_dsp_n during a readout");
+    wait_synchronized();
+    capture_retry = 1'b1;
+    capture_start(1, ST_OK, accept);
+    capture_retry = 1'b0;
+    capture_wait(accept);
+    ready_mode = 2;
+    issue(OP_READOUT, readout_payload(1'b1, 0, 512), id);
+    while (!(in_burst && burst_seen >= 100))
+      @(posedge clk_dsp);
+    pulse_dsp_reset(1);
+    if (!in_burst)
+      fail("readout ended by itself");
+    in_burst = 1'b0;
+    data_left = 0;
+    rep_count++;
+    rep_read = rep_count;
+    words_before = word_count;
+    wait_cycles(20);
+    if (word_count != words_before)
+      fail("readout words after rst_dsp_n");
+    ready_mode = 1;
+    check_reset_values("after rst_dsp_n in a readout");
   endtask
 
   task automatic run_owners();
@@ -1478,9 +1843,13 @@ module kalinite_dpd_tb;
     issue(OP_CAPTURE, 32'h0, ids[0]);
     issue(OP_LEARN, 32'h0, ids[1]);
     issue(OP_READOUT, readout_payload(1'b1, 0, 4), ids[2]);
+    issue(OP_REG_READ, {REG_STATUS, 24'h0}, id);
     expect_reply(readout, ST_OK, 1024, r);
     for (int i = 0; i < 3; i++)
       expect_reply(ids[i], ST_BUSY, 0, r);
+    expect_reply(id, ST_OK, 1, r);
+    if ((word_log[rep_pos[r]] & 32'h011C) != 32'h0110)
+      fail($sformatf("STATUS %04h during a readout", word_log[rep_pos[r]][15:0]));
     ready_mode = 1;
     read_capture(1'b0);
     for (int t = 0; t < 2; t++)
@@ -1564,6 +1933,7 @@ module kalinite_dpd_tb;
     case (test_name)
       "workload": run_workload();
       "swap": run_swap();
+      "datapath": run_datapath();
       "identity": run_identity();
       "replies": run_replies();
       "capture": run_capture();
@@ -1571,6 +1941,7 @@ module kalinite_dpd_tb;
       "reset_dsp": run_reset_dsp();
       "learn": run_learn();
       "owners": run_owners();
+      "resets": run_resets();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
