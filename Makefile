@@ -1,0 +1,111 @@
+# Kalinite-DPD build
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+WORK_HOME ?= $(CURDIR)/build/kalinite_dpd
+FLOW_VARIANT ?= base
+NUM_CORES := 8
+
+# The platform resets DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+RESULTS := $(WORK_HOME)/results/asap7/kalinite_dpd/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/asap7/kalinite_dpd/$(FLOW_VARIANT)
+OPENROAD := openroad -exit -no_splash -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place cts route final gds check-floorplan check-floorplan-selftest check-place timing-place ci-place clean
+
+# Flow stages
+synth:
+	$(ORFS) synth
+floorplan:
+	$(ORFS) floorplan
+place:
+	$(ORFS) place
+cts:
+	$(ORFS) cts
+route:
+	$(ORFS) route
+final:
+	$(ORFS) finish
+gds:
+	$(ORFS) gds
+
+# Floorplan and scan targets on the placed database
+check-floorplan:
+	DESIGN_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check on a copy with one macro rotated, which must fail
+check-floorplan-selftest:
+	DESIGN_ODB=$(RESULTS)/3_place.odb PERTURB=rotate_macro $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(LOGS)/check_floorplan_selftest.log 2>&1; status=$$?; \
+		grep -E "FAIL" $(LOGS)/check_floorplan_selftest.log; \
+		if [ $$status -ne 0 ] && grep -q "FAIL .* is R180" $(LOGS)/check_floorplan_selftest.log; then \
+			echo "selftest: the rotated macro was caught"; \
+		else echo "selftest: the rotated macro was not caught"; exit 1; fi
+
+# Timing constraints, macros and supplies on the placed database, in each mode and in the flow's
+check-place:
+	@for mode in func shift flow; do \
+		case $$mode in \
+			func) sdc="constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc" ;; \
+			shift) sdc="constraints/kalinite_dpd_shift.sdc constraints/kalinite_dpd_scan.sdc" ;; \
+			flow) sdc="constraints/kalinite_dpd_flow.sdc" ;; \
+		esac; \
+		log=$(LOGS)/check_place_$$mode.log; \
+		FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/3_place.odb CHECK_MODE=$$mode CHECK_SDC="$$sdc" \
+			$(OPENROAD) -log $$log scripts/check_place.tcl > /dev/null; \
+		status=$$?; \
+		grep -E "^(Check|  ok|  FAIL|PASS|FAIL|Warning)" $$log; \
+		if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $$log; then \
+			echo "FAIL: a constraint matches nothing in $$mode"; exit 1; fi; \
+		if [ $$status -ne 0 ]; then exit 1; fi; \
+	done
+
+# Worst slack of each clock at SS on the placed database, in func mode
+timing-place:
+	FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/3_place.odb TIMING_CORNER=SS CHECK_MODE=func \
+		CHECK_SDC="constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc" \
+		$(OPENROAD) -log $(LOGS)/timing_place_func_ss.log scripts/report_place_timing.tcl
+
+# CI placement run
+ci-place: place
+	$(MAKE) check-place check-floorplan check-floorplan-selftest
+
+clean:
+	rm -rf $(WORK_HOME)/*/asap7/kalinite_dpd/$(FLOW_VARIANT)
+
+# Model, cases and bench
+.PHONY: model cases-check bench mutants function early ci ci-function ci-layout
+
+model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/closed_loop.py
+
+# Regenerate the vector cases and compare them with the committed ones
+cases-check:
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+	@echo "cases-check: committed cases equal the model's"
+
+bench:
+	signoff run signoff/kalinite_dpd.toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/kalinite_dpd.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
+
+# Constraints and taps on the placed database
+early:
+	signoff run signoff/kalinite_dpd.toml --early $(RESULTS)/3_place.odb
+
+# Continuous integration: the function checks beside the flow through placement
+ci-function: model cases-check function
+
+ci-layout: ci-place early
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
