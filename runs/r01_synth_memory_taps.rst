@@ -13,23 +13,28 @@ changed).
 
    * - MEMORY_TAPS
      - cells
-     - cell area (um2)
+     - chip area with macros (um2)
+     - standard-cell area (um2)
      - SLVT share
    * - 1
      - 55,955
      - 9,791
+     - 6,872
      - 21.5%
    * - 2 (plan)
      - 74,643
      - 12,485
+     - 9,566
      - not counted
    * - 3
      - 94,371
      - 14,472
+     - 11,553
      - 20.5%
 
-The plan expected about 50,000 placed cells and 7,500 um2 at two taps. The
-datapath came out larger: group A alone (shaper, coefficient bank and
+Yosys counts the 2,919 um2 of the nine macros in its chip area. The plan
+expected about 50,000 placed cells and 7,500 um2 of cells at two taps. The
+datapath came out larger in cells: group A alone (shaper, coefficient bank and
 predistorter) is about 58,600 cells at two taps with ABC mapping, because
 each memory tap adds three Booth multiply-adds per lane and tributary
 (twelve per tap). Placement adds repair buffers on top of the synthesis

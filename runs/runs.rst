@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow, named by its record where one exists.
+Slack is at SS with 5% OCV derates and the specification's uncertainty,
+ideal clocks and placement parasitics unless the stage says otherwise.
+Hold is the worst hold slack at SS in func mode. Overflow, DRC and routing
+columns stay empty until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS clk_dsp / clk_obs (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - result
+   * - r01 (MEMORY_TAPS = 2)
+     - 8b43557
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     -
+     -
+     - 9,566 (74,643 cells)
+     - too large, MEMORY_TAPS set to 1
+   * - r01 (MEMORY_TAPS = 1, 3)
+     - 8b43557
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     -
+     -
+     - 6,872 / 11,553
+     - one tap nearest 50,000 placed cells
+   * - r02
+     - bc43b1d
+     - detailed placement, 170 x 145 um
+     - +26.6 / +627.5
+     - 0
+     - +10.0
+     -
+     -
+     - 7,303 (53,548 cells)
+     - placed timing met, utilization 42.6%
