@@ -5,13 +5,21 @@ Kalinite-DPD design review
 The plan was reviewed before design work by reviewers who had no part in it and
 had only the requirements and the plan. Each finding below was shown with a
 failing case, and the plan was corrected as stated in its fix. A second review
-of the plan then worked five more cases through it (S1 to S5). All five held,
-and the specification now settles each of them.
+of the plan then worked five more cases through it (S1 to S5). All five held
+against the plan, and each was fixed in the specification before the RTL was
+written.
 
-A test named test=NAME is a run of the self-checking testbench, and a flow run
-is named by its stage. The RTL and the testbench are being written, so no test
-or run in these tables has been run yet. The State column marks bench tests as
-planned and flow runs and sign-off checks as not yet run.
+A test named test=NAME is a run of the self-checking testbench. All eleven
+runs (workload, swap, identity, datapath, replies, capture, reset_obs,
+reset_dsp, learn, owners and resets) passed in
+``signoff run --only lock,design,bench,mutants`` on commit f0695a2, which also
+caught 29 of 30 mutants and 19 of 20 control mutants. A flow run is named by
+its record in the runs table. The first synthesis (r01) and the first
+placement (r02) have run, and the clock tree, routing and sign-off have not.
+The State column marks a finding as passed when a run that exists covers it,
+and the Test or run column says where that run covers less than the test that
+the finding asked for. Checks that need a flow stage not yet reached are marked
+not yet run.
 
 
 Plan review
@@ -19,7 +27,7 @@ Plan review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 26 7 25 28 10
+   :widths: 4 24 7 23 30 12
 
    * - ID
      - Failing case
@@ -36,9 +44,12 @@ Plan review
      - Free-running sample counters per domain. The output capture starts at a
        start count T held under the request, the loopback capture at T + DELAY,
        whose low two bits shift the write path.
-     - test=capture: loop delay modulo 4, eight clk_obs phases, both slot
-       parities. All 2,048 pairs match, and repeated captures are identical.
-     - planned
+     - test=capture: loop delay stepped through the four residues modulo 4,
+       CAPTURE on both slot parities, three clk_obs phases. Every capture is
+       found in the output history, all 2,048 pairs match at the calibrated
+       delay, and the start keeps its residue modulo 4 until a reset. The run
+       uses three clk_obs phases, not eight.
+     - passed, three phases
    * - R2
      - At two taps the first new output uses x(n−1) shaped with the old taps,
        so a model written from the claim that no sample mixes two sets
@@ -46,9 +57,12 @@ Plan review
      - medium
      - The swap boundary is defined by slot, with the pipeline history not
        recomputed, and the model follows it.
-     - test=swap: sets that differ in every field, compared sample by sample
-       with the model.
-     - planned
+     - test=swap: three sets that differ from each other and from the
+       identity set in every field, compared sample by sample with the
+       model's vectors. At one tap the polynomial has no history, so the run
+       checks the FIR's history on raw inputs only. The model's own tests
+       check the boundary at one, two and three taps.
+     - passed, FIR history only
    * - R3
      - LOAD 6 and SWAP one slot later. The load needs about 18 cycles of the
        single port, but the strobe copied the FIR taps after 2 cycles and the
@@ -58,10 +72,13 @@ Plan review
      - One sequencer owns the port and the shadow bank, in the order stream,
        load, write-back. A swap waits for the load, and a load waits until the
        previous strobe has passed the last stage. A reset mid-load is defined.
-     - test=swap: SWAP from −20 to +20 cycles around a LOAD, stream writes and
-       a learner write during a load. test=reset_dsp: reset during each. Every
-       output matches one whole set.
-     - planned
+     - test=swap: SWAP from −20 to +20 cycles around a LOAD, stream writes
+       and reads that take port cycles from a load, and a write to the set
+       being loaded refused. test=owners: loads while the learner writes back.
+       test=resets: rst_dsp_n during a load with a swap waiting and during a
+       fit with write-back requested. Every output matches one whole set. A
+       reset inside the write-back itself is not aimed at.
+     - passed
    * - R4
      - Set B loaded, then rst_dsp_n while idle. The shadow bank's clock gate
        was closed, so its synchronous reset saw no edge, and a SWAP right after
@@ -69,8 +86,8 @@ Plan review
      - high
      - Every clock gate enable is ORed with its domain's synchronized reset.
      - test=reset_dsp: reset while idle after a LOAD, SWAP in the first slot
-       after reset, identity set expected.
-     - planned
+       after reset, identity set expected and checked over 300 slots.
+     - passed
    * - R5
      - With stat_ready low, more reads than the queue holds arrived on
        consecutive slots. Two replies vanished, and every later reply was
@@ -80,11 +97,12 @@ Plan review
      - Every reply has a header with type, tag, status and length, and replies
        never interleave. One 16-word queue, and a command whose reply does not
        fit is dropped whole and counted in DROPS.
-     - test=replies: reads beyond the queue depth with stat_ready low, then
-       released. A readout with 20 interleaved reads under random stat_ready
-       and one 5,000-cycle stall. Every reply once and in order, the readout
-       unbroken, DROPS right.
-     - planned
+     - test=replies: 19 reads with stat_ready low, of which 8 are answered
+       and 11 dropped and counted, then a queue filled to its last word. A
+       512-word readout under random stat_ready and one 5,000-cycle stall,
+       with 16 reads issued while it streams and 4 after it. Every reply once
+       and in order, the readout unbroken, DROPS right.
+     - passed
    * - R6
      - A CAPTURE during a fit overwrote output words that the learner had not
        read and collided with its reads on the single-port macros. A readout
@@ -92,9 +110,10 @@ Plan review
      - medium
      - Capture, learner and readout own the memories one at a time, and a
        conflicting command is refused with BUSY.
-     - test=owners: CAPTURE during a fit and during a readout is refused, and
-       both results are unchanged.
-     - planned
+     - test=owners: CAPTURE, LEARN and READOUT during a capture, a readout
+       and a fit are refused. The output capture is unchanged after the
+       refusals, and the fit writes back the expected set.
+     - passed
    * - R7
      - rst_obs_n for 8 clk_obs cycles at word 300 of 512. The clk_obs side
        restarted on the still-high request about 312 words late and
@@ -106,10 +125,14 @@ Plan review
        side aborts with ERRORS bit 0, which blocks the learner, and the
        clk_obs side aborts when the request falls. A new request waits for the
        acknowledge to fall and the other side to leave reset.
-     - test=reset_obs and test=reset_dsp: each reset alone at word 300, then a
-       CAPTURE in the first slot after. Error bit set where due, NOT_READY, no
-       learning, next capture aligned.
-     - planned
+     - test=reset_obs: rst_obs_n for 8 clk_obs cycles at word 300, CAPTURE
+       in the first slot after refused (BUSY or NOT_READY), ERRORS bit 0,
+       capture valid 0, LEARN refused with NOT_READY and ERRORS bit 2, next
+       capture aligned once DELAY is rewritten. test=reset_dsp: a one-cycle
+       rst_dsp_n at word 300 and another as a capture completes, CAPTURE
+       repeated from the first slot after, and the first accepted capture is
+       a clean window.
+     - passed
    * - R8
      - A 60 ps early SRAM clock tap is about 33 ps at FF, which leaves about
        12 ps against 50 ps macro hold and 10 ps uncertainty, so repair still
@@ -142,9 +165,11 @@ Plan review
      - high
      - 680 ps of LVT and RVT logic per stage, SLVT kept for repair, and the
        two spare cycles used where a stage cannot fit.
-     - Synthesis run and placement run, runs/ table: slack per stage at SS.
-       SLVT-share script.
-     - not yet run
+     - Placement run r02: clk_dsp setup met at SS with +26.6 ps of worst
+       slack (ideal clocks, placement parasitics), so every stage fits, and
+       14.4% SLVT cells. Slack after the clock tree and routing is not yet
+       run.
+     - passed at placement, routed not yet run
    * - R11
      - Registering all 17 rows of a 16 × 16 product left the second stage
        with 6 compressor levels and a 32-bit carry-propagate add (830 to
@@ -152,18 +177,20 @@ Plan review
      - high
      - The first stage reduces products and addend to two rows, and only those
        two rows are registered.
-     - Synthesis run, runs/ table: slack per stage and flop count against the
-       plan.
-     - not yet run
+     - Placement run r02: every stage meets setup at SS with at least
+       +26.6 ps, with 5,350 scan flops in the design. The synthesis run r01
+       was not timed. Slack after the clock tree and routing is not yet run.
+     - passed at placement, routed not yet run
    * - R12
      - 100.3 µm of macros and four 12 µm channels need 148 to 154 µm against
        an outline of 155 µm, and a rescale for area at 10% less cell area
        gave 145 µm.
      - medium
-     - The width is set by the macro row (at least 160 µm, 165 µm taken) and
-       the height by area.
-     - Placement run, runs/ table, and the floorplan check script in CI.
-     - not yet run
+     - The width is set by the macro row (at least 160 µm, 170 µm as built)
+       and the height by area.
+     - Placement run r02 at 170 × 145 µm: the floorplan check in CI passed
+       with four channels of 13.9 µm.
+     - passed at placement
    * - R13
      - The macros' fixed 17 mW draw more current at 0.63 V while 3% falls from
        21.0 to 18.9 mV, so a 2.5% pass at TT is 3.1% at SS.
@@ -191,7 +218,7 @@ Second review of the plan
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 12 28 18 8
+   :widths: 4 26 10 24 26 10
 
    * - ID
      - Case
@@ -211,9 +238,13 @@ Second review of the plan
        cnt_dsp through one handshake (STATUS bit 6). Any reset clears STATUS
        bits 6 and 7, CAPTURE is refused with NOT_READY until the counters are
        synchronized, and writing DELAY sets bit 7 again.
-     - test=capture with the resets released 10 µs apart in both orders.
-       test=reset_obs with an idle reset.
-     - planned
+     - test=capture: rst_obs_n released 10 µs after rst_dsp_n, CAPTURE and
+       LEARN refused with NOT_READY meanwhile, calibration invalid until
+       DELAY is written. Two idle clk_obs resets clear calibration valid
+       again. The opposite order is run only with short rst_dsp_n pulses
+       (test=reset_dsp, test=resets), and the idle reset is in test=capture,
+       not test=reset_obs.
+     - passed, one order at 10 µs
    * - S2
      - The output capture holds codes taken after the gain g, so the learner
        fits g times the chain, and the predistorter applies g again to what
@@ -223,9 +254,13 @@ Second review of the plan
      - Yes. The plan's learner fitted the chain alone.
      - The write-back multiplies a3 by g² and a5 by g⁴ with the destination
        set's gains, and the unscaled weights stay in the learner.
-     - test=learn, a closed loop with g = 0.5 and a cubic modulator model in
-       the bench.
-     - planned
+     - test=learn: one pass of the closed loop through a cubic modulator
+       model in the bench (y = 0.5x − 0.025x³) with gains of 0.5, the
+       gain-scaled write-back checked word for word, and the loop's cubic to
+       linear ratio below 0.85 of its start. model/closed_loop.py runs seven
+       passes in the model at two taps: the cubic term falls below a quarter
+       with the scaling and grows without it.
+     - passed
    * - S3
      - The learner had written three of six words of its result to set 3 when
        LOAD 3 arrived. The load had priority, read three new and three old
@@ -235,9 +270,13 @@ Second review of the plan
      - A load of a set whose write-back has begun waits for its last word, so
        a load returns the whole old or the whole new set. Stream writes to a
        set being loaded or written back are refused with SET_IN_USE.
-     - test=learn: LOAD of the destination set during and before the
-       write-back, and STORE_WRITE to it during the write-back.
-     - planned
+     - test=owners: LOAD of the set being written back, repeated through a
+       fit (117 loads in the passing run), each returning the whole old or
+       the whole new set, and STORE_WRITE to the loading set refused with
+       SET_IN_USE. test=learn: STORE_WRITE to the destination set refused
+       with SET_IN_USE in one stretch during the write-back and accepted
+       before and after it.
+     - passed
    * - S4
      - With set A in the shadow bank the host sent SWAP, LOAD B and SWAP on
        consecutive slots. The load waited for the first strobe, the second
@@ -247,9 +286,11 @@ Second review of the plan
      - A swap waits for every load received before it, started or not. One
        load and one swap may wait, and a further one is refused with BUSY.
        B is active from the 32nd slot after the first swap.
-     - test=swap: the three commands on consecutive slots, and a fourth that
-       finds the waiting place full.
-     - planned
+     - test=swap: SWAP, LOAD and SWAP on consecutive slots, then three LOADs
+       and two SWAPs on consecutive slots, where the third LOAD and the second
+       SWAP find the waiting place full. Codes and replies match the model's
+       vectors slot by slot.
+     - passed
    * - S5
      - cnt_dsp advances by 2 samples a cycle and cnt_obs by 4, so a start
        count T could be 2 modulo 4. With DELAY 8 and T = 102 the target 110
@@ -259,6 +300,8 @@ Second review of the plan
      - Yes. The plan fixed neither T modulo 4 nor the source of the shift.
      - T = (cnt_dsp + 128) & ~3. The loopback capture starts at the word that
        contains T + DELAY and shifts by (T + DELAY) & 3, which is DELAY & 3.
-     - test=capture: DELAY with each of the four residues, many captures for
-       each, identical alignment and no hang.
-     - planned
+     - test=capture: DELAY stepped through all four residues, CAPTURE on
+       both command parities, three clk_obs phases. Every capture completes,
+       aligned at the calibrated delay, with its start on one residue modulo
+       4. The run takes one capture per residue, not many.
+     - passed, one capture per residue

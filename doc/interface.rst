@@ -366,7 +366,7 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - ID
      - RO
      - 0x4B40 + MEMORY_TAPS
-     - 0x4B42 as built
+     - 0x4B41 as built (MEMORY_TAPS = 1)
    * - 0x01
      - STATUS
      - RO

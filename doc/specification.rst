@@ -58,7 +58,7 @@ Units
        saturation to 8 bits.
    * - coef_bank
      - Shadow and active registers for the 8 FIR taps, 2 × 3 × MEMORY_TAPS
-       polynomial coefficients and 2 gains (312 active flops at two taps).
+       polynomial coefficients and 2 gains (216 active flops at one tap).
    * - coef_store
      - The 256x32 SRAM with sixteen sets of 16 words, and the sequencer that
        owns its port and the shadow bank.
@@ -237,7 +237,7 @@ set. The banks hold only the fields used at the built MEMORY_TAPS.
 The swap strobe travels down the pipeline beside the slot from which the new
 set applies, and each coefficient group switches when that slot reaches the
 stage that uses it, from the FIR taps at stage 3 to the gains at stage 14.
-This also splits the fanout of about 300 active flops into groups by stage.
+This also splits the fanout of the 216 active flops into groups by stage.
 
 The swap boundary is defined by slots (review R2). A swap takes effect from a
 slot j. Every computation for a sample of slot j or later uses the new set at
@@ -250,7 +250,11 @@ History is not recomputed:
   x_in(n−1) to x_in(n−3) of earlier slots.
 
 The first MEMORY_TAPS − 1 samples of each tributary after the boundary
-therefore apply the new polynomial to samples shaped with the old taps.
+therefore apply the new polynomial to samples shaped with the old taps. At
+one tap, as built, the polynomial takes no earlier sample, so it has no
+history term and every sample of slot j is shaped and predistorted with the
+new set. The FIR still applies the new taps to the raw inputs of earlier
+slots.
 
 
 Coefficient store sequencer
@@ -570,11 +574,34 @@ the hold buffers of their inputs:
    * - Minimum width
      - 160.3
 
-The outline is 165 µm wide, and the spare 4.7 µm widens the channels. The
-height follows from the area. About 7,500 µm² of cells (after scan, clock tree
-and repair) and 2,919 µm² of macros (4 × 280.9 + 4 × 361.2 + 351.1) need
-10,419 / 0.56 = 18,605 µm² of core. With a core 159 µm wide that is 117 µm high,
-so the outline is about 165 × 123 µm.
+The outline is 170 µm wide with a core 167.8 µm wide, and the spare width
+makes the four channels 13.9 µm wide. The height follows from the measured
+area and replaces the plan's estimate. The first placement (run r02,
+*Placement at one memory tap, 170 x 145 um*) was made in a 170 × 145 µm
+outline (core 167.8 × 142.8 µm) and reached 42.6% utilization before the
+clock tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Placed area, run r02
+     - Value
+   * - Standard cells, with taps, scan flops and repair buffers
+     - 7,303 µm²
+   * - Macros (4 × 280.9 + 4 × 361.2 + 351.1)
+     - 2,919 µm²
+   * - Placed cells, without taps
+     - 53,548
+   * - Tap cells
+     - 3,052
+
+The clock tree and the repair after it are expected to add 10 to 15% to the
+cell area, which gives 8,030 to 8,400 µm² of cells. With the macros they need
+(10,950 to 11,320) / 0.56 = 19,560 to 20,210 µm² of core, a core 117 to
+120 µm high at its width of 167.8 µm. The outline for 56% is therefore about
+170 × 125 µm. It is set at RTL freeze, and until then the flow keeps the
+170 × 145 µm of run r02.
 
 ::
 
@@ -627,10 +654,51 @@ at their edges.
 Power grid and IR drop
 ======================
 
-Signals route on M1 to M7, and the flow routes from M2. Power uses M1
-followpin rails, M2 rails, M5 and M6 straps, and M8 and M9 straps with the
-supply pins on M9. Macro grids join the SRAMs' M4 supply pins from the M5
-straps. The M6 to M7 vias use a 0.34 µm cut pitch.
+Signals route on M1 to M7, and the flow routes from M2. The power grid is
+built as follows, with the supply pins of VDD and VSS on M9:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Layer
+     - Use
+     - Width (µm)
+     - Pitch (µm)
+   * - M1
+     - Followpin rails along every row
+     - 0.018
+     - 0.54
+   * - M2
+     - Followpin rails along every row
+     - 0.018
+     - 0.54
+   * - M5
+     - Straps
+     - 0.12
+     - 5.4
+   * - M6
+     - Straps
+     - 0.288
+     - 5.4
+   * - M7
+     - Straps
+     - 0.544
+     - 10.8
+   * - M8
+     - Straps
+     - 1.6
+     - 16
+   * - M9
+     - Straps and supply pins
+     - 1.6
+     - 16
+
+Vias join M1 to M2, M2 to M5 and each strap layer to the next. The M6 to M7
+cuts are set to a pitch of 0.34 × 0.08 µm and the M8 to M9 cuts to 0.114 µm,
+because the default via arrays break the V6 spacing rule and the wire rules
+in the GDS. Each macro has a grid of its own, which joins its M4 supply rails
+to the M5 straps above it.
 
 The static drop is judged at SS and must stay within 3% of each rail,
 0.03 × 0.63 V = 18.9 mV, fed at the M9 pins. The estimate is:
@@ -660,10 +728,11 @@ on top and is stated in the integration notes.
 Hold budget
 ===========
 
-Hold buffers may take at most 8% of the standard-cell area, 0.08 × 7,500 =
-600 µm². The fakeram views are typical-only, so the constraints derate them by
-10%, and their 50 ps hold at every corner is met by one hold buffer on each SRAM
-input (R8):
+Hold buffers may take at most 8% of the standard-cell area. At the placed area
+of run r02 that is 0.08 × 7,303 = 584 µm², and the budget grows with the cells
+that the tree and repair add. The fakeram views are typical-only, so the
+constraints derate them by 10%, and their 50 ps hold at every corner is met by
+one hold buffer on each SRAM input (R8):
 
 .. list-table::
    :header-rows: 1
@@ -674,10 +743,11 @@ input (R8):
    * - SRAM inputs: 4 × 80 (regfile, masks tied) + 4 × 73 + 42 = 654 pins
        at about 0.11 µm²
      - 70
-   * - Shift hops: about half of 7,000 hops at about 0.073 µm² (R14)
-     - 255
+   * - Shift hops: about half of the 5,350 hops of run r02 at about
+       0.073 µm² (R14)
+     - 195
    * - Left for ports and short paths at FF
-     - 275
+     - 319
 
 Repair runs at SS and FF together with about 15 ps of hold margin, and the
 project's own script checks TT hold. If the shift hops take more than planned,
@@ -687,9 +757,11 @@ the chain order is revisited after the clock tree.
 Sizing parameter
 ================
 
-MEMORY_TAPS sets the number of memory taps (2 as built, 1 to 3 accepted). It
-moves the size most, and leaves the throughput and the 16-cycle latency
-unchanged, because the tap sum of stage 13 takes up to three terms.
+MEMORY_TAPS sets the number of memory taps (1 to 3 accepted). It moves the
+size most, and leaves the throughput and the 16-cycle latency unchanged,
+because the tap sum of stage 13 takes up to three terms. Every rule of the
+arithmetic, the store, the learner and the write-back is defined for each
+value from 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -714,5 +786,32 @@ unchanged, because the tap sum of stage 13 takes up to three terms.
 
 The shaper's 16 and the gain's 4 multiplies are fixed. The store layout and the
 learner's weight registers always have room for three taps, and coefficients of
-taps at or above MEMORY_TAPS are stored but ignored. The value is confirmed
-from the first synthesis count, and the outline above is derived for 2.
+taps at or above MEMORY_TAPS are stored but ignored.
+
+The design is built at MEMORY_TAPS = 1, the top's default, and its ID register
+reads 0x4B41. The plan's value of 2 was replaced after the first synthesis
+(*First synthesis and the choice of MEMORY_TAPS*), which counted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - MEMORY_TAPS
+     - Synthesized cells
+     - Standard-cell area (µm²)
+   * - 1
+     - 55,955
+     - 6,872
+   * - 2
+     - 74,643
+     - 9,566
+   * - 3
+     - 94,371
+     - 11,553
+
+Placement adds repair buffers to the synthesized count, so one tap is the
+value nearest the planned 50,000 placed cells, and two and three taps are 50%
+and 90% over. The memory polynomial then has no memory term, and the swap
+boundary has no polynomial history (section Coefficient sets and the swap).
+The outline and the hold budget above are derived from the placement at one
+tap.

@@ -63,5 +63,5 @@ The project needs the sign-off command `signoff`, installed on the build machine
 
 - Two mutants survive the bench: `coef_store.sv:237` (the write-back grant inverted, which only starts a write-back one cycle earlier; the specification leaves write-back timing free, so no test at the ports can see it) and `packet_filter.sv:137` (a store-write pulse that loses its reset, blocked by the sequencer's own reset; the prover did not finish).
 - MEMORY_TAPS is 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst). The memory polynomial then has no memory term.
-- The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.77, a thin margin.
+- The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The outline of r02 gives 42.6% utilization before the tree; 56% needs about 170 x 125 um.
