@@ -4,9 +4,13 @@ include = "signoff/kalinite_dpd.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database that layout checks read; -D stage=3_place judges the placed one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/1_2_yosys.v"
-odb = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.odb"
+odb = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/$stage.odb"
 gds = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.gds"
 
 # Modes
@@ -49,3 +53,37 @@ reason = "scan flops are swapped in and the 16 chains stitched after global plac
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lock-up latch follows the last clk_obs flop of each chain, so a shift hop between the two clock trees holds"
+
+# Crossings between clk_dsp and clk_obs, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+modes = ["func"]
+reason = "the clk_dsp reset is asserted asynchronously at its port and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_obs_n"]
+modes = ["func"]
+reason = "the clk_obs reset is asserted asynchronously at its port and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_capture.dsp_running_q", "u_capture.obs_running_q"]
+modes = ["func"]
+reason = "each domain's reset state is synchronized into the other through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.cap_req_q", "u_capture.cap_ack_q", "u_capture.sync_req_q", "u_capture.sync_ack_q"]
+reason = "capture and counter-synchronization request and acknowledge levels through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.cap_x_q"]
+reason = "the loopback start count T + DELAY is held stable while the capture request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.sync_value_q"]
+reason = "the counter value V is held stable while the synchronization request is high"
