@@ -273,7 +273,9 @@ module kalinite_dpd_tb;
       end
     endcase
     next_stat_ready = ready;
-    if (ready && stat_valid)
+
+    // Take replies once reset has acted, since the port is unknown from power-up until then
+    if (ready && stat_valid && cycle >= dsp_assert_cycle + 3)
       take_word(stat_data);
 
     // Reset control
