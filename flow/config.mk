@@ -42,8 +42,8 @@ export SETUP_SLACK_MARGIN = 0
 
 # Floorplan, its width set by the south macro row and its height by 56% utilization after
 # scan, tree and repair at the synthesized size
-export DIE_AREA = 0 0 170 145
-export CORE_AREA = 1.08 1.08 168.92 143.94
+export DIE_AREA = 0 0 170 125
+export CORE_AREA = 1.08 1.08 168.92 123.94
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -62,7 +62,14 @@ export SCAN_CHAINS = 16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Clock tree and later stages
+# Clock tree from LVT buffers, on M5 and above. The hooks take the SRAM clock pins off before
+# the tree and join them to its leaves after, pad the clk_obs tree to the clk_dsp tree, and
+# repair timing at both corners once the SDC has been read again.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

@@ -50,3 +50,13 @@ columns stay empty until a run reaches global and detailed routing.
      -
      - 7,303 (53,548 cells)
      - placed timing met, utilization 42.6%
+   * - r03
+     - next commit after 6ac06f5
+     - detailed placement, 170 x 125 um
+     - +8.3 / +644.3
+     - 0
+     - +10.0
+     -
+     -
+     - 7,287 (53,508 cells)
+     - outline adopted, utilization 49.5%
