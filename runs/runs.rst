@@ -51,7 +51,7 @@ columns stay empty until a run reaches global and detailed routing.
      - 7,303 (53,548 cells)
      - placed timing met, utilization 42.6%
    * - r03
-     - next commit after 6ac06f5
+     - e4c2933
      - detailed placement, 170 x 125 um
      - +8.3 / +644.3
      - 0

@@ -2,30 +2,32 @@
 
 Kalinite-DPD is one slice of an adaptive transmit predistortion array, in ASAP7 at 1.125 GHz. It takes two 10-bit samples per clock on the I and Q tributaries of one polarization, shapes them with a 4-tap FIR, predistorts them with a real odd-order memory polynomial and drives four 8-bit DAC codes every cycle without stalls. A capture unit records 2,048 samples per tributary of its output and of the receive-side loopback, and a learner fits new coefficients from that pair by indirect learning with a decimated LMS update. Configuration rides the sample stream, and replies leave on a 32-bit status port. The block is implemented flat as `kalinite_dpd`, with nine fakeram macros.
 
-<img src="doc/images/placed.png" width="360" alt="placed kalinite_dpd, 170 x 145 um">
+<img src="doc/images/placed.png" width="360" alt="placed kalinite_dpd, 170 x 125 um">
 
-The picture is the placed database of run r02 (`scripts/layout_picture.tcl`).
+The picture is the placed database of run r03, 170 x 125 um, with the coefficient store at the north-west and the capture memories along the south edge (`scripts/layout_picture.tcl`).
 
 ## State
 
-The design is **not signed off**. The RTL, testbench, model, constraints and the flow through detailed placement are in place. The clock tree, routing, GDS and the full sign-off run have not been run yet. The bench figures come from commit f0695a2 and the placement figures from run r02 on commit bc43b1d, whose RTL is the same; see runs/runs.rst.
+The design is **not signed off**. The RTL, testbench, model, constraints and the flow through detailed placement are in place. The clock tree, routing, GDS and the full sign-off run have not been run yet. The bench and mutant figures come from commit 6ac06f5 and the placement figures from run r03 on commit e4c2933, whose RTL is the same; see runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_dsp setup at SS, placed, ideal clocks | WNS at least -44 ps (5% of 888.9 ps) | +26.6 ps | r02 |
-| clk_obs setup at SS, placed, ideal clocks | WNS at least -89 ps | +627.5 ps | r02 |
+| clk_dsp setup at SS, placed, ideal clocks | WNS at least -44 ps (5% of 888.9 ps) | +8.3 ps | r03 |
+| clk_obs setup at SS, placed, ideal clocks | WNS at least -89 ps | +644.3 ps | r03 |
 | clk_dsp and clk_obs met in both modes, routed | slack >= 0 at SS and FF | not yet run | |
-| throughput | 4 codes per cycle | 4.0 (`bench_samples_per_cycle`) | bench, f0695a2 |
-| latency, sample in to DAC out | at most 18 cycles | 16 (`bench_latency_cycles`) | bench, f0695a2 |
-| SLVT share of cells | at most 35% | 14.4% placed | r02 |
-| placed cells | about 50,000 | 53,548 (3,052 taps besides) | r02 |
+| throughput | 4 codes per cycle | 4.0 (`bench_samples_per_cycle`) | bench, 6ac06f5 |
+| latency, sample in to DAC out | at most 18 cycles | 16 (`bench_latency_cycles`) | bench, 6ac06f5 |
+| SLVT share of cells | at most 35% | 14.4% placed | r03 |
+| placed cells | about 50,000 | 53,508 (2,682 taps besides) | r03 |
+| utilization, cells, taps and macros over the core | 56% after tree and repair | 49.5% before the tree | r03 |
 | skew per domain, insertion delay | 80 ps, 350 ps | not yet run (no tree) | |
 | hold buffers | at most 8% of cell area | not yet run | |
 | hold at TT, both modes | met | not yet run | |
 | static IR drop per rail | within 3% | not yet run | |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | function, f0695a2 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | function, 6ac06f5 |
+| gate-level simulation, synthesized netlist | every run, random and all-ones starts | 11 of 11 runs | gatesim, 6ac06f5 |
 
-What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs, all passing), mutants, constraints for both modes, the floorplan, power grid, pin placement, scan insertion with 16 balanced chains and placement with timing met at SS. What is open: everything from the clock tree on, the outline for 56% utilization (fixed at RTL freeze), and the weaknesses listed below.
+What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs, all passing), mutants, constraints for both modes, the floorplan, power grid, pin placement, scan insertion with 16 balanced chains and placement with timing met at SS. What is open: everything from the clock tree on (signoff/pending lists each sign-off check that waits for it), the final outline (fixed at RTL freeze), and the weaknesses listed below.
 
 ## Tools
 
@@ -64,4 +66,5 @@ The project needs the sign-off command `signoff`, installed on the build machine
 - Two mutants survive the bench: `coef_store.sv:237` (the write-back grant inverted, which only starts a write-back one cycle earlier; the specification leaves write-back timing free, so no test at the ports can see it) and `packet_filter.sv:137` (a store-write pulse that loses its reset, blocked by the sequencer's own reset; the prover did not finish).
 - MEMORY_TAPS is 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst). The memory polynomial then has no memory term.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
-- The outline of r02 gives 42.6% utilization before the tree; 56% needs about 170 x 125 um.
+- The outline is 170 x 125 um (49.5% before the tree); its final height is set at RTL freeze from the area after the tree and repair.
+- The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
