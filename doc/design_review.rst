@@ -188,8 +188,8 @@ Plan review
      - medium
      - The width is set by the macro row (at least 160 µm, 170 µm as built)
        and the height by area.
-     - Placement run r02 at 170 × 145 µm: the floorplan check in CI passed
-       with four channels of 13.9 µm.
+     - Placement runs r02 (170 × 145 µm) and r03 (170 × 125 µm): the
+       floorplan check in CI passed with four channels of 13.9 µm.
      - passed at placement
    * - R13
      - The macros' fixed 17 mW draw more current at 0.63 V while 3% falls from

@@ -600,8 +600,9 @@ The clock tree and the repair after it are expected to add 10 to 15% to the
 cell area, which gives 8,030 to 8,400 µm² of cells. With the macros they need
 (10,950 to 11,320) / 0.56 = 19,560 to 20,210 µm² of core, a core 117 to
 120 µm high at its width of 167.8 µm. The outline for 56% is therefore about
-170 × 125 µm. It is set at RTL freeze, and until then the flow keeps the
-170 × 145 µm of run r02.
+170 × 125 µm. The flow now uses that outline: run r03 (*Placement at
+170 x 125 um*) placed the same netlist in it at 49.5% before the tree. The
+final height is set at RTL freeze from the area after the tree and repair.
 
 ::
 
