@@ -103,9 +103,15 @@ early:
 	signoff run signoff/kalinite_dpd.toml --early $(RESULTS)/3_place.odb
 
 # Continuous integration: the function checks beside the flow through placement
-ci-function: model cases-check function
+# Each half runs its steps in order; the two halves run side by side
+ci-function:
+	$(MAKE) model
+	$(MAKE) cases-check
+	$(MAKE) function
 
-ci-layout: ci-place early
+ci-layout:
+	$(MAKE) ci-place
+	$(MAKE) early
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout
