@@ -58,7 +58,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | flow/ | ORFS settings and the project's Tcl hooks |
 | scripts/ | the project's own checks and the layout picture |
 | signoff/ | the sign-off configuration and the locked limits |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and the record of each run that decided something |
 
 ## Known weaknesses
