@@ -115,3 +115,19 @@ ci-layout:
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout
+
+# Skew and insertion of both clock trees at SS and FF, in each mode, on the tree's database
+.PHONY: clock-tree clock-tree-selftest
+clock-tree:
+	FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_splash -threads 1 \
+		scripts/report_clock_tree.tcl > $(LOGS)/clock_tree.log 2>&1; status=$$?; \
+		cat $(LOGS)/clock_tree.log; exit $$status
+
+# The same report against a 10 ps skew limit, which must fail
+clock-tree-selftest:
+	FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/4_cts.odb SKEW_LIMIT_PS=10 openroad -exit -no_splash -threads 1 \
+		scripts/report_clock_tree.tcl > $(LOGS)/clock_tree_selftest.log 2>&1; status=$$?; \
+		grep -E "FAIL" $(LOGS)/clock_tree_selftest.log; \
+		if [ $$status -ne 0 ] && grep -q "FAIL .*skew .* within 10 ps" $(LOGS)/clock_tree_selftest.log; then \
+			echo "selftest: the tight skew limit was caught"; \
+		else echo "selftest: the tight skew limit was not caught"; exit 1; fi

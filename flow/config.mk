@@ -63,8 +63,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree from LVT buffers, on M5 and above. The hooks take the SRAM clock pins off before
-# the tree and join them to its leaves after, pad the clk_obs tree to the clk_dsp tree, and
-# repair timing at both corners once the SDC has been read again.
+# the tree and join them to its leaves after, feed both clock muxes side by side from buffers
+# at the clock ports, pad the clk_obs tree to the clk_dsp tree, and repair timing at both
+# corners once the SDC has been read again.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5

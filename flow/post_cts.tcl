@@ -1,4 +1,194 @@
-# Constraints and repair after the clock tree
+# Clock tree completion and repair after the tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source /opt/signoff/sdc.tcl
+
+# Find the leaf buffers of the ungated tree below a mux, as {buffer input_net}
+proc tree_leaves {root} {
+    set leaves {}
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set clocks_registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]] && ![string match clkload* [[$iterm getInst] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                set clocks_registers 1
+            }
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {$clocks_registers && $driver ne $root} {
+            lappend leaves [list $driver [[$driver findITerm A] getNet]]
+        }
+    }
+    return $leaves
+}
+
+# Join each SRAM clock pin to its register tree through a buffer of its own, driven from the
+# net that drives the nearest leaf buffer. The macro then sits at the leaves' depth, with the
+# flops, and adds no load to a leaf net.
+set index 0
+foreach record $::sram_clock_pins {
+    lassign $record macro_name pin_name root_name
+    set macro [$block findInst $macro_name]
+    set pin [$macro findITerm $pin_name]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach leaf [tree_leaves [$block findInst $root_name]] {
+        lassign [[lindex $leaf 0] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance {*}$leaf]
+        }
+    }
+    lassign $best distance leaf input_net
+    set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    # Place the buffer just outside the macro's pin edge
+    set macro_box [$macro getBBox]
+    set width [[$leaf getMaster] getWidth]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - 3 * $dbu - $width}]
+    } else {
+        set x [expr {[$macro_box xMax] + 3 * $dbu}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "Joined %s/%s to the tree beside %s, %.1f um from the pin" \
+        $macro_name $pin_name [$leaf getName] [expr {$distance / double($dbu)}]]
+    incr index
+}
+
+# Drive a clock port's feed from a clock buffer at the port, in place of any buffers that the
+# tree builder put on it
+proc feed_port {port_name loads} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port_net [[$block findBTerm $port_name] getNet]
+    set old {}
+    set nets [list $port_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend old $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match clkload* [$inst getName]]} {
+                lappend old $inst
+            }
+        }
+    }
+    foreach load $loads {
+        $load disconnect
+    }
+    foreach inst $old {
+        set output [lsearch -inline -all -not -exact [lmap iterm [$inst getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}] NULL]
+        odb::dbInst_destroy $inst
+        foreach net $output {
+            if {![llength [$net getITerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${port_name}_feed]
+    set feed [odb::dbNet_create $block ${port_name}_feed]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $feed
+    foreach load $loads {
+        $load connect $feed
+    }
+
+    # Place the buffer inside the die beside the port
+    set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+    set y [expr {min(max([$box yMin], [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Fed $port_name to [llength $loads] mux inputs from ${port_name}_feed, replacing [llength $old] buffers"
+}
+
+# Set the clk_obs mux beside the clk_dsp mux, so that one clk_scan net of equal length feeds both
+set dsp_mux [$block findInst u_dsp_clock_mux.u_mux]
+set obs_mux [$block findInst u_obs_clock_mux.u_mux]
+lassign [$dsp_mux getLocation] x y
+$obs_mux setOrient [$dsp_mux getOrient]
+$obs_mux setLocation [expr {$x + [[$dsp_mux getMaster] getWidth]}] $y
+feed_port clk_scan [list [$dsp_mux findITerm B1] [$obs_mux findITerm B1]]
+feed_port clk_dsp [list [$dsp_mux findITerm A1]]
+feed_port clk_obs [list [$obs_mux findITerm A1]]
+
+# Average the register clock pins' latencies, per domain, clock and corner
+proc mean_latencies {} {
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        set domain [lindex [lsearch -inline -all -not -exact [dict keys $latencies] clk_scan] 0]
+        dict for {clock corners} $latencies {
+            dict for {corner seconds} $corners {
+                dict lappend sums [list $domain $clock $corner] $seconds
+            }
+        }
+    }
+    return [dict map {key values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Time the tree with placement parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Pad the clk_obs tree behind its mux until clk_scan reaches its registers as late as the clk_dsp
+# tree's, within half a pad, so that shift paths between the trees need no hold repair. The pads
+# sit between the mux and the tree's root and so count in both modes. A pad adds about 22 ps at
+# SS, and each round inserts a few less than the gap asks for.
+set pad_cell BUFx12_ASAP7_75t_L
+set pads 0
+for {set round 0} {$round < 6} {incr round} {
+    set means [mean_latencies]
+    set gaps {}
+    foreach corner [lsort -unique [lmap key [dict keys $means] {lindex $key 2}]] {
+        set early [dict get $means [list clk_dsp clk_scan $corner]]
+        set late [dict get $means [list clk_obs clk_scan $corner]]
+        dict set gaps $corner [expr {($early - $late) * 1e12}]
+    }
+    puts "clk_obs tree ahead of the clk_dsp tree by [dict map {corner gap} $gaps {format %.1f $gap}] ps with $pads pads"
+    set gap [tcl::mathfunc::max {*}[dict values $gaps]]
+    if {$gap < 11} {
+        break
+    }
+    lassign [$obs_mux getLocation] x y
+    for {set count [expr {max(1, int($gap / 30))}]} {$count > 0} {incr count -1} {
+        insert_buffer -net [[[$obs_mux findITerm Y] getNet] getName] -buffer_cell $pad_cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name obs_clock_pad_$pads -net_name obs_clock_pad
+        incr pads
+    }
+    estimate_parasitics -placement
+}
+puts "Padded the clk_obs tree with $pads buffers"
+detailed_placement
 
 # Read the flow SDC again with the tree built, so that port budgets count from the registers'
 # mean clock arrival

@@ -60,3 +60,13 @@ columns stay empty until a run reaches global and detailed routing.
      -
      - 7,287 (53,508 cells)
      - outline adopted, utilization 49.5%
+   * - r04
+     - next commit
+     - clock tree and repair, 170 x 125 um
+     - +1.9 (both clocks, flow SDC)
+     - 0
+     - +12.6 at FF
+     -
+     -
+     - 7,634 (3,847 hold buffers, 3.7%)
+     - trees within 80 ps skew and 350 ps insertion
