@@ -61,7 +61,7 @@ columns stay empty until a run reaches global and detailed routing.
      - 7,287 (53,508 cells)
      - outline adopted, utilization 49.5%
    * - r04
-     - next commit
+     - df837d0
      - clock tree and repair, 170 x 125 um
      - +1.9 (both clocks, flow SDC)
      - 0
