@@ -8,7 +8,7 @@ The picture is the placed database of run r03, 170 x 125 um, with the coefficien
 
 ## State
 
-The design is **not signed off**. The RTL, testbench, model, constraints and the flow through detailed placement are in place. The clock tree, routing, GDS and the full sign-off run have not been run yet. The bench and mutant figures come from commit 6ac06f5 and the placement figures from run r03 on commit e4c2933, whose RTL is the same; see runs/runs.rst.
+The design is **not signed off**. The RTL, testbench, model, constraints and the flow through detailed placement are in place, and the clock-tree stage has run once (r04). Routing, GDS and the full sign-off run have not been run yet. The bench and mutant figures come from commit 6ac06f5 and the placement figures from run r03 on commit e4c2933, whose RTL is the same; see runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,14 +20,14 @@ The design is **not signed off**. The RTL, testbench, model, constraints and the
 | SLVT share of cells | at most 35% | 14.4% placed | r03 |
 | placed cells | about 50,000 | 53,508 (2,682 taps besides) | r03 |
 | utilization, cells, taps and macros over the core | 56% after tree and repair | 49.5% before the tree | r03 |
-| skew per domain, insertion delay | 80 ps, 350 ps | not yet run (no tree) | |
-| hold buffers | at most 8% of cell area | not yet run | |
+| skew per domain, insertion delay, SS, both modes | 80 ps, 350 ps | 37 ps, 348 ps (placement parasitics; shift mode is the worst) | r04 |
+| hold buffers | at most 8% of cell area | 3.7% (3,847 buffers, 280 um2, after the tree) | r04 |
 | hold at TT, both modes | met | not yet run | |
 | static IR drop per rail | within 3% | not yet run | |
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | function, 6ac06f5 |
 | gate-level simulation, synthesized netlist | every run, random and all-ones starts | 11 of 11 runs | gatesim, 6ac06f5 |
 
-What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs, all passing), mutants, constraints for both modes, the floorplan, power grid, pin placement, scan insertion with 16 balanced chains and placement with timing met at SS. What is open: everything from the clock tree on (signoff/pending lists each sign-off check that waits for it), the final outline (fixed at RTL freeze), and the weaknesses listed below.
+What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs, all passing), mutants, constraints for both modes, the floorplan, power grid, pin placement, scan insertion with 16 balanced chains and placement with timing met at SS. What is open: routing and everything after it (signoff/pending lists each sign-off check that waits for it), the final outline (fixed at RTL freeze), and the weaknesses listed below.
 
 ## Tools
 
