@@ -8,7 +8,7 @@ The picture is the placed database of run r03, 170 x 125 um, with the coefficien
 
 ## State
 
-The design is **not signed off**. The RTL, testbench, model, constraints and the flow through detailed placement are in place, and the clock-tree stage has run once (r04). Routing, GDS and the full sign-off run have not been run yet. The bench and mutant figures come from commit 6ac06f5 and the placement figures from run r03 on commit e4c2933, whose RTL is the same; see runs/runs.rst.
+The design is **not signed off**. The RTL, testbench, model, constraints and the flow through detailed placement are in place, and the clock-tree stage has run once (r04). Routing, GDS and the full sign-off run have not been run yet. The bench and mutant figures come from commit 6ac06f5 the placement figures from run r03 on commit e4c2933 and the clock-tree figures from run r04 on commit df837d0, all with the same RTL; see runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,6 +43,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make synth floorplan place` | the flow stages, into build/kalinite_dpd |
 | `make check-place check-floorplan check-floorplan-selftest` | constraints, macros, supplies, floorplan and scan targets on the placed database |
 | `make timing-place` | worst slack per clock at SS on the placed database |
+| `make cts`, `make clock-tree` | the clock-tree stage, and skew and insertion per tree, mode and corner on its database |
 
 `.ci/run` installs what CI needs and calls `make ci`. The layout half takes about 45 minutes on 8 threads, so CI runs for about that long.
 
