@@ -141,10 +141,13 @@ Plan review
      - high
      - SRAM clock pins stay balanced with the flops, and one hold buffer per
        SRAM input (about 70 µm²) is budgeted in the channels.
-     - Clock tree run, runs/ table: skew at SS over every sink including the
-       macro clock pins. Signoff timing hold at FF on the SRAM pins. Hold-area
-       script.
-     - not yet run
+     - Clock tree run r04: the 13 SRAM clock pins hang on leaves of their
+       register trees, and skew at SS over every sink including them is
+       36.9 ps (clk_dsp) and 23.1 ps (clk_obs). Hold at FF after repair is
+       +12.6 ps, with 3,847 hold buffers (3.7% of cell area). All on
+       placement parasitics. Signoff timing at FF on the routed SRAM pins is
+       not yet run.
+     - measured after the tree, routed not yet run
    * - R9
      - In shift, clk_scan reached the clk_obs sinks at about 265 ps and the
        clk_dsp sinks at about 385 ps, a skew of about 120 ps. Crossing paths
@@ -155,9 +158,12 @@ Plan review
        20 ps at SS and FF, with matched clk_scan feeds to both muxes and
        insertion counted through the mux. Crossing paths get ordinary hold
        repair, with no exception.
-     - Signoff timing in shift at SS and FF. TT hold script, and the skew and
-       insertion script per domain in both modes.
-     - not yet run
+     - Clock tree run r04 (``make clock-tree``): in shift at SS the clk_obs
+       tree's mean is 4.7 ps after the clk_dsp tree's (9.2 ps at FF), skew
+       over both trees is 38.6 ps and insertion at most 348.0 ps, on
+       placement parasitics. Shift hold at FF after repair is +14.8 ps.
+       Signoff timing in shift and the TT hold script are not yet run.
+     - measured after the tree, routed not yet run
    * - R10
      - 888.9 − 26.7 uncertainty − 88 clock-to-output − 21 setup, then the 5%
        derate and 20 ps of skew leave about 690 ps, so a stage filled to
@@ -209,8 +215,12 @@ Plan review
      - Chains are stitched in placement order, hop hold is counted in the
        hold-buffer budget, and the chain order is revisited after the tree if
        the count is high.
-     - Signoff timing in shift at FF after the clock tree. Hold-area script.
-     - not yet run
+     - Clock tree run r04: hold repair at FF covered the shift hops, and
+       shift hold at FF is +14.8 ps after it. All 3,847 hold buffers, hops and
+       SRAM inputs together, are 280.4 µm² (3.7% of cell area), against the
+       8% budget. Signoff timing in shift and the hold-area script are not yet
+       run.
+     - measured after the tree, routed not yet run
 
 
 Second review of the plan
