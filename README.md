@@ -45,7 +45,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make timing-place` | worst slack per clock at SS on the placed database |
 | `make cts`, `make clock-tree` | the clock-tree stage, and skew and insertion per tree, mode and corner on its database |
 
-`.ci/run` installs what CI needs and calls `make ci`. The layout half takes about 45 minutes on 8 threads, so CI runs for about that long.
+`.ci/run` installs what CI needs and calls `make ci`. The layout half takes about 40 minutes on 8 threads (39 minutes in a clean checkout of commit de7900a), so CI runs for about that long.
 
 ## Layout of the repository
 
