@@ -70,3 +70,13 @@ columns stay empty until a run reaches global and detailed routing.
      -
      - 7,634 (3,847 hold buffers, 3.7%)
      - trees within 80 ps skew and 350 ps insertion
+   * - r05
+     - 1edf5aa
+     - global route; detailed route stopped in its second pass
+     - +0.02 (flow SDC, global-route parasitics)
+     - 0
+     - +15.0 at FF
+     - 0
+     - 16,899 after the first pass, 5,249 at 80% of the second
+     - 115 more hold buffers
+     - global route clean; detailed route converging

@@ -8,7 +8,7 @@ The picture is the placed database of run r03, 170 x 125 um, with the coefficien
 
 ## State
 
-The design is **not signed off**. The RTL, testbench, model, constraints and the flow through detailed placement are in place, and the clock-tree stage has run once (r04). Routing, GDS and the full sign-off run have not been run yet. The bench and mutant figures come from commit 6ac06f5 the placement figures from run r03 on commit e4c2933 and the clock-tree figures from run r04 on commit df837d0, all with the same RTL; see runs/runs.rst.
+The design is **not signed off**. The RTL, testbench, model, constraints and the flow through detailed placement are in place, the clock-tree stage has run once (r04), and global routing once (r05, no overflow). Detailed routing was stopped in its second pass while converging, so there is no routed database, GDS or full sign-off run yet. The bench and mutant figures come from commit 6ac06f5 the placement figures from run r03 on commit e4c2933 and the clock-tree figures from run r04 on commit df837d0, all with the same RTL; see runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
