@@ -42,8 +42,8 @@ export SETUP_SLACK_MARGIN = 0
 
 # Floorplan, its width set by the south macro row and its height by 56% utilization after
 # scan, tree and repair at the synthesized size
-export DIE_AREA = 0 0 170 125
-export CORE_AREA = 1.08 1.08 168.92 123.94
+export DIE_AREA = 0 0 170 115
+export CORE_AREA = 1.08 1.08 168.92 113.94
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -68,9 +68,15 @@ export MAX_ROUTING_LAYER = M7
 # corners once the SDC has been read again.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The stock arguments, without the dummy loads that the builder takes from any threshold voltage
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -buf_list {$(CTS_BUF_LIST)}
 export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Global routing: keep pin-access layer M2 lighter, where the first routing run's markers were
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

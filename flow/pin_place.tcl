@@ -32,8 +32,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# West: samples, clk_dsp and its reset
-set_io_pin_constraint -region left:* -pin_names [get_ports {samp_data[*] samp_type clk_dsp rst_dsp_n}]
+# The clock muxes end up near the middle of the die, where the trees start. Run r04 had clk_scan
+# over 100 um from them, and 346 ps of insertion at SS in shift against 350: put clk_scan at the
+# middle of the north edge and clk_dsp at the middle of the west edge.
+set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
+set mid_x [expr {$die_width / 2}]
+set mid_y [expr {$die_height / 2}]
+set_io_pin_constraint -region top:[format %.2f [expr {$mid_x - 3}]]-[format %.2f [expr {$mid_x + 3}]] \
+    -pin_names [get_ports clk_scan]
+set_io_pin_constraint -region left:[format %.2f [expr {$mid_y - 3}]]-[format %.2f [expr {$mid_y + 3}]] \
+    -pin_names [get_ports clk_dsp]
+
+# West: samples and the clk_dsp reset
+set_io_pin_constraint -region left:* -pin_names [get_ports {samp_data[*] samp_type rst_dsp_n}]
 
 # East: DAC codes
 set_io_pin_constraint -region right:* -pin_names [get_ports {dac_code[*]}]
@@ -43,7 +55,7 @@ set_io_pin_constraint -region bottom:* -pin_names [get_ports {obs_data[*] clk_ob
 
 # North: status and scan
 set_io_pin_constraint -region top:* -pin_names \
-    [get_ports {stat_data[*] stat_valid stat_ready scan_in[*] scan_out[*] clk_scan scan_mode scan_en}]
+    [get_ports {stat_data[*] stat_valid stat_ready scan_in[*] scan_out[*] scan_mode scan_en}]
 
 set place_pins_args {}
 foreach span $excluded {

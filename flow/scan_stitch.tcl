@@ -184,9 +184,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 [$previous findITerm QN] connect $shift_net
             }
 
-            # Put a lock-up latch, open while the clk_obs flop's clock is low, before the first clk_dsp flop
+            # Put a lock-up latch, open while the clk_obs flop's clock is low, before the first clk_dsp
+            # flop. It stands beside the clk_obs flop whose clock it shares, so that its clock pin
+            # joins that flop's leaf; placed at the clk_dsp flop in run r04, its pin saw 62.8 ps of
+            # slew at TT against 60.
             if {[dict exists $obs_names [$previous getName]] && ![dict exists $obs_names [$inst getName]]} {
-                lassign [location $inst] x y
+                lassign [location $previous] x y
                 set latch [new_cell $block $latch_master "scan_lockup_$chain" $x $y]
                 [$latch findITerm D] connect $shift_net
                 [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
