@@ -96,7 +96,7 @@ bench:
 	signoff run signoff/kalinite_dpd.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/kalinite_dpd.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run signoff/kalinite_dpd.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # Constraints and taps on the placed database
 early:

@@ -87,3 +87,9 @@ reason = "the loopback start count T + DELAY is held stable while the capture re
 scheme = "qualified"
 from = ["u_capture.sync_value_q"]
 reason = "the counter value V is held stable while the synchronization request is high"
+
+# Code that no input reaches at MEMORY_TAPS = 1
+[[coverage.exclude]]
+module = "predistorter"
+text = ["if (total[21:19] != {3{total[21]}})"]
+reason = "at MEMORY_TAPS = 1 the stage-13 tap sum is one sign-extended 20-bit product, so bits 21 to 19 always agree and the condition is constant"

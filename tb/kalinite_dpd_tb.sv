@@ -1578,6 +1578,49 @@ module kalinite_dpd_tb;
       fail("stream writes were not refused in one stretch during the write-back");
   endtask
 
+  // Read words 4 to 12 of the set in bursts of nine consecutive slots until the learner is idle.
+  // Every read returns the old or the new word. A burst also holds the write-back off the port.
+  // The 18 reply words of a burst fit the 16-word queue only because the port drains one word a
+  // cycle meanwhile, so stat_ready must stay high; a dropped read fails on its tag.
+  task automatic store_reads_during_writeback(input int set_number, input set_t old_words, input set_t new_words);
+    int ids [9];
+    int r;
+    int start;
+    int reads;
+    int new_reads;
+    logic [31:0] payload;
+    logic [31:0] value;
+    logic [15:0] status;
+    start = cycle;
+    reads = 0;
+    new_reads = 0;
+    forever begin
+      for (int i = 0; i < 9; i++) begin
+        payload = '0;
+        payload[23:16] = 8'(set_number * 16 + 4 + i);
+        issue(OP_STORE_READ, payload, ids[i]);
+      end
+      for (int i = 0; i < 9; i++) begin
+        expect_reply(ids[i], ST_OK, 1, r);
+        value = word_log[rep_pos[r]];
+        reads++;
+        if (value != old_words[4 + i] && value != new_words[4 + i])
+          fail($sformatf("store word %0d of set %0d read %08h during the pass, old %08h, new %08h",
+                         4 + i, set_number, value, old_words[4 + i], new_words[4 + i]));
+        else if (value != old_words[4 + i])
+          new_reads++;
+      end
+      read_status(status);
+      if (!status[3])
+        break;
+      if (cycle - start > 20000) begin
+        fail("learner busy 20000 cycles into the store reads");
+        break;
+      end
+    end
+    $display("  %0d store reads during the pass, %0d returned new words", reads, new_reads);
+  endtask
+
   task automatic wait_learner();
     wait_status(16'h0008, 16'h0000, 200000, 200, "learner");
   endtask
@@ -1650,6 +1693,7 @@ module kalinite_dpd_tb;
     reference_clear();
     check_weights("after LEARN_CLEAR");
     command(OP_LEARN, 32'h0000_0007, ST_OK, r);
+    command(OP_LEARN_CLEAR, 32'h0, ST_BUSY, r);
     wait_learner();
     reference_pass(0, 4);
     check_weights("first pass");
@@ -1689,6 +1733,16 @@ module kalinite_dpd_tb;
     $display("  cubic to linear ratio after learning %0.4f", ratio_after);
     if ((ratio_after < 0.0 ? -ratio_after : ratio_after) > 0.85 * (ratio_before < 0.0 ? -ratio_before : ratio_before))
       fail("cubic error of the loop did not fall");
+
+    phase("third pass with write-back, store reads of the set meanwhile");
+    write_set(8, start_set);
+    reg_write(REG_LEARN_CTRL, 16'h0070);
+    command(OP_LEARN, 32'h0000_0018, ST_OK, r);
+    reference_pass(0, 7);
+    learned = reference_writeback(start_set);
+    store_reads_during_writeback(8, start_set, learned);
+    check_weights("third pass");
+    check_store_set(8, learned, "write-back under store reads");
   endtask
 
   // Registers, weights and STATUS after a clk_dsp reset
