@@ -78,5 +78,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Global routing: keep pin-access layer M2 lighter, where the first routing run's markers were
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
+# Stage reports: with clk_scan selected ahead of the registers' reference pins, the metrics'
+# reg-to-reg report_checks did not end at global route (run r06, over 5 minutes at six threads)
+export SKIP_REPORT_METRICS = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
