@@ -110,7 +110,7 @@ proc feed_port {port_name loads} {
             }
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${port_name}_feed]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${port_name}_feed_buffer]
     set feed [odb::dbNet_create $block ${port_name}_feed]
     $feed setSigType CLOCK
     [$buffer findITerm A] connect $port_net
@@ -126,7 +126,7 @@ proc feed_port {port_name loads} {
     set y [expr {min(max([$box yMin], [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "Fed $port_name to [llength $loads] mux inputs from ${port_name}_feed, replacing [llength $old] buffers"
+    puts "Fed $port_name to [llength $loads] mux inputs from ${port_name}_feed_buffer, replacing [llength $old] buffers"
 }
 
 # Set the clk_obs mux beside the clk_dsp mux, so that one clk_scan net of equal length feeds both

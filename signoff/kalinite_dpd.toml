@@ -4,14 +4,16 @@ include = "signoff/kalinite_dpd.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database that layout checks read; -D stage=3_place judges the placed one while working
+# The database that layout checks read; -D stage=3_place judges the placed one while working, and
+# -D variant=eco the timing ECO's
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
 synth = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/1_2_yosys.v"
-odb = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/$stage.odb"
-gds = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.gds"
+odb = "build/kalinite_dpd/results/asap7/kalinite_dpd/$variant/$stage.odb"
+gds = "build/kalinite_dpd/results/asap7/kalinite_dpd/$variant/6_final.gds"
 
 # Modes
 [[mode]]
