@@ -131,3 +131,19 @@ clock-tree-selftest:
 		if [ $$status -ne 0 ] && grep -q "FAIL .*skew .* within 10 ps" $(LOGS)/clock_tree_selftest.log; then \
 			echo "selftest: the tight skew limit was caught"; \
 		else echo "selftest: the tight skew limit was not caught"; exit 1; fi
+
+# Sign-off: the flow from the sources to GDS, the sign-off command in both modes at every corner,
+# then the project's own checks and the hand-off views. Each part runs even when one before it
+# fails, and the target fails when any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) synth floorplan place cts route final
+	@status=0; \
+	signoff run signoff/kalinite_dpd.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) views views-check || status=1; \
+	exit $$status
+
+# Hand-off views and the project's own checks
+include scripts/views.mk
+include scripts/checks.mk

@@ -41,6 +41,8 @@ if {[info exists ::env(CLOCK_TREE_PASS)]} {
     set_wire_rc -clock -layer M5
     if {[info exists ::env(DESIGN_SPEF_$corner)]} {
         read_spef $::env(DESIGN_SPEF_$corner)
+    } elseif {[info exists ::env(DESIGN_SPEF)]} {
+        read_spef $::env(DESIGN_SPEF)
     } else {
         estimate_parasitics -placement
     }
@@ -134,8 +136,40 @@ set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS)
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350}]
 set pad_limit [expr {[info exists ::env(PAD_LIMIT_PS)] ? $::env(PAD_LIMIT_PS) : 20}]
 
-# Start the four sessions side by side, one thread each
 puts "Clock trees of [file tail $::env(DESIGN_ODB)]"
+
+# Extract the parasitics of a routed database once, with the platform's rules, for all four
+# sessions. An unrouted one is timed on placement estimates.
+read_db $::env(DESIGN_ODB)
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set work [expr {[info exists ::env(CLOCK_TREE_WORK)] ? $::env(CLOCK_TREE_WORK) : "$project_dir/build/checks/clock_tree"}]
+    file mkdir $work
+    set ::env(DESIGN_SPEF) $work/[file rootname [file tail $::env(DESIGN_ODB)]].spef
+    puts "Extracting parasitics of the routed database into $::env(DESIGN_SPEF)"
+    define_process_corner -ext_model_index 0 X
+    if {[catch {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $::env(DESIGN_SPEF)
+    } message]} {
+        puts "FAIL clock-tree: cannot extract parasitics ($message)"
+        exit 1
+    }
+    set parasitics "extracted with rcx_patterns.rules"
+} elseif {[info exists ::env(DESIGN_SPEF_SS)] || [info exists ::env(DESIGN_SPEF)]} {
+    set parasitics "read from the given SPEF"
+} else {
+    set parasitics "estimated from placement, clock wires on M5"
+}
+puts "Parasitics $parasitics"
+
+# Start the four sessions side by side, one thread each
 set sessions {}
 foreach mode $modes {
     foreach corner $corners {
@@ -148,6 +182,8 @@ unset ::env(CLOCK_TREE_PASS)
 
 # Collect the tree lines, and keep each session's log for a failure
 set failures 0
+set checks 0
+set missed {}
 set trees {}
 foreach {pass channel} $sessions {
     set log [read $channel]
@@ -155,6 +191,7 @@ foreach {pass channel} $sessions {
         puts "FAIL session $pass ended with an error"
         puts [string range $log end-2000 end]
         incr failures
+        lappend missed "session $pass ended with an error"
         continue
     }
     foreach line [split $log \n] {
@@ -170,10 +207,12 @@ foreach {pass channel} $sessions {
 }
 
 proc verdict {ok what} {
-    global failures
+    global failures checks missed
     puts [format "  %-4s  %s" [expr {$ok ? "ok" : "FAIL"}] $what]
+    incr checks
     if {!$ok} {
         incr failures
+        lappend missed $what
     }
 }
 
@@ -197,6 +236,8 @@ puts ""
 
 # Check skew and insertion of each tree at SS, in both modes
 puts "Checks"
+set worst_skew 0.0
+set worst_insertion 0.0
 foreach mode $modes {
     foreach domain {dsp obs} {
         if {![dict exists $trees $mode SS $domain]} {
@@ -204,6 +245,8 @@ foreach mode $modes {
             continue
         }
         set tree [dict get $trees $mode SS $domain]
+        set worst_skew [expr {max($worst_skew, [dict get $tree skew])}]
+        set worst_insertion [expr {max($worst_insertion, [dict get $tree maximum])}]
         verdict [expr {[dict get $tree skew] <= $skew_limit}] \
             [format "%s SS %s skew %.1f ps within %s ps" $mode $domain [dict get $tree skew] $skew_limit]
         verdict [expr {[dict get $tree maximum] <= $insertion_limit}] \
@@ -231,7 +274,8 @@ foreach corner $corners {
 }
 
 if {$failures} {
-    puts "FAIL clock trees: $failures checks failed"
+    puts "FAIL clock-tree: $failures of $checks checks failed ([join $missed {; }]), parasitics $parasitics"
     exit 1
 }
-puts "PASS clock trees: skew within $skew_limit ps, insertion at most $insertion_limit ps, trees within $pad_limit ps"
+puts [format "PASS clock-tree: skew at most %.1f ps (limit %s), insertion at most %.1f ps (limit %s) at SS, trees within %s ps, parasitics %s" \
+    $worst_skew $skew_limit $worst_insertion $insertion_limit $pad_limit $parasitics]

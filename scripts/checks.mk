@@ -1,0 +1,111 @@
+# Project checks
+
+CHECK_ODB ?= $(RESULTS)/6_final.odb
+CHECK_LOGS ?= $(LOGS)
+CHECKS_DIR ?= build/checks
+CHECKS := scan-shift four-state utilization clock-tree slvt hold-buffers
+CHECK_OPENROAD = openroad -exit -no_splash -threads 1
+
+.PHONY: checks checks-selftest $(addprefix check-,$(CHECKS)) $(addsuffix -selftest,$(addprefix check-,$(CHECKS)))
+
+# Run a check with its output on the terminal and in its log, and exit with its status
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(2) 2>&1; echo $$? > $(CHECKS_DIR)/$(1).status; } | tee $(CHECKS_DIR)/$(1).log; \
+		exit `cat $(CHECKS_DIR)/$(1).status`
+endef
+
+# Run a check on a bad input, which passes only when the check fails with the expected line
+define run_selftest
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@{ $(2) 2>&1; echo $$? > $(CHECKS_DIR)/selftest/$(1).status; } | tee $(CHECKS_DIR)/selftest/$(1).log; \
+		if [ `cat $(CHECKS_DIR)/selftest/$(1).status` -ne 0 ] && grep -Eq "$(3)" $(CHECKS_DIR)/selftest/$(1).log; then \
+			echo "selftest $(1): the bad input was caught"; \
+		else echo "selftest $(1): the bad input was not caught for the expected reason"; exit 1; fi
+endef
+
+# Write a bad copy of the database for a selftest
+bad_database = FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(CHECKS_DIR)/selftest/$(1).odb BAD_FAULT=$(1) \
+	$(CHECK_OPENROAD) scripts/make_bad_database.tcl > $(CHECKS_DIR)/selftest/$(1)_database.log 2>&1 && 
+
+# Scan shift through every chain of the netlist
+check-scan-shift:
+	$(call run_check,scan-shift,python3 scripts/check_scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_DIR)/scan_shift)
+
+# The same with one SI cut and with one SI moved to another chain, both of which must fail chain 5
+check-scan-shift-selftest:
+	$(call run_selftest,scan-shift-cut,python3 scripts/check_scan_shift.py --odb $(CHECK_ODB) \
+		--work $(CHECKS_DIR)/selftest/scan_shift_cut --fault cut,^ +5 .*FAIL +trace: .* undriven; shift: output follows the input by no delay)
+	$(call run_selftest,scan-shift-move,python3 scripts/check_scan_shift.py --odb $(CHECK_ODB) \
+		--work $(CHECKS_DIR)/selftest/scan_shift_move --fault move,^ +5 .*FAIL +trace: starts at scan_in\[9\]; shift: output follows the input by no delay)
+
+# Control outputs of the RTL never unknown after reset, in Icarus
+check-four-state:
+	$(call run_check,four-state,python3 scripts/check_four_state.py --work $(CHECKS_DIR)/four_state)
+
+# The same on a copy of the RTL whose stat_valid register has no reset
+check-four-state-selftest:
+	$(call run_selftest,four-state,python3 scripts/check_four_state.py --work $(CHECKS_DIR)/selftest/four_state \
+		--fault lost_reset,^FAIL four-state: stat_valid is [xz])
+
+# Cells, taps and macros over the core
+check-utilization:
+	$(call run_check,utilization,CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_utilization.tcl)
+
+# The same on a copy with every standard cell doubled, and on a missing database
+check-utilization-selftest:
+	$(call run_selftest,utilization,$(call bad_database,crowd) CHECK_ODB=$(CHECKS_DIR)/selftest/crowd.odb \
+		$(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: [0-9.]+% of the core .* limit 60%)
+	$(call run_selftest,utilization-missing,CHECK_ODB=$(CHECKS_DIR)/selftest/missing.odb \
+		$(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: cannot read)
+
+# Skew and insertion of both trees, in func and shift, at SS and FF
+check-clock-tree:
+	$(call run_check,clock-tree,FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(CHECK_ODB) CLOCK_TREE_WORK=$(CHECKS_DIR)/clock_tree \
+		$(CHECK_OPENROAD) scripts/report_clock_tree.tcl)
+
+# The same on a copy with one clk_dsp register's clock delayed by ten buffers
+check-clock-tree-selftest:
+	$(call run_selftest,clock-tree,$(call bad_database,skew) FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(CHECKS_DIR)/selftest/skew.odb \
+		CLOCK_TREE_WORK=$(CHECKS_DIR)/selftest/clock_tree $(CHECK_OPENROAD) scripts/report_clock_tree.tcl,FAIL +[a-z]+ SS dsp skew .* within 80 ps)
+
+# SLVT share of the standard cells
+check-slvt:
+	$(call run_check,slvt,CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_slvt.tcl)
+
+# The same on a copy with every cell swapped to SLVT
+check-slvt-selftest:
+	$(call run_selftest,slvt,$(call bad_database,slvt) CHECK_ODB=$(CHECKS_DIR)/selftest/slvt.odb \
+		$(CHECK_OPENROAD) scripts/check_slvt.tcl,^FAIL slvt: .* are SLVT.* limit 35%)
+
+# Hold-buffer share of the standard-cell area
+check-hold-buffers:
+	$(call run_check,hold-buffers,CHECK_ODB=$(CHECK_ODB) CHECK_LOGS=$(CHECK_LOGS) $(CHECK_OPENROAD) scripts/check_hold_buffers.tcl)
+
+# The same on a copy with buffers of a fifth of the cell area added under hold-buffer names
+check-hold-buffers-selftest:
+	$(call run_selftest,hold-buffers,$(call bad_database,hold) CHECK_ODB=$(CHECKS_DIR)/selftest/hold.odb \
+		$(CHECK_OPENROAD) scripts/check_hold_buffers.tcl,^FAIL hold-buffers: .* limit 8%)
+
+# Every check, on past a failing one, then a table
+checks:
+	@mkdir -p $(CHECKS_DIR); failed=0; : > $(CHECKS_DIR)/summary.txt; \
+	for check in $(CHECKS); do \
+		echo "=== $$check on $(CHECK_ODB)"; start=`date +%s`; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check; status=$$?; \
+		line=`grep -E "^(PASS|FAIL) " $(CHECKS_DIR)/$$check.log 2>/dev/null | tail -n 1`; \
+		if [ $$status -eq 0 ] && echo "$$line" | grep -q "^PASS"; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+		printf "%-13s %-4s %6ss  %s\n" $$check $$verdict $$((`date +%s` - start)) "$${line:-no verdict line, see $(CHECKS_DIR)/$$check.log}" \
+			>> $(CHECKS_DIR)/summary.txt; \
+	done; \
+	echo; printf "%-13s %-4s %7s  %s\n" check mark time line; cat $(CHECKS_DIR)/summary.txt; exit $$failed
+
+# Every selftest, on past a failing one, then a table
+checks-selftest:
+	@mkdir -p $(CHECKS_DIR); failed=0; : > $(CHECKS_DIR)/selftest_summary.txt; \
+	for check in $(CHECKS); do \
+		echo "=== $$check selftest on $(CHECK_ODB)"; start=`date +%s`; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-selftest; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+		printf "%-13s %-4s %6ss\n" $$check $$verdict $$((`date +%s` - start)) >> $(CHECKS_DIR)/selftest_summary.txt; \
+	done; \
+	echo; printf "%-13s %-4s %7s\n" selftest mark time; cat $(CHECKS_DIR)/selftest_summary.txt; exit $$failed

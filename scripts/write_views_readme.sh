@@ -1,0 +1,106 @@
+#!/bin/sh
+# Hand-off views README
+
+set -e
+views_dir=$1
+odb=$2
+gds=$3
+flow_sdc=$4
+design=kalinite_dpd
+logs=$views_dir/logs
+
+# Collect the run time of each view from the session logs
+seconds() {
+    sed -n "s/^TIME $1 \([0-9.]*\) s$/\1/p" "$2" | tail -1
+}
+lef_time=$(seconds lef $logs/physical.log)
+netlist_time=$(seconds netlist $logs/physical.log)
+netlist_pg_time=$(seconds netlist_pg $logs/physical.log)
+spef_time=$(seconds spef $logs/physical.log)
+for corner in ss tt ff; do
+    eval "liberty_${corner}_time=\$(seconds liberty_$corner $logs/liberty_$corner.log)"
+    eval "liberty_${corner}_count=\$(grep -c '^Reading .*\\.lib' $logs/liberty_$corner.log || true)"
+done
+for value in "$lef_time" "$netlist_time" "$netlist_pg_time" "$spef_time" "$liberty_ss_time" "$liberty_tt_time" "$liberty_ff_time"; do
+    if [ -z "$value" ]; then
+        echo "views: a session log in $logs has no run time" >&2
+        exit 1
+    fi
+done
+spef_warnings=$(grep -c 'STA-1652' $logs/liberty_ss.log || true)
+spef_nets=$(sed -n 's/.*STA-1652.* pin \([^:]*\):.*/\1/p' $logs/liberty_ss.log | sort -u | tr '\n' ' ' | sed 's/ $//')
+removed=$(sed -n 's/^Writing .* without \([0-9]*\) physical-only masters$/\1/p' $logs/physical.log)
+
+echo "Writing $views_dir/README.txt"
+cat > $views_dir/README.txt <<EOF
+kalinite_dpd hand-off views
+===========================
+
+These are the views of the routed kalinite_dpd block for chip integration. They were written
+by 'make views' (scripts/views.mk with the Tcl scripts it names) from the database below, and
+each file is rewritten on every run.
+
+  Database   $odb
+  Written    $(date -u '+%Y-%m-%d %H:%M UTC') from a database dated $(date -u -r "$odb" '+%Y-%m-%d %H:%M UTC')
+
+Files
+-----
+
+  File                             How it was made
+  $design.gds                 Copy of $gds
+  $design.lef                 write_abstract_lef -bloat_occupied_layers. Every layer with a shape
+                                   (M1 to M9) is blocked over the whole block, so route around it
+                                   and join VDD and VSS at the M9 pins.
+  $design.v                   write_verilog without supply pins. The $removed masters with no
+                                   signal pin (fillers, decaps, taps) are left out.
+  ${design}_pg.v                write_verilog -include_pwr_gnd, with every instance
+  ${design}_ss.spef             extract_parasitics with the platform's rcx_patterns.rules, then write_spef
+  ${design}_tt.spef             Copy of the SS file
+  ${design}_ff.spef             Copy of the SS file
+  ${design}_ss.lib              write_timing_model at SS (the platform's WC libraries)
+  ${design}_tt.lib              write_timing_model at TT (TC libraries)
+  ${design}_ff.lib              write_timing_model at FF (BC libraries)
+  sdc/kalinite_dpd_func.sdc        Committed functional-mode constraints
+  sdc/kalinite_dpd_shift.sdc       Committed shift-mode constraints
+  sdc/kalinite_dpd_scan.sdc        Committed scan-port constraints, read after either mode's file
+  sdc/kalinite_dpd_flow_final.sdc  The flow's constraints as written with the final database ($flow_sdc)
+  model_sdc/                       The functional constraints as the Liberty models read them
+  logs/                            The openroad session logs
+
+The three SPEF files are equal, because the platform's extraction rules hold a single RC model.
+Use them at every corner.
+
+Each Liberty model was written in an openroad session of its own, with only that corner's cell
+libraries loaded ($liberty_ss_count, $liberty_tt_count and $liberty_ff_count files at SS, TT and FF, counting the three SRAM libraries).
+The session read the corner's SPEF and the functional-mode constraints (kalinite_dpd_func.sdc and
+kalinite_dpd_scan.sdc), and propagated the clocks. Note these points when you time the block:
+
+- The constraints were read without set_driving_cell, because write_timing_model would add the
+  clock port's driver to every arc. The SDC's derates, uncertainty and case analysis apply.
+- The SRAM libraries have a typical view only, so all three models time the SRAMs at TT.
+- clk_scan is stopped in functional mode, so the models hold no shift-mode timing. Time scan
+  shift with the netlist, the SPEF and the shift-mode SDC.
+- write_timing_model lists VDD and VSS as input pins of the cell.
+
+Reading the SPEF at SS, OpenSTA gave $spef_warnings STA-1652 warnings, each for a node of a net
+that shares its name with an instance (${spef_nets:-none}). It leaves those entries out.
+
+The mode SDC files source /opt/signoff/sdc.tcl, which must be present where you read them. The
+flow's final SDC stands alone, with clk_scan and the functional clocks together as the flow
+timed them.
+
+Run times
+---------
+
+  View                 Seconds
+  LEF                  $lef_time
+  Netlist              $netlist_time
+  Power netlist        $netlist_pg_time
+  SPEF                 $spef_time
+  Liberty SS           $liberty_ss_time
+  Liberty TT           $liberty_tt_time
+  Liberty FF           $liberty_ff_time
+
+'make views-check' reads the LEF and the Liberty models back and compares their pins with the
+netlists' top ports.
+EOF
