@@ -159,10 +159,12 @@ proc mean_latencies {} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Pad the clk_obs tree behind its mux until clk_scan reaches its registers as late as the clk_dsp
-# tree's, within half a pad, so that shift paths between the trees need no hold repair. The pads
-# sit between the mux and the tree's root and so count in both modes. A pad adds about 22 ps at
-# SS, and each round inserts a few less than the gap asks for.
+# Pad the clk_obs tree behind its mux until clk_scan reaches its registers about as late as the
+# clk_dsp tree's, so that shift paths between the trees need no hold repair. The pads sit between
+# the mux and the tree's root and so count in both modes. A pad adds about 22 ps at SS, and each
+# round inserts a few less than the gap asks for. Padding stops while the clk_obs tree is still
+# up to one pad ahead on placement parasitics: extracted after routing, run r06's clk_obs tree
+# came 13 ps later against the clk_dsp tree than estimated here (+21.9 ps at SS, against 20).
 set pad_cell BUFx12_ASAP7_75t_L
 set pads 0
 for {set round 0} {$round < 6} {incr round} {
@@ -175,7 +177,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
     puts "clk_obs tree ahead of the clk_dsp tree by [dict map {corner gap} $gaps {format %.1f $gap}] ps with $pads pads"
     set gap [tcl::mathfunc::max {*}[dict values $gaps]]
-    if {$gap < 11} {
+    if {$gap < 22} {
         break
     }
     lassign [$obs_mux getLocation] x y
