@@ -102,11 +102,12 @@ function:
 early:
 	signoff run signoff/kalinite_dpd.toml --early $(RESULTS)/3_place.odb
 
-# Continuous integration: the function checks beside the flow through placement
+# Continuous integration: the function checks, with the four-state run, beside the flow through placement
 # Each half runs its steps in order; the two halves run side by side
 ci-function:
 	$(MAKE) model
 	$(MAKE) cases-check
+	$(MAKE) check-four-state check-four-state-selftest
 	$(MAKE) function
 
 ci-layout:
