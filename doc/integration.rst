@@ -114,3 +114,39 @@ of them. scan_en is the shift enable and the test enable of every clock
 gate. The SRAM write enables are held off while scan_en is high, so a shift
 does not disturb the captures or the coefficient store. The first two
 stages of every synchronizer are not on a chain.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the routed slice into build/views, and
+``make views-check`` reads them back and compares their pins. Each Liberty
+model is written at one corner in a session of its own, from the
+functional-mode constraints without their driving cell, so the chip's own
+driver is not counted twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - kalinite_dpd.gds
+     - The SRAMs are fakeram abstracts with no layout.
+   * - Abstract
+     - kalinite_dpd.lef
+     - Every layer from M1 to M9 is blocked over the whole slice. Route
+       around it, and join VDD and VSS at the M9 pins.
+   * - Netlist
+     - kalinite_dpd.v, kalinite_dpd_pg.v
+     - Without and with supply pins.
+   * - Parasitics
+     - kalinite_dpd_ss.spef, _tt, _ff
+     - Equal, because the kit has one set of RC rules.
+   * - Timing
+     - kalinite_dpd_ss.lib, _tt, _ff
+     - The SRAM paths inside rest on their typical views at every corner,
+       so they are estimates.
+   * - Constraints
+     - sdc/
+     - The func, shift and scan-port SDC, and the flow's final SDC.

@@ -596,13 +596,27 @@ clock tree:
    * - Tap cells
      - 3,052
 
-The clock tree and the repair after it are expected to add 10 to 15% to the
-cell area, which gives 8,030 to 8,400 µm² of cells. With the macros they need
-(10,950 to 11,320) / 0.56 = 19,560 to 20,210 µm² of core, a core 117 to
-120 µm high at its width of 167.8 µm. The outline for 56% is therefore about
-170 × 125 µm. The flow now uses that outline: run r03 (*Placement at
-170 x 125 um*) placed the same netlist in it at 49.5% before the tree. The
-final height is set at RTL freeze from the area after the tree and repair.
+The clock tree and the repair after it were expected to add 10 to 15% to the
+cell area, and an outline of 170 × 125 µm was used for the next runs (run r03,
+*Placement at 170 x 125 um*, 49.5% before the tree). The tree and its repair
+(run r04, *Clock tree on the r03 placement*) then added 4.5%, to 7,634 µm² of
+cells with taps. With the macros they need (7,634 + 2,919) / 0.56 =
+18,845 µm² of core, 112.3 µm high at its width of 167.8 µm. The outline fixed
+at RTL freeze is therefore 170 × 115 µm, a core of 167.8 × 112.9 µm
+(18,942 µm², 418 rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Outline at RTL freeze
+     - Value
+   * - Die
+     - 170 × 115 µm, 19,550 µm²
+   * - Core
+     - 167.8 × 112.9 µm, 18,942 µm²
+   * - Utilization after routing, cells, taps and macros (run r06)
+     - 56.3%
 
 ::
 
@@ -646,6 +660,11 @@ up to M4. The pin sides are:
      - stat_data, stat_valid, stat_ready, clk_scan, scan_mode, scan_en,
        scan_in, scan_out (69)
      - 400 ps
+
+clk_scan stands within 3 µm of the middle of the north edge and clk_dsp within
+3 µm of the middle of the west edge, because the clock muxes and the roots of
+both trees sit near the middle of the die. In run r04 clk_scan lay over
+100 µm from them and insertion in shift reached 348 ps against 350 ps.
 
 The west input budget leaves about 440 ps from the pin to the input register
 (888.9 − 360 − 26.7 − 21 − 44.4), so the input and output registers are placed

@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow, named by its record where one exists.
 Slack is at SS with 5% OCV derates and the specification's uncertainty,
 ideal clocks and placement parasitics unless the stage says otherwise.
-Hold is the worst hold slack at SS in func mode. Overflow, DRC and routing
+Hold is the worst hold slack at SS in func mode, or the worst over both
+modes and all corners where the row says so. Overflow, DRC and routing
 columns stay empty until a run reaches global and detailed routing.
+Routed rows give sign-off's figures, on parasitics that it extracts.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +82,24 @@ columns stay empty until a run reaches global and detailed routing.
      - 16,899 after the first pass, 5,249 at 80% of the second
      - 115 more hold buffers
      - global route clean; detailed route converging
+   * - r06
+     - b7e4375
+     - GDS and full sign-off, 170 x 115 um
+     - +8.1 / met (worst of both modes and all corners)
+     - 0
+     - +9.8 (shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,663 (58,340 cells, 3,883 hold buffers)
+     - routed clean, timing met; netlist checks blocked by a cell and a net
+       of one name
+   * - r07
+     - b91b5bc
+     - stopped at global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - replaced by r08, which also changes the clk_obs padding
