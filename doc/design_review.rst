@@ -11,15 +11,14 @@ written.
 
 A test named test=NAME is a run of the self-checking testbench. All eleven
 runs (workload, swap, identity, datapath, replies, capture, reset_obs,
-reset_dsp, learn, owners and resets) passed in
-``signoff run --only lock,design,bench,mutants`` on commit f0695a2, which also
-caught 29 of 30 mutants and 19 of 20 control mutants. A flow run is named by
-its record in the runs table. The first synthesis (r01) and the first
-placement (r02) have run, and the clock tree, routing and sign-off have not.
-The State column marks a finding as passed when a run that exists covers it,
-and the Test or run column says where that run covers less than the test that
-the finding asked for. Checks that need a flow stage not yet reached are marked
-not yet run.
+reset_dsp, learn, owners and resets) passed in the full sign-off of run r08,
+on the RTL and on the synthesized and final netlists, which also caught 29 of
+30 mutants and 19 of 20 control mutants. A flow run is named by its record in
+the runs table, and routed figures come from sign-off on run r08's database
+(extracted parasitics, 5% OCV) or from ``make checks`` on it. The State column
+marks a finding as passed when a run that exists covers it, and the Test or
+run column says where that run covers less than the test that the finding
+asked for.
 
 
 Plan review
@@ -141,13 +140,13 @@ Plan review
      - high
      - SRAM clock pins stay balanced with the flops, and one hold buffer per
        SRAM input (about 70 µm²) is budgeted in the channels.
-     - Clock tree run r04: the 13 SRAM clock pins hang on leaves of their
-       register trees, and skew at SS over every sink including them is
-       36.9 ps (clk_dsp) and 23.1 ps (clk_obs). Hold at FF after repair is
-       +12.6 ps, with 3,847 hold buffers (3.7% of cell area). All on
-       placement parasitics. Signoff timing at FF on the routed SRAM pins is
-       not yet run.
-     - measured after the tree, routed not yet run
+     - Run r08: the 13 SRAM clock pins hang on leaves of their register
+       trees. Routed and extracted, skew at SS over every sink including them
+       is at most 40.4 ps per domain (``make checks``). Hold at FF in func
+       mode is +10.5 ps over all endpoints, and the worst SRAM input
+       (``u_capture.g_bank[2].u_capture_ram.u_ram``, run r06) held by
+       +11.4 ps. The 3,856 hold buffers are 3.67% of cell area.
+     - passed
    * - R9
      - In shift, clk_scan reached the clk_obs sinks at about 265 ps and the
        clk_dsp sinks at about 385 ps, a skew of about 120 ps. Crossing paths
@@ -158,12 +157,13 @@ Plan review
        20 ps at SS and FF, with matched clk_scan feeds to both muxes and
        insertion counted through the mux. Crossing paths get ordinary hold
        repair, with no exception.
-     - Clock tree run r04 (``make clock-tree``): in shift at SS the clk_obs
-       tree's mean is 4.7 ps after the clk_dsp tree's (9.2 ps at FF), skew
-       over both trees is 38.6 ps and insertion at most 348.0 ps, on
-       placement parasitics. Shift hold at FF after repair is +14.8 ps.
-       Signoff timing in shift and the TT hold script are not yet run.
-     - measured after the tree, routed not yet run
+     - Run r08, routed and extracted (``make checks``): in shift the two
+       trees' means are within 20 ps at SS and FF, skew is at most 40.4 ps
+       and insertion at most 298.9 ps from the port through the mux. Run r06
+       missed the match by 1.9 ps (+21.9 ps at SS) with six pads, and r08
+       stops one pad earlier. Sign-off hold in shift, with no exception on
+       the crossings: +16.0 ps at SS, +10.4 ps at TT, +7.6 ps at FF.
+     - passed
    * - R10
      - 888.9 − 26.7 uncertainty − 88 clock-to-output − 21 setup, then the 5%
        derate and 20 ps of skew leave about 690 ps, so a stage filled to
@@ -171,11 +171,10 @@ Plan review
      - high
      - 680 ps of LVT and RVT logic per stage, SLVT kept for repair, and the
        two spare cycles used where a stage cannot fit.
-     - Placement run r02: clk_dsp setup met at SS with +26.6 ps of worst
-       slack (ideal clocks, placement parasitics), so every stage fits, and
-       14.4% SLVT cells. Slack after the clock tree and routing is not yet
-       run.
-     - passed at placement, routed not yet run
+     - Run r08 sign-off: clk_dsp setup met at SS with +6.4 ps, the worst
+       path being the shaper's Booth rows and carry-save tree, and 13.4% SLVT
+       cells. Placement (r02) had +26.6 ps with ideal clocks.
+     - passed, 6.4 ps to spare
    * - R11
      - Registering all 17 rows of a 16 × 16 product left the second stage
        with 6 compressor levels and a 32-bit carry-propagate add (830 to
@@ -183,10 +182,10 @@ Plan review
      - high
      - The first stage reduces products and addend to two rows, and only those
        two rows are registered.
-     - Placement run r02: every stage meets setup at SS with at least
-       +26.6 ps, with 5,350 scan flops in the design. The synthesis run r01
-       was not timed. Slack after the clock tree and routing is not yet run.
-     - passed at placement, routed not yet run
+     - Run r08 sign-off: every stage meets setup at SS, with at least
+       +6.4 ps, with 5,350 scan flops in the design. The learner's
+       multiply-add stages are not among the worst paths.
+     - passed
    * - R12
      - 100.3 µm of macros and four 12 µm channels need 148 to 154 µm against
        an outline of 155 µm, and a rescale for area at 10% less cell area
@@ -194,9 +193,10 @@ Plan review
      - medium
      - The width is set by the macro row (at least 160 µm, 170 µm as built)
        and the height by area.
-     - Placement runs r02 (170 × 145 µm) and r03 (170 × 125 µm): the
-       floorplan check in CI passed with four channels of 13.9 µm.
-     - passed at placement
+     - Placement runs r02 (170 × 145 µm) and r03 (170 × 125 µm), and the
+       routed runs r06 and r08 at the frozen 170 × 115 µm: four channels of
+       13.9 µm, no global-route overflow and no router marker.
+     - passed
    * - R13
      - The macros' fixed 17 mW draw more current at 0.63 V while 3% falls from
        21.0 to 18.9 mV, so a 2.5% pass at TT is 3.1% at SS.
@@ -205,8 +205,9 @@ Plan review
        for the chip grid is not taken, because the 3% is the slice's own at
        its pins, and the integration notes state that the chip grid's drop
        comes on top.
-     - Signoff IR at SS for VDD and VSS.
-     - not yet run
+     - Run r08 sign-off, static IR at SS with the stated SRAM power: 2.50%
+       on VDD and 2.55% on VSS.
+     - passed
    * - R14
      - SDFHx1 at FF gives about 32 ps clock-to-output into SI against 4 to 6 ps
        hold and 10 ps uncertainty, so hops with a later capture clock need
@@ -215,12 +216,11 @@ Plan review
      - Chains are stitched in placement order, hop hold is counted in the
        hold-buffer budget, and the chain order is revisited after the tree if
        the count is high.
-     - Clock tree run r04: hold repair at FF covered the shift hops, and
-       shift hold at FF is +14.8 ps after it. All 3,847 hold buffers, hops and
-       SRAM inputs together, are 280.4 µm² (3.7% of cell area), against the
-       8% budget. Signoff timing in shift and the hold-area script are not yet
-       run.
-     - measured after the tree, routed not yet run
+     - Run r08: hold repair at SS and FF covered the shift hops, and
+       sign-off hold in shift is +7.6 ps at FF and +10.4 ps at TT. All 3,856
+       hold buffers, hops and SRAM inputs together, are 281.1 µm² (3.67% of
+       cell area, ``make checks``), against the 8% budget.
+     - passed
 
 
 Second review of the plan

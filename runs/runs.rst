@@ -103,3 +103,14 @@ Routed rows give sign-off's figures, on parasitics that it extracts.
      -
      -
      - replaced by r08, which also changes the clk_obs padding
+   * - r08
+     - 672c344
+     - GDS and full sign-off, 170 x 115 um
+     - +6.4 / met (worst of both modes and all corners)
+     - 0
+     - +7.6 (shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,661 (58,312 cells, 3,856 hold buffers)
+     - every sign-off check passed once two recoded register arrays were
+       listed for the rtl check

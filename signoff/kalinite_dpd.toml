@@ -95,3 +95,8 @@ reason = "the counter value V is held stable while the synchronization request i
 module = "predistorter"
 text = ["if (total[21:19] != {3{total[21]}})"]
 reason = "at MEMORY_TAPS = 1 the stage-13 tap sum is one sign-extended 20-bit product, so bits 21 to 19 always agree and the condition is constant"
+
+# Register arrays that synthesis recodes
+[[retimed]]
+registers = ["u_packet_filter.queue*", "u_learner.fetch_dest*"]
+reason = "synthesis reads the reply queue and the learner's fetch_dest pipeline as memories, merges their write ports into wide words and maps them to registers with other bit names (queue[1][0] is not the RTL's queue[1][0])"
