@@ -10,7 +10,7 @@ The picture is the routed database of run r08, 170 x 115 um, with the coefficien
 
 `signoff run signoff/kalinite_dpd.toml` gives **SIGNOFF PASS** on the routed database and GDS of run r08 (28 checks passed, five not applicable), and the project's own checks (`make checks`) all pass on it. The database was built by the committed flow at commit 672c344, from synthesis to GDS, with the RTL of commit c45127a; the sign-off configuration gained one [[retimed]] entry after that run (runs/r08_signoff.rst). The stages were run one by one, and the tree and later stages in a flow-variant folder that was then moved to the base one; `make signoff` has not yet been run in one piece from a clean checkout. The design is flat, so there is no timing step across levels.
 
-RTL freeze is declared at this commit: the RTL is that of commit c45127a, and no run called for a change to it (the worst setup path, the shaper's Booth rows into its carry-save tree, met at SS in runs r06 and r08). The outline is fixed at 170 x 115 um (die 19,550 um2, core 167.8 x 112.9 um), sized for 56% utilization from run r04's area after the tree and repair, with the width set by the south macro row. From here an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit d565839: the RTL is that of commit c45127a, and no run called for a change to it (the worst setup path, the shaper's Booth rows into its carry-save tree, met at SS in runs r06 and r08). The outline is fixed at 170 x 115 um (die 19,550 um2, core 167.8 x 112.9 um), sized for 56% utilization from run r04's area after the tree and repair, with the width set by the south macro row. From here an RTL change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
