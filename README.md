@@ -53,7 +53,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make checks`, `make checks-selftest` | the project's own checks on the final database (scan shift through every chain, four-state run, utilization, skew and insertion per domain and mode, SLVT share, hold-buffer area), and each one on a bad input |
 | `make views`, `make views-check` | the hand-off views in build/views (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC), read back and compared |
 
-`.ci/run` installs what CI needs and calls `make ci`. The layout half takes about 40 minutes on 8 threads (39 minutes in a clean checkout of commit de7900a), so CI runs for about that long.
+`.ci/run` installs what CI needs and calls `make ci`. It took 13 minutes in a clean checkout of commit d565839 with an empty HOME, its function and layout halves running side by side.
 
 ## Layout of the repository
 
@@ -83,4 +83,3 @@ The project needs the sign-off command `signoff`, installed on the build machine
 - The SRAMs have typical-only timing views, so every path that touches them is an estimate at SS and FF (sign-off derates them by 10%).
 - Hold at TT is taken from sign-off's slack check, which times each mode at TT on its own extraction; the project keeps no separate TT timing script, since it would repeat that check.
 - The scan-shift check is a zero-delay simulation; shift timing rests on sign-off's shift mode.
-- CI takes about 40 minutes, most of it synthesis and placement, against an aim of 20.
