@@ -75,18 +75,36 @@ nothing failed any longer, which were then removed.
    * - func SS setup
      - u_dsp_reset_sync.rst
      - u_predistorter.tributary[1].shaper.sum_rows[60]
-   * - func FF hold
-     - u_packet_filter.payload[14]
-     - u_packet_filter.staging[14]
+   * - func SS hold
+     - u_predistorter.bank.shadow_fir[51]
+     - u_learner.u_multiply_add.stage2_q[0][4]
+   * - func TT setup
+     - stat_ready
+     - u_packet_filter.queue_filled[2]
    * - func TT hold
      - u_packet_filter.lrn_clear
      - u_packet_filter.drops[4]
+   * - func FF setup
+     - stat_ready
+     - u_packet_filter.stream_words[1]
+   * - func FF hold
+     - u_packet_filter.payload[14]
+     - u_packet_filter.staging[14]
+   * - shift SS setup
+     - stat_ready
+     - u_packet_filter.queue_filled[2]
    * - shift SS hold
      - scan_in[5]
      - u_packet_filter.stat_data[11]
+   * - shift TT setup
+     - stat_ready
+     - u_packet_filter.stat_data[16]
    * - shift TT hold
      - scan_in[5]
      - u_packet_filter.stat_data[11]
+   * - shift FF setup
+     - stat_ready
+     - u_packet_filter.stat_data[16]
    * - shift FF hold
      - scan_in[6]
      - u_predistorter.tributary[0].p12[6]
