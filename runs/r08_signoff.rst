@@ -236,6 +236,16 @@ runs/signoff.csv with ``--record``:
    PASS  rtl          7 of 7 items passed, 545 s
    SIGNOFF PASS kalinite_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Not run in this record: ``make signoff`` in one piece from a clean checkout.
-The stages were run one by one, the tree and later stages in a flow-variant
-folder that was then moved to the base one.
+The stages of this run were made one by one, the tree and later stages in a
+flow-variant folder that was then moved to the base one. Run r09 then ran
+``make signoff`` in one piece from a clean checkout of commit d565839, in
+82 minutes on eight threads with CI beside it for the first 13. Its
+6_final.odb has the same MD5 sum as this run's (5e124ad8945ac76f8a068064ae0d2f63),
+and its sign-off, checks and views passed:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kalinite_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS views: every view present, pins agree across LEF, Liberty and netlists
+   make signoff rc=0

@@ -114,3 +114,13 @@ Routed rows give sign-off's figures, on parasitics that it extracts.
      - 7,661 (58,312 cells, 3,856 hold buffers)
      - every sign-off check passed once two recoded register arrays were
        listed for the rtl check
+   * - r09
+     - d565839
+     - ``make signoff`` from a clean checkout, GDS, sign-off, checks, views
+     - +6.4 / met (worst of both modes and all corners)
+     - 0
+     - +7.6 (shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,661 (58,312 cells, 3,856 hold buffers)
+     - SIGNOFF PASS; final database equal to r08's

@@ -8,7 +8,7 @@ The picture is the routed database of run r08, 170 x 115 um, with the coefficien
 
 ## State
 
-`signoff run signoff/kalinite_dpd.toml` gives **SIGNOFF PASS** on the routed database and GDS of run r08 (28 checks passed, five not applicable), and the project's own checks (`make checks`) all pass on it. The database was built by the committed flow at commit 672c344, from synthesis to GDS, with the RTL of commit c45127a; the sign-off configuration gained one [[retimed]] entry after that run (runs/r08_signoff.rst). The stages were run one by one, and the tree and later stages in a flow-variant folder that was then moved to the base one; `make signoff` has not yet been run in one piece from a clean checkout. The design is flat, so there is no timing step across levels.
+`signoff run signoff/kalinite_dpd.toml` gives **SIGNOFF PASS** on the routed database and GDS of run r08 (28 checks passed, five not applicable), and the project's own checks (`make checks`) all pass on it. The database was built by the committed flow at commit 672c344, from synthesis to GDS, with the RTL of commit c45127a; the sign-off configuration gained one [[retimed]] entry after that run (runs/r08_signoff.rst). `make signoff` then ran in one piece from a clean checkout of commit d565839 in 82 minutes (run r09): its final database equals run r08's byte for byte, sign-off gave SIGNOFF PASS again (29 checks passed, the record among them), and `make checks` and `make views views-check` passed. The design is flat, so there is no timing step across levels.
 
 RTL freeze is declared at commit d565839: the RTL is that of commit c45127a, and no run called for a change to it (the worst setup path, the shaper's Booth rows into its carry-save tree, met at SS in runs r06 and r08). The outline is fixed at 170 x 115 um (die 19,550 um2, core 167.8 x 112.9 um), sized for 56% utilization from run r04's area after the tree and repair, with the width set by the south macro row. From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -49,7 +49,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make timing-place` | worst slack per clock at SS on the placed database |
 | `make cts`, `make clock-tree` | the clock-tree stage, and skew and insertion per tree, mode and corner on its database |
 | `make route final` | routing, fill, the final database and the GDS |
-| `make signoff` | the flow from the sources to GDS, then `signoff run` in func and shift at SS, TT and FF, `make checks` and `make views` (about 1.5 hours) |
+| `make signoff` | the flow from the sources to GDS, then `signoff run` in func and shift at SS, TT and FF, `make checks` and `make views` (82 minutes on this machine) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final database (scan shift through every chain, four-state run, utilization, skew and insertion per domain and mode, SLVT share, hold-buffer area), and each one on a bad input |
 | `make views`, `make views-check` | the hand-off views in build/views (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC), read back and compared |
 
