@@ -98,6 +98,30 @@ bench:
 function:
 	signoff run signoff/kalinite_dpd.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
+# Proof that no shadow FIR word is written on the edge after a swap issue, which lets the bank
+# register its taps one cycle ahead of the strobe
+.PHONY: formal formal-selftest
+formal:
+	rm -rf build/formal/swap_taps
+	mkdir -p build/formal
+	sby -f -d build/formal/swap_taps formal/swap_taps.sby > build/formal/swap_taps.log 2>&1; status=$$?; \
+		tail -3 build/formal/swap_taps.log; exit $$status
+
+# The same proof on a copy of the sequencer that issues a swap during a load, which must fail
+formal-selftest:
+	rm -rf build/formal/selftest
+	mkdir -p build/formal/selftest
+	sed 's/assign swap_issue = swap_wait_1 && !load_act &&/assign swap_issue = swap_wait_1 \&\&/' rtl/coef_store.sv \
+		> build/formal/selftest/coef_store.sv
+	@grep -q "assign swap_issue = swap_wait_1 && !(load_wait_1" build/formal/selftest/coef_store.sv || \
+		{ echo "formal-selftest: the sequencer copy was not changed"; exit 1; }
+	sed 's|^rtl/coef_store.sv|build/formal/selftest/coef_store.sv|' formal/swap_taps.sby > build/formal/selftest/swap_taps.sby
+	sby -f -d build/formal/selftest/run build/formal/selftest/swap_taps.sby > build/formal/selftest/swap_taps.log 2>&1; \
+		status=$$?; tail -3 build/formal/selftest/swap_taps.log; \
+		if [ $$status -ne 0 ] && grep -q "failed assertion swap_taps_check" build/formal/selftest/swap_taps.log; then \
+			echo "formal-selftest: the swap during a load was caught"; \
+		else echo "formal-selftest: the swap during a load was not caught"; exit 1; fi
+
 # Constraints and taps on the placed database
 early:
 	signoff run signoff/kalinite_dpd.toml --early $(RESULTS)/3_place.odb
@@ -108,6 +132,7 @@ ci-function:
 	$(MAKE) model
 	$(MAKE) cases-check
 	$(MAKE) check-four-state check-four-state-selftest
+	$(MAKE) formal formal-selftest
 	$(MAKE) function
 
 ci-layout:
@@ -133,16 +158,31 @@ clock-tree-selftest:
 			echo "selftest: the tight skew limit was caught"; \
 		else echo "selftest: the tight skew limit was not caught"; exit 1; fi
 
+# Setup slack at SS in func by startpoint group, on the final database with sign-off's SS parasitics
+SETUP_GROUPS_SPEF ?= build/signoff/kalinite_dpd/parasitics/SS.spef
+.PHONY: setup-groups
+setup-groups:
+	@mkdir -p build/setup_groups
+	@cells="$$($(VIEWS_PRINT) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')"; \
+	macros="$$($(VIEWS_PRINT) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
+	REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(SETUP_GROUPS_SPEF) REPORT_LIBERTY="$$cells $$macros" \
+		REPORT_SDC="constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc" \
+		openroad -exit -no_splash -threads 4 scripts/report_setup_groups.tcl > build/setup_groups/report.log 2>&1; \
+		status=$$?; grep -v '^\[WARNING' build/setup_groups/report.log; exit $$status
+
 # Sign-off: the flow from the sources to GDS, the sign-off command in both modes at every corner,
-# then the project's own checks and the hand-off views. Each part runs even when one before it
-# fails, and the target fails when any did.
+# then the project's own checks, the setup report by startpoint group, the hand-off views and the
+# generated parts of the hold report and the integration notes (REPORT_RUN names the run in them).
+# Each part runs even when one before it fails, and the target fails when any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth floorplan place cts route final
 	@status=0; \
 	signoff run signoff/kalinite_dpd.toml || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) setup-groups || status=1; \
 	$(MAKE) views views-check || status=1; \
+	$(MAKE) hold-report integration-tables || status=1; \
 	exit $$status
 
 # Hand-off views and the project's own checks

@@ -239,6 +239,15 @@ set applies, and each coefficient group switches when that slot reaches the
 stage that uses it, from the FIR taps at stage 3 to the gains at stage 14.
 This also splits the fanout of the 216 active flops into groups by stage.
 
+The FIR taps apply in the strobe cycle itself. Their active register loads on
+the edge that ends the swap start cycle (step 2 of the sequencer below), one
+cycle ahead of the strobe, so that the shaper reads its taps straight from a
+register. This is exact because a swap starts only while no load is active, so
+no shadow FIR word is written on that edge. ``make formal`` proves that rule
+on the sequencer. In a reset cycle the register loads the shadow bank as well,
+and the taps that the shaper uses during reset are not defined. The output is
+held at 0 until 15 cycles after reset, which covers them.
+
 The swap boundary is defined by slots (review R2). A swap takes effect from a
 slot j. Every computation for a sample of slot j or later uses the new set at
 every stage, and every computation for an earlier slot uses the old set.
@@ -322,6 +331,16 @@ of S does not start while the write-back to S runs. A load therefore returns
 either the whole old set or the whole new one. Stream writes to S are refused
 with SET_IN_USE while S is loaded or written back. wb_act clears after the last
 word is written. The write-back timing is not cycle-exact in the model.
+
+The RTL times the write-back exactly, and you can rely on it. A pass has no
+wait states, so for a given LEARN_CTRL and MEMORY_TAPS its write-back starts at
+the same distance from the LEARN slot every time, unless a load of S holds it
+off. Let w be the first cycle in which a STORE_WRITE to S is refused. With no
+other store command from cycle w on, the write-back reads word 13 in cycle
+w + 1, writes word 4 + i in cycle w + 22 + 7i and releases S after cycle w + 79,
+so a STORE_WRITE to S is accepted again from cycle w + 80. A store command in a
+cycle in which the write-back needs the port delays the rest of it by one
+cycle.
 
 A clk_dsp reset in the middle of a load or a write-back abandons it. Both banks
 return to the identity set and waiting commands are dropped. Store words that a
@@ -738,11 +757,15 @@ The static drop is judged at SS and must stay within 3% of each rail,
    * - Total
      - 47
 
-At 0.63 V this is about 75 mA per rail, so the grid may present about
-18.9 mV / 75 mA = 0.25 Ω from the M9 pins to the worst instance. The macro
-figures rest on the stated macro power, not on a model, so the result is an
-estimate. The 3% is the slice's own, fed at its pins. The chip grid's drop comes
-on top and is stated in the integration notes.
+At 0.63 V this is about 75 mA per rail, so the grid may present about 18.9 mV
+/ 75 mA = 0.25 Ω from the M9 pins to the worst instance. The macro figures
+rest on the stated macro power, not on a model, so the result is an estimate.
+Sign-off's power check counts more than this table. It adds the macros'
+Liberty power at the workload's activity, mostly the internal energy of their
+clock pins, to the stated 17 mW, and gave 75.4 mW in all for run r08, 51.5 mW
+of it in the macros (34.5 mW from Liberty). The 3% is the slice's own, fed at
+its pins. The chip grid's drop comes on top and is stated in the integration
+notes.
 
 
 Hold budget

@@ -6,6 +6,7 @@ module coef_bank #(
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 scan_en,
+  input  logic                                 swap_issue,
   input  logic                                 swap_strobe,
   input  logic                                 shadow_we,
   input  logic [3:0]                           shadow_word,
@@ -85,16 +86,12 @@ module coef_bank #(
   // at least two edges, so the active copies end the reset as identity too.
 
   // FIR group at stage 3
-  logic                  fir_load;
-  logic [1:0][3:0][11:0] active_fir;
-
-  // Pass the shadow taps during the strobe cycle, as stage 3 of the first
-  // new slot runs in that cycle.
-  assign fir_load = swap_strobe | rst;
-  assign fir_taps = fir_load ? shadow_fir : active_fir;
-
+  // Load the taps on the edge before the strobe cycle, as stage 3 of the first new slot runs in
+  // that cycle. No shadow FIR word is written on that edge, because the store issues a swap only
+  // after its load has ended, so the taps come straight from a register.
   always_ff @(posedge clk) begin
-    active_fir <= fir_taps;
+    if (swap_issue | rst)
+      fir_taps <= shadow_fir;
   end
 
   // Polynomial and gain groups at stages 7, 9 and 14

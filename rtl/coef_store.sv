@@ -24,6 +24,7 @@ module coef_store (
   output logic        shadow_we,
   output logic [3:0]  shadow_word,
   output logic [31:0] shadow_wdata,
+  output logic        swap_issue,
   output logic        swap_strobe,
 
   input  logic        wb_req,
@@ -95,7 +96,6 @@ module coef_store (
   end
 
   // issue the swap (step 2)
-  logic swap_issue;
   logic swap_wait_2;
 
   assign swap_issue = swap_wait_1 && !load_act && !(load_wait_1 && !swap_first_1);

@@ -57,6 +57,7 @@ module kalinite_dpd #(
 
   // declare the datapath nets
   logic [39:0] pf_sample;
+  logic        swap_issue;
   logic        swap_strobe;
   logic        shadow_we;
   logic [3:0]  shadow_word;
@@ -197,6 +198,7 @@ module kalinite_dpd #(
     .shadow_we       (shadow_we),
     .shadow_word     (shadow_word),
     .shadow_wdata    (shadow_wdata),
+    .swap_issue      (swap_issue),
     .swap_strobe     (swap_strobe),
     .wb_req          (wb_req),
     .wb_set          (wb_set),
@@ -217,6 +219,7 @@ module kalinite_dpd #(
     .rst          (rst_dsp),
     .scan_en      (scan_en),
     .pf_sample    (pf_sample),
+    .swap_issue   (swap_issue),
     .swap_strobe  (swap_strobe),
     .shadow_we    (shadow_we),
     .shadow_word  (shadow_word),

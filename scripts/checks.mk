@@ -109,3 +109,82 @@ checks-selftest:
 		printf "%-13s %-4s %6ss\n" $$check $$verdict $$((`date +%s` - start)) >> $(CHECKS_DIR)/selftest_summary.txt; \
 	done; \
 	echo; printf "%-13s %-4s %7s\n" selftest mark time; cat $(CHECKS_DIR)/selftest_summary.txt; exit $$failed
+
+# Reports and generated tables of the release documents. They read the run's database, views and
+# sign-off folder, time nothing that sign-off times, and are not part of the checks above.
+
+REPORT_RUN ?= $(shell git rev-parse --short HEAD)
+REPORT_SIGNOFF ?= build/signoff/kalinite_dpd
+REPORT_LEF ?= $(VIEWS_DIR)/kalinite_dpd.lef
+REPORTS_DIR ?= build/reports
+
+.PHONY: hold-report clock-latency scan-chains pin-table integration-tables reports-selftest
+
+# The platform's cell libraries of one corner, with the SRAMs' typical ones
+report_libs = $$($(VIEWS_PRINT) print-$(VIEWS_PLATFORM_LIBS_$(1)) | sed -n 's/^$(VIEWS_PLATFORM_LIBS_$(1)): //p') \
+	$$($(VIEWS_PRINT) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')
+
+# Run a report with its output on the terminal and in its log, and exit with its status
+define run_report
+	@mkdir -p $(REPORTS_DIR)
+	@{ $(2) 2>&1; echo $$? > $(REPORTS_DIR)/$(1).status; } | tee $(REPORTS_DIR)/$(1).log; \
+		exit `cat $(REPORTS_DIR)/$(1).status`
+endef
+
+# Hold report of the run, from the hold-buffer check's log and the sign-off folder
+hold-report: check-hold-buffers
+	$(call run_report,hold-report,python3 scripts/write_hold_report.py --check-log $(CHECKS_DIR)/hold-buffers.log \
+		--signoff $(REPORT_SIGNOFF) --run $(REPORT_RUN))
+
+# Clock insertion delay in both modes at SS, TT and FF, one session for each, on sign-off's parasitics
+clock-latency:
+	$(call run_report,clock-latency,FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(CHECK_ODB) \
+		LATENCY_SPEF_DIR=$(REPORT_SIGNOFF)/parasitics LATENCY_WORK=$(REPORTS_DIR) \
+		LATENCY_LIBS_SS="$(call report_libs,ss)" LATENCY_LIBS_TT="$(call report_libs,tt)" \
+		LATENCY_LIBS_FF="$(call report_libs,ff)" $(CHECK_OPENROAD) scripts/report_clock_latency.tcl)
+
+# Scan chains traced through the database
+scan-chains:
+	$(call run_report,scan-chains,DESIGN_ODB=$(CHECK_ODB) CHAINS_WORK=$(REPORTS_DIR) \
+		$(CHECK_OPENROAD) scripts/report_scan_chains.tcl)
+
+# Pin, supply and blockage tables of the integration notes, from the abstract
+pin-table:
+	$(call run_report,pin-table,python3 scripts/write_pin_table.py --lef $(REPORT_LEF) --run $(REPORT_RUN))
+
+# Every generated table of the integration notes
+integration-tables: clock-latency scan-chains pin-table
+	$(call run_report,integration-tables,python3 scripts/write_integration_tables.py \
+		--latency $(REPORTS_DIR)/clock_latency.tsv --chains $(REPORTS_DIR)/scan_chains.tsv \
+		--signoff $(REPORT_SIGNOFF) --run $(REPORT_RUN))
+
+# Each report and generator on a bad input, on copies of the documents, where each must stop
+# with its FAIL line: a check log without its breakdown, a missing parasitics folder, a missing
+# database, an abstract with a broken pin shape and a latency table without its FF rows
+reports-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest/reports
+	@test -s $(CHECKS_DIR)/hold-buffers.log || { echo "reports-selftest: run make check-hold-buffers first"; exit 1; }
+	@test -s $(REPORTS_DIR)/clock_latency.tsv || { echo "reports-selftest: run make clock-latency first"; exit 1; }
+	@test -s $(REPORTS_DIR)/scan_chains.tsv || { echo "reports-selftest: run make scan-chains first"; exit 1; }
+	@cp runs/hold_report.rst doc/integration.rst $(CHECKS_DIR)/selftest/reports/
+	@grep -v "by contributor" $(CHECKS_DIR)/hold-buffers.log > $(CHECKS_DIR)/selftest/reports/hold-buffers.log
+	@sed '0,/^ *RECT /s/^\( *RECT  *[0-9.]*\) /\1 x /' $(REPORT_LEF) > $(CHECKS_DIR)/selftest/reports/broken.lef
+	@awk -F '\t' '$$2 != "FF"' $(REPORTS_DIR)/clock_latency.tsv > $(CHECKS_DIR)/selftest/reports/clock_latency.tsv
+	$(call run_selftest,hold-report,python3 scripts/write_hold_report.py \
+		--check-log $(CHECKS_DIR)/selftest/reports/hold-buffers.log --signoff $(REPORT_SIGNOFF) --run selftest \
+		--report $(CHECKS_DIR)/selftest/reports/hold_report.rst,^FAIL hold-report: .* no breakdown by contributor)
+	$(call run_selftest,clock-latency,FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(CHECK_ODB) \
+		LATENCY_SPEF_DIR=$(CHECKS_DIR)/selftest/reports/no_parasitics LATENCY_WORK=$(CHECKS_DIR)/selftest/reports \
+		LATENCY_LIBS_SS="$(call report_libs,ss)" LATENCY_LIBS_TT="$(call report_libs,tt)" \
+		LATENCY_LIBS_FF="$(call report_libs,ff)" $(CHECK_OPENROAD) scripts/report_clock_latency.tcl,^FAIL clock-latency: missing .*SS.spef)
+	$(call run_selftest,scan-chains,DESIGN_ODB=$(CHECKS_DIR)/selftest/reports/missing.odb \
+		CHAINS_WORK=$(CHECKS_DIR)/selftest/reports $(CHECK_OPENROAD) scripts/report_scan_chains.tcl,^FAIL scan-chains: cannot read)
+	$(call run_selftest,pin-table,python3 scripts/write_pin_table.py --lef $(CHECKS_DIR)/selftest/reports/broken.lef \
+		--run selftest --doc $(CHECKS_DIR)/selftest/reports/integration.rst,^FAIL pin-table: cannot read the shape)
+	$(call run_selftest,integration-tables,python3 scripts/write_integration_tables.py \
+		--latency $(CHECKS_DIR)/selftest/reports/clock_latency.tsv --chains $(REPORTS_DIR)/scan_chains.tsv \
+		--signoff $(REPORT_SIGNOFF) --run selftest --doc $(CHECKS_DIR)/selftest/reports/integration.rst,^FAIL integration-tables: .* has no registers on .* at FF)
+	@cmp -s runs/hold_report.rst $(CHECKS_DIR)/selftest/reports/hold_report.rst && \
+		cmp -s doc/integration.rst $(CHECKS_DIR)/selftest/reports/integration.rst && \
+		echo "reports-selftest: every bad input was caught and no document was changed" || \
+		{ echo "reports-selftest: a generator changed a document on a bad input"; exit 1; }
