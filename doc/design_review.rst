@@ -43,12 +43,19 @@ Plan review
      - Free-running sample counters per domain. The output capture starts at a
        start count T held under the request, the loopback capture at T + DELAY,
        whose low two bits shift the write path.
-     - test=capture: loop delay stepped through the four residues modulo 4,
-       CAPTURE on both slot parities, three clk_obs phases. Every capture is
-       found in the output history, all 2,048 pairs match at the calibrated
-       delay, and the start keeps its residue modulo 4 until a reset. The run
-       uses three clk_obs phases, not eight.
-     - passed, three phases
+     - test=capture: eight clk_obs phases, with clk_obs rising 0.23 + k/8
+       of its period (k = 0 to 7, modulo one period) after a clk_dsp rising
+       edge, so that no clk_obs edge comes within 0.02 of its period (about
+       36 ps) of a clk_dsp edge. At the first phase rst_obs_n is held 10 µs after
+       rst_dsp_n, and the loop delay steps through the four residues modulo 4
+       with CAPTURE on both slot parities. Every later phase resets both
+       domains, releases rst_obs_n about 40 cycles before rst_dsp_n (odd k)
+       or rst_dsp_n about 25 cycles before rst_obs_n (even k), calibrates again
+       and takes one aligned capture, so that each release order meets both
+       slot parities. Every capture is found in the output history, all 2,048
+       pairs match at the calibrated delay, and the start keeps its residue
+       modulo 4 until a reset.
+     - passed
    * - R2
      - At two taps the first new output uses x(n−1) shaped with the old taps,
        so a model written from the claim that no sample mixes two sets
@@ -310,8 +317,9 @@ Second review of the plan
      - Yes. The plan fixed neither T modulo 4 nor the source of the shift.
      - T = (cnt_dsp + 128) & ~3. The loopback capture starts at the word that
        contains T + DELAY and shifts by (T + DELAY) & 3, which is DELAY & 3.
-     - test=capture: DELAY stepped through all four residues, CAPTURE on
-       both command parities, three clk_obs phases. Every capture completes,
-       aligned at the calibrated delay, with its start on one residue modulo
-       4. The run takes one capture per residue, not many.
+     - test=capture: DELAY stepped through all four residues with CAPTURE
+       on both command parities at the first clk_obs phase, then one
+       calibrated capture at each of seven more phases. Every capture
+       completes, aligned at the calibrated delay, with its start on one
+       residue modulo 4. The run takes one capture per residue, not many.
      - passed, one capture per residue

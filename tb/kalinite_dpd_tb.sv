@@ -13,6 +13,7 @@ module kalinite_dpd_tb;
   localparam int LATENCY = 16;
   localparam int NEVER = 1 << 30;
   localparam int OBS_MARGIN = 24;
+  localparam int WRITEBACK_CYCLES = 80;
 
   typedef logic [31:0] set_t [16];
 
@@ -606,10 +607,15 @@ module kalinite_dpd_tb;
     wait_status(16'h0060, 16'h0040, 3000, 16, "counter synchronization");
   endtask
 
-  // Restart clk_obs at a new phase; the counters then need a new synchronization
-  task automatic obs_restart(input real fraction);
+  // Reset both domains and restart clk_obs at a new phase. rst_obs_n falls first, so that the
+  // STATUS check sees calibration cleared by the clk_obs reset alone.
+  task automatic restart_both(input real fraction, input bit obs_first);
+    int id;
+    int r;
     obs_hold_reset = 1'b1;
-    rst_obs_n = 1'b0;
+    wait_cycles(16);
+    reg_expect(REG_STATUS, 16'h00E0, 16'h0020, "STATUS after rst_obs_n alone");
+    dsp_hold_reset = 1'b1;
     wait_cycles(4);
     obs_run = 1'b0;
     wait_cycles(6);
@@ -617,8 +623,25 @@ module kalinite_dpd_tb;
     obs_ptr_init = 1'b1;
     obs_run = 1'b1;
     wait_cycles(20);
-    obs_hold_reset = 1'b0;
-    wait_cycles(8);
+
+    // Release rst_obs_n first, or after the check below
+    if (obs_first) begin
+      obs_hold_reset = 1'b0;
+      wait_cycles(40);
+    end
+    dsp_hold_reset = 1'b0;
+    delay_value = 0;
+    wait_cycles(1);
+
+    // Expect a refused CAPTURE in the first accepted slot, before the counters can be synchronized
+    issue(OP_CAPTURE, 32'h0, id, dsp_accept);
+    expect_reply(id, ST_NOT_READY, 0, r);
+    if (cmd_cycle[id] != dsp_accept)
+      fail("CAPTURE was not in the first accepted slot");
+    reg_expect(REG_ERRORS, 16'h0007, 16'h0002, "refused CAPTURE after the resets");
+    reg_write(REG_ERRORS, 16'h0002);
+    if (!obs_first)
+      obs_hold_reset = 1'b0;
   endtask
 
   // Coefficient sets
@@ -1219,9 +1242,10 @@ module kalinite_dpd_tb;
     int loop_base;
     int r;
     logic [15:0] status;
-    real fractions [2];
+    real fraction;
+    bit obs_first;
 
-    phase("rst_obs_n held 10 us after rst_dsp_n");
+    phase("clk_obs phase 0.230, rst_obs_n held 10 us after rst_dsp_n");
     sample_mode = 1;
     ready_mode = 1;
     wait_cycles(24);
@@ -1261,15 +1285,19 @@ module kalinite_dpd_tb;
       capture_check(i % 2, 1'b1, output_base, loop_base);
     end
 
-    fractions[0] = 0.86;
-    fractions[1] = 0.07;
-    for (int j = 0; j < 2; j++) begin
-      phase($sformatf("clk_obs phase %0.2f", fractions[j]));
-      obs_restart(fractions[j]);
+    // Step clk_obs through seven more phases an eighth of its period apart, releasing the resets in turn
+    for (int k = 1; k < 8; k++) begin
+      fraction = 0.23 + k / 8.0;
+      if (fraction >= 1.0)
+        fraction = fraction - 1.0;
+      obs_first = (k % 2 == 1);
+      phase($sformatf("clk_obs phase %0.3f, %s released first", fraction, obs_first ? "rst_obs_n" : "rst_dsp_n"));
+      restart_both(fraction, obs_first);
       wait_synchronized();
-      reg_expect(REG_STATUS, 16'h0080, 16'h0000, "calibration after a clk_obs reset");
+      $display("  rst_dsp_n released at cycle %0d, rst_obs_n at cycle %0d", dsp_release_cycle, obs_release_dsp_cycle);
+      reg_expect(REG_STATUS, 16'h0080, 16'h0000, "calibration after the resets");
       calibrate(1'b1);
-      capture_check(1 - j % 2, 1'b1, output_base, loop_base);
+      capture_check((k / 2) % 2, 1'b1, output_base, loop_base);
     end
   endtask
 
@@ -1621,6 +1649,83 @@ module kalinite_dpd_tb;
     $display("  %0d store reads during the pass, %0d returned new words", reads, new_reads);
   endtask
 
+  // Stream a STORE_WRITE to word 15 of the set in every slot from the LEARN on, and return the
+  // distance from the LEARN slot to the first refused one. The stream holds the write-back off the
+  // port once it starts, so the pass that this measures is not timed itself.
+  task automatic locate_writeback(input int set_number, input logic [31:0] learn_payload, output int offset);
+    int learn_id;
+    int id;
+    int last_id;
+    int r;
+    int first;
+    first = -1;
+    issue(OP_LEARN, learn_payload, learn_id);
+    last_id = learn_id;
+    expect_reply(learn_id, ST_OK, 0, r);
+    id = learn_id + 1;
+    while (first < 0) begin
+      while (cmd_count - cmd_sent < 32)
+        issue(OP_STORE_WRITE, store_write_payload(set_number * 16 + 15, 16'h0), last_id);
+      next_reply(r);
+      if (rep_hdr[r][31:28] != OP_STORE_WRITE || rep_hdr[r][27:24] != cmd_tag[id] || rep_hdr[r][10:0] != 0)
+        fail($sformatf("probe reply %08h", rep_hdr[r]));
+      else if (rep_hdr[r][23:20] == 4'(ST_SET_IN_USE))
+        first = id;
+      else if (rep_hdr[r][23:20] != 4'(ST_OK))
+        fail($sformatf("probe reply %08h", rep_hdr[r]));
+      id++;
+      if (id > learn_id + 20000) begin
+        fail("no write-back within 20000 probes");
+        break;
+      end
+    end
+
+    // Drain the probes still queued
+    for (int k = id; k <= last_id; k++) begin
+      next_reply(r);
+      if (rep_hdr[r][31:28] != OP_STORE_WRITE || rep_hdr[r][27:24] != cmd_tag[k])
+        fail($sformatf("probe reply %08h", rep_hdr[r]));
+    end
+    if (first > learn_id + 1 && cmd_cycle[first] != cmd_cycle[first - 1] + 1)
+      fail("probes around the start of the write-back were not in consecutive slots");
+    offset = (first < 0) ? 0 : cmd_cycle[first] - cmd_cycle[learn_id];
+    $display("  write-back of set %0d refuses STORE_WRITE from %0d cycles after the LEARN slot", set_number, offset);
+  endtask
+
+  // Probe the set in the cycle before the write-back starts and in its last and first free
+  // cycles, with no other store command meanwhile
+  task automatic time_writeback(input int set_number, input logic [31:0] learn_payload, input int offset);
+    int learn_id;
+    int ids [3];
+    int at [3];
+    int expected [3];
+    int r;
+    int start;
+    issue(OP_LEARN, learn_payload, learn_id);
+    expect_reply(learn_id, ST_OK, 0, r);
+    start = cmd_cycle[learn_id] + offset;
+    at[0] = start - 1;
+    at[1] = start + WRITEBACK_CYCLES - 1;
+    at[2] = start + WRITEBACK_CYCLES;
+    expected[0] = ST_OK;
+    expected[1] = ST_SET_IN_USE;
+    expected[2] = ST_OK;
+    for (int k = 0; k < 3; k++)
+      issue(OP_STORE_WRITE, store_write_payload(set_number * 16 + 15, 16'(k)), ids[k], at[k]);
+    for (int k = 0; k < 3; k++) begin
+      next_reply(r);
+      if (cmd_cycle[ids[k]] != at[k])
+        fail("a write-back probe missed its slot");
+      else if (rep_hdr[r][31:28] != OP_STORE_WRITE || rep_hdr[r][27:24] != cmd_tag[ids[k]] || rep_hdr[r][10:0] != 0)
+        fail($sformatf("probe reply %08h", rep_hdr[r]));
+      else if (rep_hdr[r][23:20] != 4'(expected[k]))
+        fail($sformatf("STORE_WRITE %0d cycles into the write-back of set %0d: status %0d, expected %0d",
+                       at[k] - start, set_number, rep_hdr[r][23:20], expected[k]));
+    end
+    $display("  STORE_WRITE to set %0d refused %0d cycles into the write-back and accepted at %0d", set_number,
+             WRITEBACK_CYCLES - 1, WRITEBACK_CYCLES);
+  endtask
+
   task automatic wait_learner();
     wait_status(16'h0008, 16'h0000, 200000, 200, "learner");
   endtask
@@ -1668,6 +1773,7 @@ module kalinite_dpd_tb;
     real ratio_after;
     logic [15:0] last_data;
     logic [31:0] value;
+    int offset;
 
     loop_mode = 1;
     sample_amplitude = 460;
@@ -1743,6 +1849,21 @@ module kalinite_dpd_tb;
     store_reads_during_writeback(8, start_set, learned);
     check_weights("third pass");
     check_store_set(8, learned, "write-back under store reads");
+
+    phase("write-back timing with the port free");
+    wait_learner();
+    write_set(10, start_set);
+    reg_write(REG_LEARN_CTRL, 16'h0070);
+    command(OP_LEARN_CLEAR, 32'h0, ST_OK, r);
+    reference_clear();
+    locate_writeback(10, 32'h0000_001A, offset);
+    wait_learner();
+    reference_pass(0, 7);
+    time_writeback(10, 32'h0000_001A, offset);
+    wait_learner();
+    reference_pass(0, 7);
+    check_weights("timed pass");
+    check_store_set(10, reference_writeback(start_set), "timed write-back");
   endtask
 
   // Registers, weights and STATUS after a clk_dsp reset

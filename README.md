@@ -73,7 +73,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 
 ## Known weaknesses
 
-- One mutant of the first draw survives the bench: `coef_store.sv:237` (the write-back grant inverted). It lets the learner leave its grant wait one cycle early, so a write-back ends earlier, and a trace of every port over the whole learn run equals the original RTL's. The specification leaves write-back timing free, so no test at the ports can catch it. The control draw's `packet_filter.sv:137` (a store-write pulse that loses its reset) changes only the idle RAM's address and data pins, because reset_sync holds the reset for two edges and the store sequencer's own reset blocks the write; sign-off sets it aside on that rule in some runs and counts it as a survivor in others.
+- One mutant of the control draw survives the bench: `packet_filter.sv:137`, a store-write pulse that loses its reset. It differs from the RTL only in the first edge of a clk_dsp reset, where a STORE_WRITE decoded in that cycle still reaches the store sequencer. reset_sync holds the reset for two more edges and the sequencer is in reset as well, so the RAM's chip and write enables stay at 0 and only its address and data pins change, for one cycle. Two tests were tried on the mutant netlist, and neither tells it apart, so neither is in the bench. STORE_WRITEs in each of the eight slots around the fall of rst_dsp_n, read back after the reset, return the same words with and without the mutant, and every output of every run matches the unmutated netlist in every cycle. Sign-off sets the mutant aside on its idle-pins rule in some runs and counts it as a survivor in others. The first draw's former survivor, `coef_store.sv:237` (the write-back grant inverted), ends a write-back one cycle early when the port is free. *Kalinite-DPD specification*, section Coefficient store sequencer, now gives the RTL's write-back timing, and test=learn catches the mutant with a STORE_WRITE to the set in the last cycle of a write-back with the port free.
 - MEMORY_TAPS is 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst). The memory polynomial then has no memory term.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
