@@ -4,9 +4,10 @@ Kalinite-DPD integration
 
 Kalinite-DPD is delivered as a hard macro that the chip places 32 times,
 16 per polarization. This note tells you what the chip must provide around
-each copy. The port formats, commands and registers are in the interface
-description, and the arithmetic and timing of the slice are in the
-specification.
+each copy. The port formats, commands and registers are in
+*Kalinite-DPD interface*, and the arithmetic and timing of the slice are in
+*Kalinite-DPD specification*. Figures that come from data are written by the
+generators named in each part, from the run that the part names.
 
 Clocks
 ======
@@ -32,18 +33,113 @@ Clocks
      - test controller
      - Shift mode only. Both clock muxes pass it when scan_mode is 1.
 
-The slice builds its own trees from each clock port through its clock mux.
-The chip only has to deliver each clock at the port with the slew that the
-sign-off driver gives (a BUFx4 at the port), and to keep clk_scan's two
-feeds matched, because it reaches the clk_dsp and clk_obs trees through
-separate muxes.
+Each clock port drives a clock buffer at the port, which feeds the clock mux
+of its tree, and the slice builds its own trees from the muxes. clk_scan has
+one buffer that feeds both muxes, which stand side by side, so you deliver it
+to one pin and have nothing to match inside the slice. Deliver each clock
+with the slew that the sign-off driver gives (a BUFx4 at the port).
+
+Insertion delay
+---------------
+
+The table gives the delay from each clock port to the register clock pins
+and to the SRAM clock pins, at every corner. clk_dsp and clk_obs are measured
+in func mode and clk_scan in shift mode, where it runs down both trees. The
+SRAM clock pins hang on the leaves of the register trees, so they sit near
+the registers' delay. Balance the chip's tree to the mean of the registers'
+row of each clock. In shift mode the slice holds the means of its two trees
+within 20 ps of each other at SS and FF.
+
+.. begin of the clock latency part written by scripts/write_integration_tables.py
+.. Written from data of the run, so edit the generator instead.
+
+This part is written by scripts/write_integration_tables.py from
+build/docs_dev/reports/clock_latency.tsv, which
+scripts/report_clock_latency.tcl measured on the database of run r08 with the
+sign-off parasitics of each corner. Each cell gives the mean and, in
+parentheses, the earliest and latest pin, in ps from the clock port. Every
+register's latency is taken midway between its early and late arrival, which
+takes out the on-chip variation derates. The register means agree with the
+sign-off report's mean clock arrival within 0.1 ps.
+
+.. list-table:: Clock insertion delay in ps, run r08
+   :header-rows: 1
+   :widths: 8 10 26 8 16 16 16
+
+   * - Mode
+     - Clock
+     - Sinks
+     - Pins
+     - SS
+     - TT
+     - FF
+   * - func
+     - clk_dsp
+     - registers, clk_dsp tree
+     - 5092
+     - 273.3 (258.5 to 298.9)
+     - 199.9 (189.3 to 220.7)
+     - 159.9 (151.2 to 178.2)
+   * - func
+     - clk_dsp
+     - SRAM clock pins, clk_dsp tree
+     - 9
+     - 282.3 (271.7 to 290.0)
+     - 208.7 (200.4 to 214.0)
+     - 168.7 (161.3 to 172.9)
+   * - func
+     - clk_obs
+     - registers, clk_obs tree
+     - 275
+     - 282.0 (277.7 to 287.8)
+     - 211.5 (207.6 to 216.3)
+     - 172.3 (168.4 to 176.5)
+   * - func
+     - clk_obs
+     - SRAM clock pins, clk_obs tree
+     - 4
+     - 293.7 (291.6 to 295.4)
+     - 220.3 (218.0 to 222.1)
+     - 179.5 (177.0 to 181.4)
+   * - shift
+     - clk_scan
+     - registers, clk_dsp tree
+     - 5092
+     - 271.5 (256.7 to 297.1)
+     - 198.9 (188.3 to 219.6)
+     - 159.1 (150.4 to 177.4)
+   * - shift
+     - clk_scan
+     - SRAM clock pins, clk_dsp tree
+     - 9
+     - 280.4 (269.9 to 288.1)
+     - 207.7 (199.3 to 212.9)
+     - 167.8 (160.5 to 172.0)
+   * - shift
+     - clk_scan
+     - registers, clk_obs tree
+     - 275
+     - 271.5 (267.2 to 277.3)
+     - 202.3 (198.3 to 207.1)
+     - 164.1 (160.2 to 168.3)
+   * - shift
+     - clk_scan
+     - SRAM clock pins, clk_obs tree
+     - 4
+     - 283.2 (281.1 to 284.9)
+     - 211.1 (208.8 to 212.9)
+     - 171.3 (168.8 to 173.2)
+
+.. end of the clock latency part written by scripts/write_integration_tables.py
 
 Port timing
 ===========
 
 The port budgets are counted from the mean clock arrival at the slice's
-port registers, so the chip's own clock tree delay to the slice adds to
-them.
+registers and not from the clock edge at the port. In the chip's timing a
+budget therefore starts one mean insertion delay (table above) after the
+edge at the slice's clock pin. The timing models (section Timing models)
+carry this delay in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -75,54 +171,374 @@ them.
 
 Every input except stat_ready goes straight into a register, and every
 output comes straight from one. The minimum input and output delay is 0 ps,
-so hold at the ports holds for a launch at the mean clock arrival.
+so hold at the ports holds for a launch at the mean clock arrival. The
+resets are asynchronous at the ports. Each reaches its synchronizer within
+one clk_dsp period, so the chip needs no timing relation between a reset and
+the clocks.
 
-Resets
-======
+Pins
+====
 
-rst_dsp_n and rst_obs_n are asserted asynchronously and released
-synchronously inside the slice, two clock edges after the port rises. The
-chip may reset either domain alone. After either reset the slice
-synchronizes its two sample counters again and marks the loopback
-calibration invalid (STATUS bit 7), so the host must measure the loop delay
-again and write DELAY before it trusts a capture.
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. clk_dsp is placed near the middle of the west edge and clk_scan
+near the middle of the north edge, close to the clock muxes.
 
-Calibration
-===========
+.. begin of the signal pin part written by scripts/write_pin_table.py
+.. Written from the abstract, so edit the generator instead.
 
-Run one CAPTURE, read both captures with READOUT, and find the lag at
-which the loopback matches the output capture by correlation. Write that
-lag to DELAY. It stays valid until the next reset of either domain,
-because both captures start from a start count and not from the arrival of
-the command.
+This part is written by scripts/write_pin_table.py from
+build/views/kalinite_dpd.lef of run r08. The outline of kalinite_dpd is 170 x
+115 um, with its origin at the south-west corner. Spans run along the edge, x
+on the north and south edges and y on the west and east edges. The bits of a
+bus are spread over its span in no fixed order, so take each bit's place from
+the abstract.
+
+.. list-table:: Signal pins, run r08
+   :header-rows: 1
+   :widths: 9 7 30 10 8 20 16
+
+   * - Side
+     - Layer
+     - Pins
+     - Direction
+     - Count
+     - Span (um)
+     - Shape (um)
+   * - West
+     - M4
+     - clk_dsp
+     - input
+     - 1
+     - 54.528 to 54.552
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - samp_data[39:0]
+     - input
+     - 40
+     - 64.896 to 69.816
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - rst_dsp_n
+     - input
+     - 1
+     - 66.432 to 66.456
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - samp_type
+     - input
+     - 1
+     - 67.488 to 67.512
+     - 0.084 x 0.024
+   * - East
+     - M4
+     - dac_code[31:0]
+     - output
+     - 32
+     - 24.768 to 27.768
+     - 0.084 x 0.024
+   * - South
+     - M5
+     - clk_obs
+     - input
+     - 1
+     - 15.744 to 15.768
+     - 0.024 x 0.084
+   * - South
+     - M5
+     - obs_data[63:0]
+     - input
+     - 64
+     - 46.08 to 53.88
+     - 0.024 x 0.084
+   * - South
+     - M5
+     - rst_obs_n
+     - input
+     - 1
+     - 88.992 to 89.016
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_mode
+     - input
+     - 1
+     - 15.552 to 15.576
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_out[15:0]
+     - output
+     - 16
+     - 47.04 to 54.456
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - stat_valid
+     - output
+     - 1
+     - 66.048 to 66.072
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - stat_ready
+     - input
+     - 1
+     - 66.336 to 66.36
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - stat_data[31:0]
+     - output
+     - 32
+     - 72.48 to 92.184
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - clk_scan
+     - input
+     - 1
+     - 82.08 to 82.104
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_in[15:0]
+     - input
+     - 16
+     - 167.616 to 169.176
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_en
+     - input
+     - 1
+     - 168.192 to 168.216
+     - 0.024 x 0.084
+
+.. end of the signal pin part written by scripts/write_pin_table.py
+
+Routing over the slice
+======================
+
+The flow routes the slice's signals on M2 to M7 (its top routing layer is
+M7), and M1 holds the cells' own shapes and the followpin rails. M8 and M9
+hold the power grid alone. On each of them VDD and VSS straps 1.6 um wide
+run in pairs, 0.4 um apart, at a pitch of 16 um, horizontal on M8 and
+vertical on M9. That leaves 12.4 um between neighbouring pairs, but the
+abstract does not offer it. It blocks every layer from M1 to M9 over the
+whole outline:
+
+.. begin of the blockage part written by scripts/write_pin_table.py
+.. Written from the abstract, so edit the generator instead.
+
+This part is written by scripts/write_pin_table.py from
+build/views/kalinite_dpd.lef of run r08.
+
+.. list-table:: Blockages of the abstract, run r08
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Layers
+     - Rectangle (um)
+     - Covers
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9
+     - 0 0 170 115
+     - the whole outline
+
+.. end of the blockage part written by scripts/write_pin_table.py
+
+A chip router that reads the abstract will therefore put no wire across the
+slice on any layer, M8 and M9 included, and you must route around the 32
+copies. The only shapes inside the outline that you may touch are the pins.
+Crossing on M8 or M9 between the straps would need an abstract that blocks
+only the straps, and none is delivered.
 
 Power
 =====
 
-The slice's supply pins are M9 straps, VDD and VSS, 1.6 um wide at a
-16 um pitch. The static drop limit of 3% of each rail (18.9 mV at the slow
-corner) is for the slice fed at its own pins. The drop of the chip's grid
-down to those pins comes on top of it, so the chip's grid budget must be
-set with the slice's share in mind.
+The supply pins are the M9 straps of VDD and VSS:
 
-Test
-====
+.. begin of the supply pin part written by scripts/write_pin_table.py
+.. Written from the abstract, so edit the generator instead.
 
-Scan is full scan in 16 chains of 334 to 335 flops, stitched in placement
-order. The clk_obs flops head chain 0, and a lock-up latch follows the last
-of them. scan_en is the shift enable and the test enable of every clock
-gate. The SRAM write enables are held off while scan_en is high, so a shift
-does not disturb the captures or the coefficient store. The first two
-stages of every synchronizer are not on a chain.
+This part is written by scripts/write_pin_table.py from
+build/views/kalinite_dpd.lef of run r08.
+
+.. list-table:: Supply pins, run r08
+   :header-rows: 1
+   :widths: 8 9 7 8 10 10 24 24
+
+   * - Net
+     - Use
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - x of the straps (um)
+     - y (um)
+   * - VSS
+     - ground
+     - M9
+     - 11
+     - 1.6
+     - 16
+     - 4.28 to 164.28
+     - 1.071 to 113.949
+   * - VDD
+     - power
+     - M9
+     - 11
+     - 1.6
+     - 16
+     - 6.28 to 166.28
+     - 1.071 to 113.949
+
+.. end of the supply pin part written by scripts/write_pin_table.py
+
+Join them from the layer above through V9, or with M9 straps of the same net
+laid on the pin shapes. The pins stop short of the north and south edges, so
+a chip strap cannot meet them at the edge.
+
+The static drop inside the slice must stay within 3% of each rail at SS
+(18.9 mV), fed ideally at its own pins. The drop of the chip's grid down to
+those pins comes on top of it, so the chip's grid may take at most its total
+static budget less the slice's 3%. The sign-off figures of the run are:
+
+.. begin of the supply part written by scripts/write_integration_tables.py
+.. Written from data of the run, so edit the generator instead.
+
+This part is written by scripts/write_integration_tables.py from the sign-off
+report of run r08 and the limit of 3% per rail at SS in the sign-off limits.
+
+.. list-table:: Static IR drop at SS inside the slice, run r08
+   :header-rows: 1
+   :widths: 8 10 8 8 54 12
+
+   * - Rail
+     - Drop
+     - Limit
+     - mV
+     - Worst instance (x, y in um)
+     - Sign-off
+   * - VDD
+     - 2.50%
+     - 3%
+     - 15.8
+     - u_capture.g_bank[1].u_loopback_ram.u_ram (27.508, 18.048)
+     - pass
+   * - VSS
+     - 2.55%
+     - 3%
+     - 16.1
+     - u_capture.g_bank[1].u_loopback_ram.u_ram (27.508, 17.664)
+     - pass
+
+The drop is taken with ideal supplies at the M9 pins, at 0.63 V. The slice
+therefore leaves at least 0.45% of its own 3% unused in this run. In the
+sign-off workload (test=workload, func mode, SS) the slice draws 75.4 mW, of
+which 51.5 mW is the stated SRAM power, that is about 120 mA per rail and 3.8
+A for 32 copies.
+
+Sign-off notes on these figures:
+
+- static, with ideal supplies: VDD over its 11 pin shapes on M9; VSS over its
+  11 pin shapes on M9.
+- activity comes from a run without cell delays, so glitch power is left out.
+- the power of fakeram7_128x64, fakeregfile_128x64, fakeram7_256x32 is only
+  what Liberty and power.macro_mw state, if anything, so power and IR drop are
+  estimates.
+
+.. end of the supply part written by scripts/write_integration_tables.py
+
+Resets
+======
+
+rst_dsp_n and rst_obs_n are active low. Each is asserted asynchronously at
+its port and released through a two-stage synchronizer in its own clock. The
+registers take their reset values at the clock edges while the reset is
+asserted, because no ASAP7 scan flop has an asynchronous reset, so keep both
+clocks running while you reset. To reset the slice:
+
+#. Hold scan_mode and scan_en at 0 and clk_scan low, as in functional use.
+#. Pull rst_dsp_n and rst_obs_n low. dac_code is 0 from the first clk_dsp
+   edge after rst_dsp_n falls, and stat_valid is 0.
+#. Release each reset. If E0 is the first rising edge of a domain's clock
+   after its reset rises, its inputs at E0 and E1 are discarded and the
+   slot at E2 is the first that is accepted. The codes of slot E2 are
+   sampled at edge E2 + 16.
+#. Wait until STATUS bit 5 is 0 (clk_obs domain out of reset) and bit 6 is 1
+   (counters synchronized) before you send CAPTURE.
+
+You may reset either domain alone, in any order. After a reset of either
+domain the slice synchronizes its two sample counters again, clears STATUS
+bits 6 and 7 and refuses CAPTURE with NOT_READY until bit 6 is set again.
+A clk_dsp reset returns both coefficient banks to the identity set, the
+learner to identity weights, and drops queued replies and a running load,
+write-back or readout. A clk_obs reset alone aborts a running capture (ERRORS
+bit 0) and leaves the sample stream and the replies running. The coefficient
+store and the capture memories are not reset, so write every set that you
+will load after power-up. The outcome at each port is tabled in
+*Kalinite-DPD interface*, section Reset.
+
+Calibration
+===========
+
+The loop delay changes at every reset of either domain, because the offset
+between the two sample counters is set anew each time. Calibrate after each
+reset:
+
+#. Wait for STATUS bit 6 (counters synchronized).
+#. Send CAPTURE. Wait until STATUS bit 2 (capture busy) is 0 and bit 8
+   (capture valid) is 1.
+#. Read the output capture (READOUT with source 0) and the loopback capture
+   (source 1), 512 words each. Each word arrives as two data words, the low
+   32 bits first.
+#. Find the lag at which the loopback samples match the output samples by
+   correlation, and write that lag in samples to DELAY (12 bits).
+#. Check that STATUS bit 7 (calibration valid) is set. From the next
+   CAPTURE on, loopback sample n of a capture belongs to output sample n.
+
+The calibration stays valid for every capture until the next reset of either
+domain, because both captures start from a start count that the slice picks
+on its synchronized counters and not from the arrival of the command. A
+DELAY written while a capture runs applies to the next capture. After the
+calibration, LEARN with write back and then LOAD and SWAP of the written set
+make the fitted coefficients active.
+
+Timing models
+=============
+
+``make views`` writes a Liberty model of the slice at each corner, in an
+openroad session with only that corner's cell libraries and the SRAMs'
+typical libraries loaded. Note these limits when you time the chip:
+
+- The models are of func mode only (the functional and scan-port
+  constraints). clk_scan is stopped there, so time scan shift with the
+  netlist, the parasitics and the shift-mode constraints.
+- The SRAM libraries have a typical view only, so every path from or to an
+  SRAM pin is timed at TT in all three models. The constraints derate the
+  SRAM cells by 10% instead of 5% to cover part of this.
+- The constraints were read without set_driving_cell, because
+  write_timing_model would add the clock port's driver to every arc. Give
+  the ports your own drivers.
+- The arcs are measured from the clock ports and include the insertion
+  delay. The inputs show a hold requirement near the insertion delay, and
+  the outputs a clock-to-output delay near the insertion delay plus the
+  register's.
+- VDD and VSS are listed as input pins of the cell.
+- The three parasitics files are equal, because the kit has one set of RC
+  rules.
+- The mode constraints source the sign-off tool's SDC procedures
+  (at_mean_arrival), which must be present where you read them. The flow's
+  final SDC stands alone.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views of the routed slice into build/views, and
-``make views-check`` reads them back and compares their pins. Each Liberty
-model is written at one corner in a session of its own, from the
-functional-mode constraints without their driving cell, so the chip's own
-driver is not counted twice.
+``make views-check`` reads them back and compares their pins.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +561,193 @@ driver is not counted twice.
      - Equal, because the kit has one set of RC rules.
    * - Timing
      - kalinite_dpd_ss.lib, _tt, _ff
-     - The SRAM paths inside rest on their typical views at every corner,
-       so they are estimates.
+     - Func mode only, SRAM paths at their typical views (section Timing
+       models).
    * - Constraints
      - sdc/
      - The func, shift and scan-port SDC, and the flow's final SDC.
+
+Test
+====
+
+The slice is full scan in 16 chains, stitched in placement order. Only the
+func and shift modes are signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - scan_mode
+     - 1 selects clk_scan at both clock muxes. Static, 0 in functional use.
+   * - scan_en
+     - Shift enable of every scan flop and test enable of every clock
+       gate. It holds the SRAM write enables off, so a shift disturbs
+       neither the captures nor the coefficient store.
+   * - clk_scan
+     - Shift clock, 100 MHz. clk_dsp and clk_obs must be held low in shift
+       mode.
+   * - scan_in, scan_out
+     - Chain inputs and outputs, 400 ps of budget on clk_scan.
+
+The clk_obs flops head chain 0, and a lock-up latch follows the last of
+them. The latch is open while the clk_obs tree's clock is low, so the first
+clk_dsp flop takes the bit half a clk_scan cycle later and the hop between
+the two trees is safe for hold.
+
+.. begin of the scan chain part written by scripts/write_integration_tables.py
+.. Written from data of the run, so edit the generator instead.
+
+This part is written by scripts/write_integration_tables.py from
+build/docs_dev/reports/scan_chains.tsv, which scripts/report_scan_chains.tcl
+traced from each scan_in port through the database of run r08. A chain shifts
+one bit per flop, from 334 to 335 clk_scan cycles, and the lock-up latch adds
+no cycle. The Output column tells whether the bits leave scan_out inverted
+from the way they entered scan_in.
+
+.. list-table:: Scan chains, run r08
+   :header-rows: 1
+   :widths: 18 7 8 8 9 28 22
+
+   * - Chain
+     - Flops
+     - clk_obs flops
+     - Lock-up latches
+     - Output
+     - Head
+     - Last flop
+   * - scan_in[0] to scan_out[0]
+     - 335
+     - 266
+     - 1
+     - inverted
+     - u_capture.obs_q[25], then u_capture.dac_prev_q[6] on clk_dsp
+     - u_capture.out_data_q[61]
+   * - scan_in[1] to scan_out[1]
+     - 335
+     - 0
+     - 0
+     - inverted
+     - u_capture.out_data_q[60]
+     - u_predistorter.tributary[0].gain_carry14[59]
+   * - scan_in[2] to scan_out[2]
+     - 335
+     - 0
+     - 0
+     - inverted
+     - u_predistorter.tributary[0].gain_carry14[58]
+     - u_learner.u_multiply_add.stage1_q[2][23]
+   * - scan_in[3] to scan_out[3]
+     - 335
+     - 0
+     - 0
+     - inverted
+     - u_learner.u_multiply_add.stage1_q[0][23]
+     - u_learner.u_multiply_add.stage1_q[1][22]
+   * - scan_in[4] to scan_out[4]
+     - 335
+     - 0
+     - 0
+     - inverted
+     - u_learner.u_multiply_add.stage1_q[0][21]
+     - u_packet_filter.queue[1][230]
+   * - scan_in[5] to scan_out[5]
+     - 335
+     - 0
+     - 0
+     - inverted
+     - u_packet_filter.stat_data[11]
+     - u_predistorter.tributary[0].y13[9]
+   * - scan_in[6] to scan_out[6]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[0].p12[6]
+     - u_learner.update_target_q[3]
+   * - scan_in[7] to scan_out[7]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_learner.update_delta_q[24]
+     - u_packet_filter.queue[0][31]
+   * - scan_in[8] to scan_out[8]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_packet_filter.queue[0][229]
+     - u_predistorter.tributary[1].shaped7[17]
+   * - scan_in[9] to scan_out[9]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[1].shaped7[18]
+     - u_predistorter.bank.shadow_fir[58]
+   * - scan_in[10] to scan_out[10]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_learner.weight[164]
+     - u_coef_store.shadow_word[1]
+   * - scan_in[11] to scan_out[11]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_coef_store.load_rd[2]
+     - u_predistorter.tributary[0].u10[27]
+   * - scan_in[12] to scan_out[12]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[1].square7[17]
+     - u_predistorter.tributary[0].u_sum9[49]
+   * - scan_in[13] to scan_out[13]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[0].u_carry9[50]
+     - u_predistorter.bank.active_fir[5]
+   * - scan_in[14] to scan_out[14]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_packet_filter.pf_sample[1]
+     - u_predistorter.tributary[0].t8[26]
+   * - scan_in[15] to scan_out[15]
+     - 334
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[0].u_sum9[38]
+     - u_predistorter.tributary[0].shaper.sum_rows[89]
+
+16 registers are on no chain (12 DFFHQNx1_ASAP7_75t_L, 1
+DFFASRHQNx1_ASAP7_75t_SL, 3 DFFASRHQNx1_ASAP7_75t_L). They are the stages of
+u_capture.u_sync_cap_ack, u_capture.u_sync_cap_req,
+u_capture.u_sync_dsp_running, u_capture.u_sync_obs_running,
+u_capture.u_sync_sync_ack, u_capture.u_sync_sync_req, u_dsp_reset_sync,
+u_obs_reset_sync.
+
+.. end of the scan chain part written by scripts/write_integration_tables.py
+
+After a scan test, return scan_mode and scan_en to 0 and reset both domains
+(section Resets), because the registers then hold shifted data.
+
+Regenerating the tables
+=======================
+
+The generated parts are rewritten from the database, the hand-off views and
+the sign-off folder of a run::
+
+   make integration-tables REPORT_RUN=r08 REPORT_SIGNOFF=build/signoff_r08
+
+A generator that meets a missing or unreadable input stops with a FAIL line
+and leaves the document as it was.

@@ -147,7 +147,7 @@ clock gate behind three delay buffers of the tree:
    * - static IR drop at SS, VDD / VSS
      - 15.8 mV (2.50%) / 16.1 mV (2.55%)
    * - power in the workload run
-     - 75.4 mW, 51.5 mW of it the SRAMs' stated draw
+     - 75.4 mW, of which 51.5 mW in the nine SRAMs (see below)
    * - utilization, cells, taps and macros
      - 56.2%
    * - placed cells, cell area
@@ -156,6 +156,25 @@ clock gate behind three delay buffers of the tree:
      - 0 / 20,947
    * - router markers
      - 0
+
+The SRAMs' 51.5 mW is not their stated draw alone. Sign-off's power check
+sums the macros' Liberty power at the workload's activity, 34.5 mW, mostly the
+clock pins' internal energy (1.345 pJ an edge on each 128x64 view), and adds
+the stated draw of the limits' power table, 2 mW for each 128x64 macro and
+1 mW for the 256x32, 17.0 mW in all. The 17 mW of the specification's supply
+estimate is that stated draw. Lines from the run's power report and its
+instance table:
+
+.. code-block:: text
+
+   total           75.37 mW on the run test=workload, mode func, corner SS
+   macro_power_mw  51.48
+   note: the power of fakeram7_128x64, fakeregfile_128x64, fakeram7_256x32 is
+         only what Liberty and power.macro_mw state, if anything
+   u_capture.g_bank[0].u_capture_ram.u_ram    fakeram7_128x64     3.158 mW
+   u_capture.g_bank[0].u_loopback_ram.u_ram   fakeregfile_128x64  4.673 mW
+   u_coef_store.u_ram.u_ram                   fakeram7_256x32     3.161 mW
+   (nine instances, 34.48 mW)
 
 Hold report
 -----------
