@@ -170,15 +170,16 @@ setup-groups:
 		openroad -exit -no_splash -threads 4 scripts/report_setup_groups.tcl > build/setup_groups/report.log 2>&1; \
 		status=$$?; grep -v '^\[WARNING' build/setup_groups/report.log; exit $$status
 
-# Sign-off: the flow from the sources to GDS, the sign-off command in both modes at every corner,
-# then the project's own checks, the setup report by startpoint group, the hand-off views and the
-# generated parts of the hold report and the integration notes (REPORT_RUN names the run in them).
+# Sign-off: the flow from the sources to GDS, the sign-off command at its release bars in both
+# modes at every corner, then the project's own checks, the setup report by startpoint group, the
+# hand-off views and the generated parts of the hold report and the integration notes (REPORT_RUN
+# names the run in them).
 # Each part runs even when one before it fails, and the target fails when any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth floorplan place cts route final
 	@status=0; \
-	signoff run signoff/kalinite_dpd.toml || status=1; \
+	signoff run signoff/kalinite_dpd.toml --release || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) setup-groups || status=1; \
 	$(MAKE) views views-check || status=1; \

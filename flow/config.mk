@@ -40,6 +40,10 @@ export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Repair slew to 15% under the Liberty limit of 320 ps. Run r10 left the gain registers' fanout
+# nets at 319 ps at SS, and sign-off's extraction gave them 342 ps at FF.
+export SLEW_MARGIN = 15
+
 # Floorplan, its width set by the south macro row and its height by 56% utilization after
 # scan, tree and repair at the synthesized size
 export DIE_AREA = 0 0 170 115

@@ -139,6 +139,45 @@ feed_port clk_scan [list [$dsp_mux findITerm B1] [$obs_mux findITerm B1]]
 feed_port clk_dsp [list [$dsp_mux findITerm A1]]
 feed_port clk_obs [list [$obs_mux findITerm A1]]
 
+# Give each register that lies far from its leaf buffer a clock buffer of its own beside it. The
+# capture clock gate's few registers spread over the die, and in run r10 one of them sat 80 um
+# from its leaf and saw 60 ps of clock slew at TT.
+set far_limit [expr {40 * $dbu}]
+set far_count 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]
+                || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $far_limit} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_far_buffer_$far_count]
+        set far_net [odb::dbNet_create $block clock_far_net_$far_count]
+        $far_net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $far_net
+        $iterm connect $far_net
+        $buffer setLocation [expr {max($x - [[$buffer getMaster] getWidth], [[$block getCoreArea] xMin])}] $y
+        $buffer setPlacementStatus PLACED
+        puts [format "Buffered the clock of %s, %.1f um from %s" [$inst getName] \
+            [expr {$distance / double($dbu)}] [[$driver getInst] getName]]
+        incr far_count
+    }
+}
+puts "Buffered $far_count registers far from their leaf buffers"
+
 # Average the register clock pins' latencies, per domain, clock and corner
 proc mean_latencies {} {
     sta::worst_slack_cmd max
