@@ -268,3 +268,19 @@ and its sign-off, checks and views passed:
    SIGNOFF PASS kalinite_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS views: every view present, pins agree across LEF, Liberty and netlists
    make signoff rc=0
+
+Against the outline goal
+------------------------
+
+The locked limits later gained a goal on the outline fixed at RTL freeze,
+die_area_um2 at most 19,550. Sign-off ran again on this run's database from a
+clean checkout of commit d2230e7, which holds the new limits file and nothing
+else new, with ``-j 4``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+         die_area_um2: 19550 (at most 19550)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kalinite_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

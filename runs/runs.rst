@@ -124,3 +124,24 @@ Routed rows give sign-off's figures, on parasitics that it extracts.
      - 0 router markers, 0 judged DRC markers
      - 7,661 (58,312 cells, 3,856 hold buffers)
      - SIGNOFF PASS; final database equal to r08's
+   * - r08 (outline goal)
+     - d2230e7
+     - sign-off of r08's database against the limits with the outline goal
+     - +6.4 / met (worst of both modes and all corners)
+     - 0
+     - +7.6 (shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,661 (58,312 cells, 3,856 hold buffers)
+     - SIGNOFF PASS, die_area_um2 19,550 (at most 19,550)
+   * - r10
+     - 8418869 (RTL), 23dc103 (flow)
+     - GDS and full sign-off with the FIR taps registered
+     - +12.8 / met (worst of both modes and all corners)
+     - 0
+     - +2.6 (shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,400 (3,654 hold buffers)
+     - setup margin doubled; sign-off failed on slew at TT and FF
+       (runs/r10_setup_margin.rst)
