@@ -281,6 +281,8 @@ else new, with ``-j 4``:
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
-         die_area_um2: 19550 (at most 19550)
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS kalinite_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals item in report.json reads ``die_area_um2``, ``pass``,
+``19550 (at most 19550)``.
