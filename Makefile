@@ -158,6 +158,12 @@ clock-tree-selftest:
 			echo "selftest: the tight skew limit was caught"; \
 		else echo "selftest: the tight skew limit was not caught"; exit 1; fi
 
+# Picture of the routed database for the README
+.PHONY: picture
+picture:
+	DESIGN_ODB=$(RESULTS)/6_final.odb PICTURE=$(CURDIR)/doc/images/routed.png PICTURE_ROUTING=1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
 # Setup slack at SS in func by startpoint group, on the final database with sign-off's SS parasitics
 SETUP_GROUPS_SPEF ?= build/signoff/kalinite_dpd/parasitics/SS.spef
 .PHONY: setup-groups

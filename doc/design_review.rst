@@ -323,3 +323,40 @@ Second review of the plan
        completes, aligned at the calibrated delay, with its start on one
        residue modulo 4. The run takes one capture per residue, not many.
      - passed, one capture per residue
+
+
+Changes after RTL freeze
+========================
+
+One change to the architecture was made after RTL freeze, and its case was
+worked through the same way before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 10 24 26 10
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - C1
+     - Run r08's worst setup path at SS, +6.4 ps, runs from the clk_dsp
+       reset synchronizer through the OR of reset and swap strobe into the
+       select of the 96-bit FIR tap multiplexer, and on into the shaper. 209
+       of its 753 ps lie before the shaper's first gate, and the strobe alone
+       reaches the shaper with 13.1 ps to spare. A derate that the chip adds
+       breaks this path first.
+     - medium
+     - The bank loads the taps from the shadow bank on the edge that ends the
+       swap start cycle and in reset cycles, so the shaper reads them from a
+       register. The taps in use are the same in every cycle outside reset,
+       because a swap starts only while no load is active and so no shadow
+       FIR word is written on that edge.
+     - ``make formal`` proves the rule on the sequencer, and its selftest (a
+       sequencer that may swap during a load) fails. test=swap and
+       test=identity check the swap slot by slot against the model, and
+       test=resets the output after reset. Run r10: setup +12.8 ps, the
+       shaper +33.1 ps (runs/r10_setup_margin.rst).
+     - passed

@@ -747,7 +747,11 @@ Regenerating the tables
 The generated parts are rewritten from the database, the hand-off views and
 the sign-off folder of a run::
 
-   make integration-tables REPORT_RUN=r08 REPORT_SIGNOFF=build/signoff_r08
+   make integration-tables REPORT_RUN=r11
+
+REPORT_SIGNOFF names the sign-off folder, build/signoff/kalinite_dpd by
+default, and ``make signoff`` writes these parts and the hold report's at the
+end of a full run.
 
 A generator that meets a missing or unreadable input stops with a FAIL line
 and leaves the document as it was.
