@@ -11,14 +11,14 @@ written.
 
 A test named test=NAME is a run of the self-checking testbench. All eleven
 runs (workload, swap, identity, datapath, replies, capture, reset_obs,
-reset_dsp, learn, owners and resets) passed in the full sign-off of run r08,
-on the RTL and on the synthesized and final netlists, which also caught 29 of
-30 mutants and 19 of 20 control mutants. A flow run is named by its record in
-the runs table, and routed figures come from sign-off on run r08's database
-(extracted parasitics, 5% OCV) or from ``make checks`` on it. The State column
-marks a finding as passed when a run that exists covers it, and the Test or
-run column says where that run covers less than the test that the finding
-asked for.
+reset_dsp, learn, owners and resets) passed in the release sign-off of run
+r11, on the RTL and on the synthesized and final netlists, which also caught
+30 of 30 mutants and 19 of 20 control mutants. A flow run is named by its
+record in the runs table, and routed figures come from sign-off on run r11's
+database (extracted parasitics, 5% OCV) or from ``make checks`` on it, except
+where a row names run r08 or r10. The State column marks a finding as passed
+when a run that exists covers it, and the Test or run column says where that
+run covers less than the test that the finding asked for.
 
 
 Plan review
@@ -147,12 +147,13 @@ Plan review
      - high
      - SRAM clock pins stay balanced with the flops, and one hold buffer per
        SRAM input (about 70 µm²) is budgeted in the channels.
-     - Run r08: the 13 SRAM clock pins hang on leaves of their register
+     - Run r11: the 13 SRAM clock pins hang on leaves of their register
        trees. Routed and extracted, skew at SS over every sink including them
-       is at most 40.4 ps per domain (``make checks``). Hold at FF in func
-       mode is +10.5 ps over all endpoints, and the worst SRAM input
-       (``u_capture.g_bank[2].u_capture_ram.u_ram``, run r06) held by
-       +11.4 ps. The 3,856 hold buffers are 3.67% of cell area.
+       is at most 55.4 ps per domain (``make checks``), set by three capture
+       registers with clock buffers of their own. Hold at FF in func mode is
+       +6.8 ps over all endpoints, on an SRAM read address
+       (``u_capture.g_bank[3].u_loopback_ram.u_ram``). The 3,615 hold buffers
+       are 3.56% of cell area, 909 of them on paths into SRAM inputs.
      - passed
    * - R9
      - In shift, clk_scan reached the clk_obs sinks at about 265 ps and the
@@ -164,12 +165,13 @@ Plan review
        20 ps at SS and FF, with matched clk_scan feeds to both muxes and
        insertion counted through the mux. Crossing paths get ordinary hold
        repair, with no exception.
-     - Run r08, routed and extracted (``make checks``): in shift the two
-       trees' means are within 20 ps at SS and FF, skew is at most 40.4 ps
-       and insertion at most 298.9 ps from the port through the mux. Run r06
-       missed the match by 1.9 ps (+21.9 ps at SS) with six pads, and r08
-       stops one pad earlier. Sign-off hold in shift, with no exception on
-       the crossings: +16.0 ps at SS, +10.4 ps at TT, +7.6 ps at FF.
+     - Run r11, routed and extracted (``make checks``): in shift the two
+       trees' means are within 20 ps at SS and FF (−1.5 and +4.0 ps), skew
+       is at most 55.3 ps and insertion at most 315.7 ps from the port
+       through the mux. Run r06 missed the match by 1.9 ps (+21.9 ps at SS)
+       with six pads, and r08 and r11 stop one pad earlier. Sign-off hold in
+       shift, with no exception on the crossings: +7.1 ps at SS, +6.3 ps at
+       TT, +5.2 ps at FF.
      - passed
    * - R10
      - 888.9 − 26.7 uncertainty − 88 clock-to-output − 21 setup, then the 5%
@@ -178,10 +180,12 @@ Plan review
      - high
      - 680 ps of LVT and RVT logic per stage, SLVT kept for repair, and the
        two spare cycles used where a stage cannot fit.
-     - Run r08 sign-off: clk_dsp setup met at SS with +6.4 ps, the worst
-       path being the shaper's Booth rows and carry-save tree, and 13.4% SLVT
-       cells. Placement (r02) had +26.6 ps with ideal clocks.
-     - passed, 6.4 ps to spare
+     - Run r11 sign-off: clk_dsp setup met at SS with +11.9 ps, the worst
+       path being the gain register's fanout into the gain rows, the shaper
+       at +27.9 ps, and 12.8% SLVT cells. Run r08 met with +6.4 ps through
+       the tap multiplexer (review C1). Placement (r02) had +26.6 ps with
+       ideal clocks.
+     - passed, 11.9 ps to spare
    * - R11
      - Registering all 17 rows of a 16 × 16 product left the second stage
        with 6 compressor levels and a 32-bit carry-propagate add (830 to
@@ -189,8 +193,8 @@ Plan review
      - high
      - The first stage reduces products and addend to two rows, and only those
        two rows are registered.
-     - Run r08 sign-off: every stage meets setup at SS, with at least
-       +6.4 ps, with 5,350 scan flops in the design. The learner's
+     - Run r11 sign-off: every stage meets setup at SS, with at least
+       +11.9 ps, with 5,350 scan flops in the design. The learner's
        multiply-add stages are not among the worst paths.
      - passed
    * - R12
@@ -201,7 +205,7 @@ Plan review
      - The width is set by the macro row (at least 160 µm, 170 µm as built)
        and the height by area.
      - Placement runs r02 (170 × 145 µm) and r03 (170 × 125 µm), and the
-       routed runs r06 and r08 at the frozen 170 × 115 µm: four channels of
+       routed runs r06, r08, r10 and r11 at the frozen 170 × 115 µm: four channels of
        13.9 µm, no global-route overflow and no router marker.
      - passed
    * - R13
@@ -212,8 +216,8 @@ Plan review
        for the chip grid is not taken, because the 3% is the slice's own at
        its pins, and the integration notes state that the chip grid's drop
        comes on top.
-     - Run r08 sign-off, static IR at SS with the stated SRAM power: 2.50%
-       on VDD and 2.55% on VSS.
+     - Run r11 sign-off, static IR at SS with the stated SRAM power and the
+       SRAMs' Liberty power: 2.50% on VDD and 2.55% on VSS.
      - passed
    * - R14
      - SDFHx1 at FF gives about 32 ps clock-to-output into SI against 4 to 6 ps
@@ -223,10 +227,12 @@ Plan review
      - Chains are stitched in placement order, hop hold is counted in the
        hold-buffer budget, and the chain order is revisited after the tree if
        the count is high.
-     - Run r08: hold repair at SS and FF covered the shift hops, and
-       sign-off hold in shift is +7.6 ps at FF and +10.4 ps at TT. All 3,856
-       hold buffers, hops and SRAM inputs together, are 281.1 µm² (3.67% of
-       cell area, ``make checks``), against the 8% budget.
+     - Run r11: hold repair at SS and FF covered the shift hops, and
+       sign-off hold in shift is +5.2 ps at FF and +6.3 ps at TT. All 3,615
+       hold buffers, hops and SRAM inputs together, are 263.5 µm² (3.56% of
+       cell area, ``make checks``), against the 8% budget. 2,042 of them sit
+       on shift hops inside one tree and none between the trees
+       (runs/hold_report.rst).
      - passed
 
 

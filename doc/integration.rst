@@ -54,15 +54,15 @@ within 20 ps of each other at SS and FF.
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from
-build/docs_dev/reports/clock_latency.tsv, which
-scripts/report_clock_latency.tcl measured on the database of run r08 with the
-sign-off parasitics of each corner. Each cell gives the mean and, in
-parentheses, the earliest and latest pin, in ps from the clock port. Every
-register's latency is taken midway between its early and late arrival, which
-takes out the on-chip variation derates. The register means agree with the
-sign-off report's mean clock arrival within 0.1 ps.
+build/reports/clock_latency.tsv, which scripts/report_clock_latency.tcl
+measured on the database of run r11 with the sign-off parasitics of each
+corner. Each cell gives the mean and, in parentheses, the earliest and latest
+pin, in ps from the clock port. Every register's latency is taken midway
+between its early and late arrival, which takes out the on-chip variation
+derates. The register means agree with the sign-off report's mean clock
+arrival within 0.2 ps.
 
-.. list-table:: Clock insertion delay in ps, run r08
+.. list-table:: Clock insertion delay in ps, run r11
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -77,58 +77,58 @@ sign-off report's mean clock arrival within 0.1 ps.
      - clk_dsp
      - registers, clk_dsp tree
      - 5092
-     - 273.3 (258.5 to 298.9)
-     - 199.9 (189.3 to 220.7)
-     - 159.9 (151.2 to 178.2)
+     - 275.8 (260.8 to 316.2)
+     - 201.5 (190.6 to 233.1)
+     - 161.0 (151.0 to 187.9)
    * - func
      - clk_dsp
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 282.3 (271.7 to 290.0)
-     - 208.7 (200.4 to 214.0)
-     - 168.7 (161.3 to 172.9)
+     - 286.7 (278.3 to 295.8)
+     - 211.6 (204.7 to 219.4)
+     - 170.7 (164.4 to 178.1)
    * - func
      - clk_obs
      - registers, clk_obs tree
      - 275
-     - 282.0 (277.7 to 287.8)
-     - 211.5 (207.6 to 216.3)
-     - 172.3 (168.4 to 176.5)
+     - 280.3 (273.0 to 285.7)
+     - 209.9 (203.8 to 214.5)
+     - 170.6 (165.1 to 174.9)
    * - func
      - clk_obs
      - SRAM clock pins, clk_obs tree
      - 4
-     - 293.7 (291.6 to 295.4)
-     - 220.3 (218.0 to 222.1)
-     - 179.5 (177.0 to 181.4)
+     - 293.1 (290.2 to 295.1)
+     - 220.0 (216.9 to 222.1)
+     - 179.2 (176.0 to 181.4)
    * - shift
      - clk_scan
      - registers, clk_dsp tree
      - 5092
-     - 271.5 (256.7 to 297.1)
-     - 198.9 (188.3 to 219.6)
-     - 159.1 (150.4 to 177.4)
+     - 275.3 (260.4 to 315.7)
+     - 201.8 (190.9 to 233.4)
+     - 161.5 (151.4 to 188.3)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 280.4 (269.9 to 288.1)
-     - 207.7 (199.3 to 212.9)
-     - 167.8 (160.5 to 172.0)
+     - 286.2 (277.8 to 295.3)
+     - 211.9 (205.0 to 219.7)
+     - 171.1 (164.9 to 178.6)
    * - shift
      - clk_scan
      - registers, clk_obs tree
      - 275
-     - 271.5 (267.2 to 277.3)
-     - 202.3 (198.3 to 207.1)
-     - 164.1 (160.2 to 168.3)
+     - 273.6 (266.2 to 279.0)
+     - 204.1 (198.0 to 208.6)
+     - 165.4 (159.8 to 169.7)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_obs tree
      - 4
-     - 283.2 (281.1 to 284.9)
-     - 211.1 (208.8 to 212.9)
-     - 171.3 (168.8 to 173.2)
+     - 286.4 (283.4 to 288.4)
+     - 214.1 (211.1 to 216.3)
+     - 173.9 (170.7 to 176.2)
 
 .. end of the clock latency part written by scripts/write_integration_tables.py
 
@@ -187,13 +187,13 @@ near the middle of the north edge, close to the clock muxes.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r08. The outline of kalinite_dpd is 170 x
+build/views/kalinite_dpd.lef of run r11. The outline of kalinite_dpd is 170 x
 115 um, with its origin at the south-west corner. Spans run along the edge, x
 on the north and south edges and y on the west and east edges. The bits of a
 bus are spread over its span in no fixed order, so take each bit's place from
 the abstract.
 
-.. list-table:: Signal pins, run r08
+.. list-table:: Signal pins, run r11
    :header-rows: 1
    :widths: 9 7 30 10 8 20 16
 
@@ -213,24 +213,24 @@ the abstract.
      - 0.084 x 0.024
    * - West
      - M4
-     - samp_data[39:0]
-     - input
-     - 40
-     - 64.896 to 69.816
-     - 0.084 x 0.024
-   * - West
-     - M4
      - rst_dsp_n
      - input
      - 1
-     - 66.432 to 66.456
+     - 58.656 to 58.68
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - samp_data[39:0]
+     - input
+     - 40
+     - 65.28 to 69.816
      - 0.084 x 0.024
    * - West
      - M4
      - samp_type
      - input
      - 1
-     - 67.488 to 67.512
+     - 67.776 to 67.8
      - 0.084 x 0.024
    * - East
      - M4
@@ -244,56 +244,56 @@ the abstract.
      - clk_obs
      - input
      - 1
-     - 15.744 to 15.768
+     - 15.072 to 15.096
      - 0.024 x 0.084
    * - South
      - M5
      - obs_data[63:0]
      - input
      - 64
-     - 46.08 to 53.88
+     - 46.08 to 54.552
      - 0.024 x 0.084
    * - South
      - M5
      - rst_obs_n
      - input
      - 1
-     - 88.992 to 89.016
+     - 55.872 to 55.896
      - 0.024 x 0.084
    * - North
      - M5
      - scan_mode
      - input
      - 1
-     - 15.552 to 15.576
+     - 15.168 to 15.192
      - 0.024 x 0.084
    * - North
      - M5
      - scan_out[15:0]
      - output
      - 16
-     - 47.04 to 54.456
+     - 46.464 to 54.072
      - 0.024 x 0.084
    * - North
      - M5
      - stat_valid
      - output
      - 1
-     - 66.048 to 66.072
+     - 65.376 to 65.4
      - 0.024 x 0.084
    * - North
      - M5
      - stat_ready
      - input
      - 1
-     - 66.336 to 66.36
+     - 65.664 to 65.688
      - 0.024 x 0.084
    * - North
      - M5
      - stat_data[31:0]
      - output
      - 32
-     - 72.48 to 92.184
+     - 73.056 to 97.944
      - 0.024 x 0.084
    * - North
      - M5
@@ -334,9 +334,9 @@ whole outline:
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r08.
+build/views/kalinite_dpd.lef of run r11.
 
-.. list-table:: Blockages of the abstract, run r08
+.. list-table:: Blockages of the abstract, run r11
    :header-rows: 1
    :widths: 50 30 20
 
@@ -364,9 +364,9 @@ The supply pins are the M9 straps of VDD and VSS:
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r08.
+build/views/kalinite_dpd.lef of run r11.
 
-.. list-table:: Supply pins, run r08
+.. list-table:: Supply pins, run r11
    :header-rows: 1
    :widths: 8 9 7 8 10 10 24 24
 
@@ -410,9 +410,9 @@ static budget less the slice's 3%. The sign-off figures of the run are:
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run r08 and the limit of 3% per rail at SS in the sign-off limits.
+report of run r11 and the limit of 3% per rail at SS in the sign-off limits.
 
-.. list-table:: Static IR drop at SS inside the slice, run r08
+.. list-table:: Static IR drop at SS inside the slice, run r11
    :header-rows: 1
    :widths: 8 10 8 8 54 12
 
@@ -437,9 +437,10 @@ report of run r08 and the limit of 3% per rail at SS in the sign-off limits.
 
 The drop is taken with ideal supplies at the M9 pins, at 0.63 V. The slice
 therefore leaves at least 0.45% of its own 3% unused in this run. In the
-sign-off workload (test=workload, func mode, SS) the slice draws 75.4 mW, of
-which 51.5 mW is the stated SRAM power, that is about 120 mA per rail and 3.8
-A for 32 copies.
+sign-off workload (test=workload, func mode, SS) the slice draws 74.3 mW, of
+which 51.5 mW is in the SRAMs (their Liberty power at the workload's activity
+plus the stated draw of the limits' power table), that is about 118 mA per
+rail and 3.8 A for 32 copies.
 
 Sign-off notes on these figures:
 
@@ -599,13 +600,13 @@ the two trees is safe for hold.
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from
-build/docs_dev/reports/scan_chains.tsv, which scripts/report_scan_chains.tcl
-traced from each scan_in port through the database of run r08. A chain shifts
-one bit per flop, from 334 to 335 clk_scan cycles, and the lock-up latch adds
-no cycle. The Output column tells whether the bits leave scan_out inverted
-from the way they entered scan_in.
+build/reports/scan_chains.tsv, which scripts/report_scan_chains.tcl traced
+from each scan_in port through the database of run r11. A chain shifts one bit
+per flop, from 334 to 335 clk_scan cycles, and the lock-up latch adds no
+cycle. The Output column tells whether the bits leave scan_out inverted from
+the way they entered scan_in.
 
-.. list-table:: Scan chains, run r08
+.. list-table:: Scan chains, run r11
    :header-rows: 1
    :widths: 18 7 8 8 9 28 22
 
@@ -621,120 +622,119 @@ from the way they entered scan_in.
      - 266
      - 1
      - inverted
-     - u_capture.obs_q[25], then u_capture.dac_prev_q[6] on clk_dsp
-     - u_capture.out_data_q[61]
+     - u_capture.obs_q[32], then u_capture.dac_prev_q[8] on clk_dsp
+     - u_capture.out_data_q[55]
    * - scan_in[1] to scan_out[1]
      - 335
      - 0
      - 0
      - inverted
-     - u_capture.out_data_q[60]
-     - u_predistorter.tributary[0].gain_carry14[59]
+     - u_capture.out_data_q[24]
+     - u_packet_filter.ro_buffer[1][11]
    * - scan_in[2] to scan_out[2]
      - 335
      - 0
      - 0
      - inverted
-     - u_predistorter.tributary[0].gain_carry14[58]
-     - u_learner.u_multiply_add.stage1_q[2][23]
+     - u_packet_filter.ro_buffer[2][43]
+     - u_learner.u_multiply_add.result[22]
    * - scan_in[3] to scan_out[3]
      - 335
      - 0
      - 0
      - inverted
-     - u_learner.u_multiply_add.stage1_q[0][23]
-     - u_learner.u_multiply_add.stage1_q[1][22]
+     - u_learner.sum_high_q[13]
+     - u_learner.u_multiply_add.stage1_q[4][32]
    * - scan_in[4] to scan_out[4]
      - 335
      - 0
      - 0
      - inverted
-     - u_learner.u_multiply_add.stage1_q[0][21]
-     - u_packet_filter.queue[1][230]
+     - u_learner.u_multiply_add.stage1_q[5][33]
+     - u_learner.gain2_q[1][6]
    * - scan_in[5] to scan_out[5]
      - 335
      - 0
      - 0
      - inverted
-     - u_packet_filter.stat_data[11]
-     - u_predistorter.tributary[0].y13[9]
+     - u_learner.gain4_q[0][9]
+     - u_packet_filter.queue[0][254]
    * - scan_in[6] to scan_out[6]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].p12[6]
-     - u_learner.update_target_q[3]
+     - u_packet_filter.queue[0][189]
+     - u_packet_filter.queue[1][22]
    * - scan_in[7] to scan_out[7]
      - 334
      - 0
      - 0
      - not inverted
-     - u_learner.update_delta_q[24]
-     - u_packet_filter.queue[0][31]
+     - u_predistorter.tributary[0].p_sum11[26]
+     - u_learner.u_multiply_add.stage2_q[0][41]
    * - scan_in[8] to scan_out[8]
      - 334
      - 0
      - 0
      - not inverted
-     - u_packet_filter.queue[0][229]
-     - u_predistorter.tributary[1].shaped7[17]
+     - u_learner.u_multiply_add.stage2_q[0][4]
+     - u_packet_filter.queue[0][136]
    * - scan_in[9] to scan_out[9]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].shaped7[18]
-     - u_predistorter.bank.shadow_fir[58]
+     - u_packet_filter.queue[0][134]
+     - u_predistorter.tributary[1].p_sum11[38]
    * - scan_in[10] to scan_out[10]
      - 334
      - 0
      - 0
      - not inverted
-     - u_learner.weight[164]
-     - u_coef_store.shadow_word[1]
+     - u_predistorter.tributary[1].p_carry11[38]
+     - u_predistorter.tributary[1].shaped10[17]
    * - scan_in[11] to scan_out[11]
      - 334
      - 0
      - 0
      - not inverted
-     - u_coef_store.load_rd[2]
-     - u_predistorter.tributary[0].u10[27]
+     - u_predistorter.tributary[1].shaped10[22]
+     - u_predistorter.tributary[1].square_sum5[27]
    * - scan_in[12] to scan_out[12]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].square7[17]
-     - u_predistorter.tributary[0].u_sum9[49]
+     - u_predistorter.tributary[1].square_carry5[27]
+     - u_predistorter.tributary[0].square8[8]
    * - scan_in[13] to scan_out[13]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].u_carry9[50]
-     - u_predistorter.bank.active_fir[5]
+     - u_predistorter.tributary[0].square8[10]
+     - u_predistorter.tributary[1].square_carry5[35]
    * - scan_in[14] to scan_out[14]
      - 334
      - 0
      - 0
      - not inverted
-     - u_packet_filter.pf_sample[1]
-     - u_predistorter.tributary[0].t8[26]
+     - u_predistorter.tributary[1].square_sum5[34]
+     - u_predistorter.bank.coef_a5[2]
    * - scan_in[15] to scan_out[15]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].u_sum9[38]
-     - u_predistorter.tributary[0].shaper.sum_rows[89]
+     - u_predistorter.bank.shadow_poly[40]
+     - u_predistorter.tributary[0].shaper.shaped[3]
 
-16 registers are on no chain (12 DFFHQNx1_ASAP7_75t_L, 1
-DFFASRHQNx1_ASAP7_75t_SL, 3 DFFASRHQNx1_ASAP7_75t_L). They are the stages of
-u_capture.u_sync_cap_ack, u_capture.u_sync_cap_req,
-u_capture.u_sync_dsp_running, u_capture.u_sync_obs_running,
-u_capture.u_sync_sync_ack, u_capture.u_sync_sync_req, u_dsp_reset_sync,
-u_obs_reset_sync.
+16 registers are on no chain (12 DFFHQNx1_ASAP7_75t_L, 4
+DFFASRHQNx1_ASAP7_75t_L). They are the stages of u_capture.u_sync_cap_ack,
+u_capture.u_sync_cap_req, u_capture.u_sync_dsp_running,
+u_capture.u_sync_obs_running, u_capture.u_sync_sync_ack,
+u_capture.u_sync_sync_req, u_dsp_reset_sync, u_obs_reset_sync.
 
 .. end of the scan chain part written by scripts/write_integration_tables.py
 

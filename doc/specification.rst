@@ -762,10 +762,10 @@ At 0.63 V this is about 75 mA per rail, so the grid may present about 18.9 mV
 rest on the stated macro power, not on a model, so the result is an estimate.
 Sign-off's power check counts more than this table. It adds the macros'
 Liberty power at the workload's activity, mostly the internal energy of their
-clock pins, to the stated 17 mW, and gave 75.4 mW in all for run r08, 51.5 mW
-of it in the macros (34.5 mW from Liberty). The 3% is the slice's own, fed at
-its pins. The chip grid's drop comes on top and is stated in the integration
-notes.
+clock pins, to the stated 17 mW, and gave 74.3 mW in all for release run r11,
+51.5 mW of it in the macros (34.5 mW from Liberty). The 3% is the slice's own,
+fed at its pins. The chip grid's drop comes on top and is stated in the
+integration notes.
 
 
 Hold budget

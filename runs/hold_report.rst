@@ -40,32 +40,33 @@ Figures
 .. Written from the check log and the sign-off folder, so edit the generator instead.
 
 This part is written by scripts/write_hold_report.py. The figures in it are
-from run r08. The hold-buffer figures are taken from the log of
-``make check-hold-buffers`` (build/docs_dev/checks/hold-buffers.log) on
+from run r11. The hold-buffer figures are taken from the log of
+``make check-hold-buffers`` (build/checks/hold-buffers.log) on
 build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.odb, and the slack
-figures from the sign-off report of the same database in build/signoff_r08
-(SHA-256 f2dcefa325c00676). They are not timed again here.
+figures from the sign-off report of the same database in
+build/signoff/kalinite_dpd (SHA-256 942dd1a49c0d1b76). They are not timed
+again here.
 
-.. list-table:: Hold buffers, run r08
+.. list-table:: Hold buffers, run r11
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Hold buffers (instances named hold<N>)
-     - 3,856
+     - 3,615
    * - Insertions reported by the flow logs
-     - 3,856 (4_1_cts.log, 5_1_grt.log)
+     - 3,615 (4_1_cts.log, 5_1_grt.log)
    * - Hold-buffer area
-     - 281.1 um2
+     - 263.5 um2
    * - Standard-cell area
-     - 7,661.2 um2
+     - 7,401.5 um2
    * - Share of the standard-cell area
-     - 3.67%, limit 8%
+     - 3.56%, limit 8%
    * - Check verdict
      - PASS
 
-.. list-table:: Hold buffers by contributor, run r08
+.. list-table:: Hold buffers by contributor, run r11
    :header-rows: 1
    :widths: 52 14 14 20
 
@@ -78,54 +79,54 @@ figures from the sign-off report of the same database in build/signoff_r08
      - 0.0
      - 0.0%
    * - Registers into SRAM inputs
-     - 943
-     - 68.7
-     - 24.4%
+     - 909
+     - 66.3
+     - 25.2%
    * - Scan ports (scan_in, scan_en, scan_mode, scan_out)
-     - 13
-     - 0.9
+     - 11
+     - 0.8
      - 0.3%
    * - Functional ports
-     - 478
-     - 34.8
-     - 12.4%
+     - 456
+     - 33.2
+     - 12.6%
    * - Coefficient swap (shadow bank and swap strobe into the active groups)
-     - 90
-     - 6.6
-     - 2.3%
+     - 28
+     - 2.0
+     - 0.8%
    * - Shift hops between the clk_obs and clk_dsp trees
      - 0
      - 0.0
      - 0.0%
    * - Shift hops within one tree
-     - 2,159
-     - 157.4
-     - 56.0%
+     - 2,042
+     - 148.9
+     - 56.5%
    * - Other register-to-register paths
-     - 173
-     - 12.6
-     - 4.5%
+     - 169
+     - 12.3
+     - 4.7%
    * - Total
-     - 3,856
-     - 281.1
+     - 3,615
+     - 263.5
      - 100%
 
-Chains at SRAM pins, by macro type: fakeram7_128x64 436, fakeregfile_128x64
-328, fakeram7_256x32 181. A chain that reaches two macro types is counted
+Chains at SRAM pins, by macro type: fakeram7_128x64 434, fakeregfile_128x64
+320, fakeram7_256x32 157. A chain that reaches two macro types is counted
 under both.
 
-Chains at ports, by port: obs_data 280, samp_data 192, scan_in 13, samp_type
-5, stat_ready 1.
+Chains at ports, by port: obs_data 261, samp_data 185, scan_in 11, samp_type
+5, dac_code 4, stat_ready 1.
 
 Other register-to-register chains, by the unit of their first functional sink:
-u_predistorter 111, u_capture 34, u_packet_filter 21, u_coef_store 4,
-u_dsp_reset_sync 1, u_obs_reset_sync 1, u_learner 1.
+u_predistorter 65, u_capture 43, u_coef_store 36, u_packet_filter 12,
+u_learner 11, u_dsp_reset_sync 1, u_obs_reset_sync 1.
 
-329 chains reach both a scan input and a functional pin and are counted in the
-functional rows. 461 traces had to pass a logic gate, and 0 stopped at the
+264 chains reach both a scan input and a functional pin and are counted in the
+functional rows. 450 traces had to pass a logic gate, and 0 stopped at the
 256-net bound of the trace.
 
-.. list-table:: Worst hold slack in ps, sign-off of run r08
+.. list-table:: Worst hold slack in ps, sign-off of run r11
    :header-rows: 1
    :widths: 8 8 12 32 10 30
 
@@ -137,42 +138,42 @@ functional rows. 461 traces had to pass a logic gate, and 0 stopped at the
      - Path
    * - func
      - SS
-     - +29.3
-     - u_predistorter.bank.shadow_fir[51]/QN to u_learner.u_multiply_add.stage2_q[0][4]/SI
-     - +111.7
-     - u_packet_filter.stat_data[8]/QN to stat_data[8]
+     - +23.5
+     - u_packet_filter.pf_sample[33]/QN to u_learner.sum_low_q[9]/SI
+     - +109.6
+     - u_packet_filter.stat_data[6]/QN to stat_data[6]
    * - func
      - TT
-     - +18.4
-     - u_packet_filter.lrn_clear/QN to u_packet_filter.drops[4]/SI
-     - +78.1
-     - u_packet_filter.stat_data[8]/QN to stat_data[8]
+     - +16.7
+     - u_predistorter.bank.shadow_fir[12]/QN to u_packet_filter.staging[6]/SI
+     - +74.9
+     - u_packet_filter.stat_data[6]/QN to stat_data[6]
    * - func
      - FF
-     - +10.5
-     - u_packet_filter.payload[14]/QN to u_packet_filter.staging[14]/D
-     - +56.8
-     - u_packet_filter.stat_data[9]/QN to stat_data[9]
+     - +6.8
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
+     - +55.4
+     - u_packet_filter.stat_data[6]/QN to stat_data[6]
    * - shift
      - SS
-     - +16.0
-     - scan_in[5] to u_packet_filter.stat_data[11]/SI
-     - +93.6
-     - u_predistorter.bank.active_fir[5]/QN to scan_out[13]
+     - +7.1
+     - scan_in[9] to u_packet_filter.queue[0][134]/SI
+     - +98.4
+     - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
    * - shift
      - TT
-     - +10.4
-     - scan_in[5] to u_packet_filter.stat_data[11]/SI
-     - +65.6
-     - u_predistorter.bank.active_fir[5]/QN to scan_out[13]
+     - +6.3
+     - scan_in[9] to u_packet_filter.queue[0][134]/SI
+     - +67.1
+     - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
    * - shift
      - FF
-     - +7.6
-     - scan_in[6] to u_predistorter.tributary[0].p12[6]/SI
-     - +48.2
-     - u_predistorter.bank.active_fir[5]/QN to scan_out[13]
+     - +5.2
+     - scan_in[15] to u_predistorter.bank.shadow_poly[40]/SI
+     - +49.4
+     - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
 
-.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run r08
+.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run r11
    :header-rows: 1
    :widths: 14 10 10 28 28 10
 
@@ -184,39 +185,39 @@ functional rows. 461 traces had to pass a logic gate, and 0 stopped at the
      - SRAM pin
    * - func TT
      - clk_dsp
-     - +18.4
-     - u_packet_filter.lrn_clear
-     - u_packet_filter.drops[4]
+     - +16.7
+     - u_predistorter.bank.shadow_fir[12]
+     - u_packet_filter.staging[6]
      - no
    * - func TT
      - clk_obs
-     - +23.4
-     - u_capture.lb_state_q[1]
-     - u_capture.cap_ack_q
+     - +23.1
+     - u_capture.u_sync_dsp_running.stage1_q
+     - u_capture.u_sync_dsp_running.q
      - no
    * - func FF
      - clk_dsp
-     - +10.5
-     - u_packet_filter.payload[14]
-     - u_packet_filter.staging[14]
-     - no
+     - +6.8
+     - u_capture.lb_raddr_q[2]
+     - u_capture.g_bank[3].u_loopback_ram.u_ram
+     - yes
    * - func FF
      - clk_obs
-     - +14.5
-     - u_capture.lb_state_q[1]
-     - u_capture.cap_ack_q
-     - no
+     - +7.6
+     - u_capture.lb_wen_q[0]
+     - u_capture.g_bank[0].u_loopback_ram.u_ram
+     - yes
    * - shift TT
      - clk_scan
-     - +10.4
-     - scan_in[5]
-     - u_packet_filter.stat_data[11]
+     - +6.3
+     - scan_in[9]
+     - u_packet_filter.queue[0][134]
      - no
    * - shift FF
      - clk_scan
-     - +7.6
-     - scan_in[6]
-     - u_predistorter.tributary[0].p12[6]
+     - +5.2
+     - scan_in[15]
+     - u_predistorter.bank.shadow_poly[40]
      - no
 
 Sign-off times every path from or to a macro pin with the macros' typical
@@ -227,7 +228,7 @@ SRAM rows of the contributor table, the rows marked yes in the path table
 above, and the following endpoints, whose worst hold path starts or ends at an
 SRAM pin.
 
-.. list-table:: Hold endpoints on SRAM paths, sign-off of run r08
+.. list-table:: Hold endpoints on SRAM paths, sign-off of run r11
    :header-rows: 1
    :widths: 8 8 16 14 54
 
@@ -239,38 +240,36 @@ SRAM pin.
    * - func
      - SS
      - 654 of 11,344
-     - +88.5
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +84.7
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
    * - func
      - TT
      - 654 of 11,344
-     - +41.7
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +35.7
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
    * - func
      - FF
      - 654 of 11,344
-     - +12.3
-     - u_capture.oc_ce_q[2]/QN to u_capture.g_bank[2].u_capture_ram.u_ram/ce_in
+     - +6.8
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
    * - shift
      - SS
      - 645 of 11,247
-     - +88.5
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +84.7
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
    * - shift
      - TT
      - 645 of 11,247
-     - +41.7
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +35.7
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
    * - shift
      - FF
      - 645 of 11,247
-     - +12.3
-     - u_capture.oc_ce_q[2]/QN to u_capture.g_bank[2].u_capture_ram.u_ram/ce_in
+     - +6.8
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
 
-The verdict of this sign-off report is FAIL. Every hold item of its slack
-check passed. The slack items that did not pass are:
-
-- pending/* (fail): nothing fails under the pending row kalinite_dpd:slack: remove the row
+The verdict of this sign-off report is PASS. Every hold item of its slack
+check passed.
 
 .. end of the part written by scripts/write_hold_report.py
 
@@ -300,7 +299,11 @@ Regenerating
 ``make hold-report`` runs the check on the database of the run and then
 the generator on the check's log and the run's sign-off folder::
 
-   make hold-report REPORT_RUN=r08 REPORT_SIGNOFF=build/signoff_r08
+   make hold-report REPORT_RUN=r11
+
+REPORT_SIGNOFF names the sign-off folder, build/signoff/kalinite_dpd by
+default. ``make signoff`` runs it at the end of a full run, and the figures
+above come from the release run r11 (commit b6f828c).
 
 The generator replaces only the part between its two markers. It stops
 with a FAIL line and leaves the file as it was when an input is missing or

@@ -128,3 +128,8 @@ The two slew faults are the flow's, and commit 28b5516 addresses both
 (repair with a 15% slew margin, and a clock buffer beside each register
 that lies more than 40 um from its leaf). The change is kept only if the
 release run built with them passes.
+
+Release run r11, built from commit b6f828c with both flow fixes, passed
+sign-off at the release bars: setup +11.9 ps at SS (the gain register again),
+the shaper +27.9 ps, 3,615 hold buffers (3.56%), and no slew fault. The
+change is kept (runs/r11_release.rst).

@@ -145,3 +145,14 @@ Routed rows give sign-off's figures, on parasitics that it extracts.
      - 7,400 (3,654 hold buffers)
      - setup margin doubled; sign-off failed on slew at TT and FF
        (runs/r10_setup_margin.rst)
+   * - r11 (release 1.0)
+     - b6f828c
+     - ``make signoff`` from a clean checkout, GDS, sign-off at the release
+       bars, checks, views, hold report and integration tables
+     - +11.9 / met (worst of both modes and all corners)
+     - 0
+     - +5.2 (shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,401 (55,644 cells, 3,615 hold buffers)
+     - SIGNOFF PASS with nothing open (runs/r11_release.rst)
