@@ -59,7 +59,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. CI_TIME_PLACEHOLDER
+`.ci/run` installs what CI needs and calls `make ci`. It took 14.5 minutes in a clean checkout of commit 4c009bd with an empty HOME and no other environment than PATH, its function and layout halves running side by side.
 
 ## Layout of the repository
 
@@ -68,6 +68,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | rtl/ | the SystemVerilog, one module per file |
 | tb/ | the testbench and the SRAM models |
 | model/ | the reference model, case generator, PA model and closed-loop run |
+| formal/ | the SymbiYosys proof of the tap register's rule, with a store memory of free read data |
 | tests/cases/ | vector cases written by model/gen_cases.py (generated, do not edit) |
 | constraints/ | SDC for func, shift, the scan ports and the flow |
 | flow/ | ORFS settings and the project's Tcl hooks |
@@ -75,7 +76,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | tests/scan_shift/, tests/four_state/ | the benches of the scan-shift and four-state checks, with kit-cell models |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review |
-| runs/ | the table of runs and the record of each run that decided something |
+| runs/ | the table of runs, the record of each run that decided something, the release run's hold report and runs/signoff.csv |
 
 ## Known weaknesses
 
