@@ -225,3 +225,12 @@ Setup gained 5.5 ps at the top and 21.5 ps at the shaper, and the change of
 run r10 is kept. Hold lost 2.4 ps at FF in shift, on a scan-in port path,
 and the clock skew grew by the far registers' buffers. Both stay within
 their limits.
+
+Record
+------
+
+The release run compared its figures with run r10's, which runs/signoff.csv
+held, and passed. A second sign-off of the same database, with ``--record``
+(which the release bars do not allow in the same run), then wrote r11's
+figures to runs/signoff.csv. It gave SIGNOFF PASS with 28 checks, the record
+not applicable.
