@@ -176,6 +176,46 @@ resets are asynchronous at the ports. Each reaches its synchronizer within
 one clk_dsp period, so the chip needs no timing relation between a reset and
 the clocks.
 
+Constraints for the chip
+------------------------
+
+Time the slice at the chip with the two SDC files that ``make views`` writes
+into build/views/sdc, kalinite_dpd_func.sdc in functional mode and
+kalinite_dpd_shift.sdc in scan shift. Each holds the mode's clocks, case
+analysis, derates, port budgets and exceptions, with the scan ports, and
+sources no other file. scripts/write_mode_sdc.tcl writes them from the
+committed mode constraints on the final database. Every port budget there
+refers to one register clock pin by -reference_pin, the register whose
+clock arrival lies nearest the mean of its clock's registers at SS, TT and
+FF together. Apply them to each copy with its instance path. The committed
+constraints in constraints/ are the sign-off's own and call the sign-off
+tool's procedures, so the chip does not read them.
+
+``make views-check`` reads both files back into OpenSTA without the sign-off
+tool, times the final database at SS and FF on the sign-off parasitics, and
+requires the worst setup and hold slack to lie within 5 ps of the sign-off's.
+The sign-off picks the reference register one corner at a time, and that
+choice is the only difference between the two timings. Its selftest
+shortens the clk_dsp period in a copy of the func file and must fail.
+
+OpenSTA disables the clock gates' unconditional CLK to GCLK arc in shift mode
+when it reads the platform's sequential libraries, whose arc carries the
+condition ENA or SE. The sign-off reads a copy without that condition, so a
+shift hold path through a clock gate is timed there. Check that your timer
+times those paths.
+
+Timing margins
+--------------
+
+The table gives the slice's worst slack in each mode and at each corner.
+Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
+block alone, and the last column takes the 6 ps off. The slice's own target
+is at least +10 ps of hold at TT and FF in both modes (specification,
+section Hold budget).
+
+.. begin of the slack part written by scripts/write_integration_tables.py
+.. end of the slack part written by scripts/write_integration_tables.py
+
 Pins
 ====
 
@@ -531,9 +571,8 @@ typical libraries loaded. Note these limits when you time the chip:
 - VDD and VSS are listed as input pins of the cell.
 - The three parasitics files are equal, because the kit has one set of RC
   rules.
-- The mode constraints source the sign-off tool's SDC procedures
-  (at_mean_arrival), which must be present where you read them. The flow's
-  final SDC stands alone.
+- The models were written from the committed mode constraints. Time the
+  chip with the standalone files of section Constraints for the chip.
 
 Hand-off views
 ==============
@@ -565,8 +604,9 @@ Hand-off views
      - Func mode only, SRAM paths at their typical views (section Timing
        models).
    * - Constraints
-     - sdc/
-     - The func, shift and scan-port SDC, and the flow's final SDC.
+     - sdc/kalinite_dpd_func.sdc, sdc/kalinite_dpd_shift.sdc
+     - One file for each mode, standalone (section Constraints for the
+       chip).
 
 Test
 ====

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Clock, scan and supply tables of the integration notes
+# Clock, scan, supply and slack tables of the integration notes
 
 import argparse
 import csv
@@ -16,6 +16,8 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 MODE_CLOCKS = {"func": ("clk_dsp", "clk_obs"), "shift": ("clk_scan",)}
 COPIES = 32
+# Flat timing at a top has read hold inside a block up to this much worse than the block alone
+FLAT_HOLD_LOSS_NS = 0.006
 
 
 class TableError(Exception):
@@ -216,6 +218,26 @@ def power_part(report, limits_path, run):
     return lines
 
 
+def slack_part(report, run):
+    figures = report.get("figures", {})
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            setup = figures.get(f"setup_slack_{mode}_{corner}_ns")
+            hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
+            if setup is None or hold is None:
+                raise TableError(f"the sign-off report has no setup or hold slack for {mode} at {corner}")
+            rows.append([mode, corner, f"{setup * 1000.0:+.1f}", f"{hold * 1000.0:+.1f}",
+                         f"{(hold - FLAT_HOLD_LOSS_NS) * 1000.0:+.1f}"])
+    lines = paragraph(
+        f"This part is written by {SCRIPT} from the sign-off report of run {run}, which times the "
+        f"slice alone with its extracted parasitics and the mode constraints.")
+    lines += list_table(f"Worst slack inside the slice, run {run}",
+                        ["Mode", "Corner", "Setup (ps)", "Hold (ps)",
+                         f"Hold less {FLAT_HOLD_LOSS_NS * 1000.0:.0f} ps (ps)"], rows, [14, 14, 24, 24, 24])
+    return lines
+
+
 def replace_part(text, name, content):
     begin = f".. begin of the {name} part written by {SCRIPT}"
     end = f".. end of the {name} part written by {SCRIPT}"
@@ -250,12 +272,14 @@ def main():
         chains = chains_part(args.chains, args.run)
         print(f"Reading {shown(args.limits)}")
         power = power_part(report, args.limits, args.run)
+        slack = slack_part(report, args.run)
         try:
             with open(args.doc) as handle:
                 text = handle.read()
         except OSError as error:
             raise TableError(f"cannot read {args.doc}: {error.strerror}")
-        for name, content in (("clock latency", latency), ("scan chain", chains), ("supply", power)):
+        for name, content in (("clock latency", latency), ("scan chain", chains), ("supply", power),
+                              ("slack", slack)):
             text = replace_part(text, name, content)
         with open(args.doc + ".new", "w") as handle:
             handle.write(text)
@@ -263,7 +287,7 @@ def main():
     except TableError as error:
         print(f"FAIL integration-tables: {error}")
         return 1
-    print(f"Wrote the clock, scan and supply tables of {shown(args.doc)} for run {args.run}")
+    print(f"Wrote the clock, scan, supply and slack tables of {shown(args.doc)} for run {args.run}")
     return 0
 
 

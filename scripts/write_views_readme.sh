@@ -5,7 +5,6 @@ set -e
 views_dir=$1
 odb=$2
 gds=$3
-flow_sdc=$4
 design=kalinite_dpd
 logs=$views_dir/logs
 
@@ -21,7 +20,10 @@ for corner in ss tt ff; do
     eval "liberty_${corner}_time=\$(seconds liberty_$corner $logs/liberty_$corner.log)"
     eval "liberty_${corner}_count=\$(grep -c '^Reading .*\\.lib' $logs/liberty_$corner.log || true)"
 done
-for value in "$lef_time" "$netlist_time" "$netlist_pg_time" "$spef_time" "$liberty_ss_time" "$liberty_tt_time" "$liberty_ff_time"; do
+sdc_func_time=$(seconds sdc_func $logs/sdc_func.log)
+sdc_shift_time=$(seconds sdc_shift $logs/sdc_shift.log)
+for value in "$lef_time" "$netlist_time" "$netlist_pg_time" "$spef_time" "$liberty_ss_time" "$liberty_tt_time" "$liberty_ff_time" \
+    "$sdc_func_time" "$sdc_shift_time"; do
     if [ -z "$value" ]; then
         echo "views: a session log in $logs has no run time" >&2
         exit 1
@@ -29,6 +31,11 @@ for value in "$lef_time" "$netlist_time" "$netlist_pg_time" "$spef_time" "$liber
 done
 spef_warnings=$(grep -c 'STA-1652' $logs/liberty_ss.log || true)
 spef_nets=$(sed -n 's/.*STA-1652.* pin \([^:]*\):.*/\1/p' $logs/liberty_ss.log | sort -u | tr '\n' ' ' | sed 's/ $//')
+references=$(awk '$1 == "REFERENCE" { printf "  %-8s %-9s %s\n", $2, $3, $4 }' $logs/sdc_func.log $logs/sdc_shift.log)
+if [ -z "$references" ]; then
+    echo "views: the SDC logs in $logs name no reference pin" >&2
+    exit 1
+fi
 removed=$(sed -n 's/^Writing .* without \([0-9]*\) physical-only masters$/\1/p' $logs/physical.log)
 
 echo "Writing $views_dir/README.txt"
@@ -60,10 +67,8 @@ Files
   ${design}_ss.lib              write_timing_model at SS (the platform's WC libraries)
   ${design}_tt.lib              write_timing_model at TT (TC libraries)
   ${design}_ff.lib              write_timing_model at FF (BC libraries)
-  sdc/kalinite_dpd_func.sdc        Committed functional-mode constraints
-  sdc/kalinite_dpd_shift.sdc       Committed shift-mode constraints
-  sdc/kalinite_dpd_scan.sdc        Committed scan-port constraints, read after either mode's file
-  sdc/kalinite_dpd_flow_final.sdc  The flow's constraints as written with the final database ($flow_sdc)
+  sdc/kalinite_dpd_func.sdc        Functional-mode constraints, standing alone
+  sdc/kalinite_dpd_shift.sdc       Scan shift constraints, standing alone
   model_sdc/                       The functional constraints as the Liberty models read them
   logs/                            The openroad session logs
 
@@ -85,9 +90,27 @@ kalinite_dpd_scan.sdc), and propagated the clocks. Note these points when you ti
 Reading the SPEF at SS, OpenSTA gave $spef_warnings STA-1652 warnings, each for a node of a net
 that shares its name with an instance (${spef_nets:-none}). It leaves those entries out.
 
-The mode SDC files source /opt/signoff/sdc.tcl, which must be present where you read them. The
-flow's final SDC stands alone, with clk_scan and the functional clocks together as the flow
-timed them.
+Constraints
+-----------
+
+Time the block with sdc/kalinite_dpd_func.sdc in functional mode and with sdc/kalinite_dpd_shift.sdc
+in scan shift. Each file holds the project's constraints for the mode followed by its scan-port
+constraints, with only the branches that the mode takes, and reads no other file. The clocks are
+propagated. Each port delay refers to the clock pin of one register (-reference_pin), the one
+whose clock arrival was nearest the mean of its clock's registers at SS, TT and FF together on the
+database above:
+
+  Mode     Clock     Reference pin
+$references
+
+Sign-off picks the reference pin at each corner on its own, so its port paths can differ from
+these files' by a few picoseconds. It also times recovery, removal and clock-gating checks, which
+must be turned on in your timer to match.
+
+In scan shift, with the platform's SEQ Liberty files, OpenSTA disables the unconditional CLK to
+GCLK arcs of the clock gates, because scan_en held at 1 satisfies the when condition of another
+arc that passes only the falling edge. The registers behind the clock gates are then not timed.
+Sign-off reads copies of those files without that condition, and so does 'make views-check'.
 
 Run times
 ---------
@@ -100,7 +123,10 @@ Run times
   Liberty SS           $liberty_ss_time
   Liberty TT           $liberty_tt_time
   Liberty FF           $liberty_ff_time
+  SDC func             $sdc_func_time
+  SDC shift            $sdc_shift_time
 
 'make views-check' reads the LEF and the Liberty models back and compares their pins with the
-netlists' top ports.
+netlists' top ports. It then times each mode's SDC at SS and FF with sign-off's parasitics and
+compares the worst setup and hold slack with sign-off's figures.
 EOF
