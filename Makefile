@@ -176,6 +176,28 @@ setup-groups:
 		openroad -exit -no_splash -threads 4 scripts/report_setup_groups.tcl > build/setup_groups/report.log 2>&1; \
 		status=$$?; grep -v '^\[WARNING' build/setup_groups/report.log; exit $$status
 
+# Timing ECO on the routed database. It reads sign-off's extraction of the base database, so the
+# base sign-off runs first, and writes the eco variant's filled database, which the flow's final
+# report and GDS steps then take as their own.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/kalinite_dpd/eco
+ECO_BASE_RESULTS ?= $(WORK_HOME)/results/asap7/kalinite_dpd/base
+ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/kalinite_dpd
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=25 \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(MAKE) eco-route
+
+# The ECO's detailed routing, fill and supply connection, from its saved placement
+.PHONY: eco-route
+eco-route:
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # Sign-off: the flow from the sources to GDS, the sign-off command at its release bars in both
 # modes at every corner, then the project's own checks, the setup report by startpoint group, the
 # hand-off views and the generated parts of the hold report and the integration notes (REPORT_RUN
@@ -190,6 +212,25 @@ signoff:
 	$(MAKE) setup-groups || status=1; \
 	$(MAKE) views views-check || status=1; \
 	$(MAKE) hold-report integration-tables || status=1; \
+	exit $$status
+
+# Release: the base flow and its sign-off, which extracts the parasitics that the ECO reads, the
+# timing ECO and its sign-off, then the project's checks, the setup report, the hand-off views
+# and the generated report tables on the ECO database. Each part after the ECO runs even when
+# one before it fails, and the target fails when any did.
+ECO_MAKE = $(MAKE) FLOW_VARIANT=eco CHECK_LOGS="$(LOGS) $(WORK_HOME)/logs/asap7/kalinite_dpd/eco" \
+	REPORT_SIGNOFF=build/signoff/kalinite_dpd-eco VIEWS_SIGNOFF_DIR=build/signoff/kalinite_dpd-eco
+.PHONY: release
+release:
+	$(MAKE) synth floorplan place cts route final
+	@status=0; \
+	signoff run signoff/kalinite_dpd.toml --release || status=1; \
+	$(MAKE) eco || exit 1; \
+	signoff run signoff/kalinite_dpd_eco.toml --release || status=1; \
+	$(ECO_MAKE) checks || status=1; \
+	$(ECO_MAKE) setup-groups SETUP_GROUPS_SPEF=build/signoff/kalinite_dpd-eco/parasitics/SS.spef || status=1; \
+	$(ECO_MAKE) views views-check || status=1; \
+	$(ECO_MAKE) hold-report integration-tables || status=1; \
 	exit $$status
 
 # Hand-off views and the project's own checks

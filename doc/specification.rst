@@ -796,6 +796,56 @@ Repair runs at SS and FF together with about 15 ps of hold margin, and the
 project's own script checks TT hold. If the shift hops take more than planned,
 the chain order is revisited after the clock tree.
 
+Timing ECO targets
+------------------
+
+The chip places the slice 32 times and times it flat. Flat timing reads hold
+inside a block 4 to 6 ps worse than the block alone, so the slice leaves at
+least +10 ps of hold at TT and FF in both modes, and the routed database gets
+the hold buffers that this needs by ECO. A derate that the chip adds breaks
+the worst setup path first, so setup at SS must be at least +20 ps in func
+and no worse than release 1.0's +203.1 ps in shift. The ECO keeps every other
+target of this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.0 (run r11)
+     - ECO target
+   * - Hold at TT, func / shift
+     - +16.7 / +6.3 ps
+     - at least +10 ps
+   * - Hold at FF, func / shift
+     - +6.8 / +5.2 ps
+     - at least +10 ps
+   * - Setup at SS, func
+     - +11.9 ps
+     - at least +20 ps
+   * - Setup at SS, shift
+     - +203.1 ps
+     - at least +203.1 ps
+   * - Hold buffers, share of the standard-cell area
+     - 3.56%
+     - at most 8%
+   * - SLVT cells, share of all cells
+     - 12.8%
+     - at most 35%
+   * - Clock skew / insertion
+     - 55.4 / 316.2 ps
+     - within 80 / at most 350 ps
+   * - IR drop, each rail
+     - 2.55%
+     - within 3%
+
+The ECO repairs hold with 15 ps of margin at SS, TT and FF in one session on
+sign-off's extraction. The 5 ps above the target cover the new wires, which
+the session estimates before they are routed, and the port budgets, whose
+reference register the session picks with all three corners loaded where
+sign-off picks it one corner at a time. It repairs setup on the paths under
+25 ps at SS.
+
 
 Sizing parameter
 ================

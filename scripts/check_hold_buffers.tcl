@@ -267,7 +267,11 @@ if {$cell_area <= 0} {
 set logged 0
 set read_logs {}
 if {[info exists ::env(CHECK_LOGS)]} {
-    foreach log [lsort [glob -nocomplain $::env(CHECK_LOGS)/4_1_cts.log $::env(CHECK_LOGS)/5_1_grt.log]] {
+    set patterns {}
+    foreach folder $::env(CHECK_LOGS) {
+        lappend patterns $folder/4_1_cts.log $folder/5_1_grt.log $folder/6_0_eco.log
+    }
+    foreach log [lsort [glob -nocomplain {*}$patterns]] {
         set channel [open $log]
         foreach {- count} [regexp -all -inline -line {Inserted ([0-9]+) hold buffers} [read $channel]] {
             incr logged $count
@@ -279,7 +283,7 @@ if {[info exists ::env(CHECK_LOGS)]} {
 if {[llength $read_logs]} {
     puts "  the flow logs ([join $read_logs {, }]) report $logged hold buffers inserted"
 } else {
-    puts "  no CTS or global-route log read, so the count is not compared with one"
+    puts "  no CTS, global-route or ECO log read, so the count is not compared with one"
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
