@@ -186,7 +186,7 @@ ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/kalinite_dpd
 eco:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
-	ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=25 \
+	ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=30 \
 		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) eco-route
 
@@ -215,9 +215,9 @@ signoff:
 	exit $$status
 
 # Release: the base flow and its sign-off, which extracts the parasitics that the ECO reads, the
-# timing ECO and its sign-off, then the project's checks, the setup report, the hand-off views
-# and the generated report tables on the ECO database. Each part after the ECO runs even when
-# one before it fails, and the target fails when any did.
+# timing ECO and its sign-off, then the project's checks, the setup report, the hand-off views,
+# the generated report tables and the layout picture on the ECO database. Each part after the
+# ECO runs even when one before it fails, and the target fails when any did.
 ECO_MAKE = $(MAKE) FLOW_VARIANT=eco CHECK_LOGS="$(LOGS) $(WORK_HOME)/logs/asap7/kalinite_dpd/eco" \
 	REPORT_SIGNOFF=build/signoff/kalinite_dpd-eco VIEWS_SIGNOFF_DIR=build/signoff/kalinite_dpd-eco
 .PHONY: release
@@ -231,6 +231,7 @@ release:
 	$(ECO_MAKE) setup-groups SETUP_GROUPS_SPEF=build/signoff/kalinite_dpd-eco/parasitics/SS.spef || status=1; \
 	$(ECO_MAKE) views views-check || status=1; \
 	$(ECO_MAKE) hold-report integration-tables || status=1; \
+	$(ECO_MAKE) picture || status=1; \
 	exit $$status
 
 # Hand-off views and the project's own checks

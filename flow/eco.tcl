@@ -15,12 +15,37 @@ proc note {text} {
     puts "eco: $text"
 }
 
+# Give the TT and FF corners a copy of each SRAM library under a name of its own. OpenSTA skips
+# a library whose name it has already read, so one file read for every corner would leave the
+# SRAM pins untimed at TT and FF.
+set liberty_dir $::env(OBJECTS_DIR)/eco_liberty
+file mkdir $liberty_dir
+proc corner_copy {library corner} {
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    if {![regsub {^library\s*\(\s*([A-Za-z0-9_]+)\s*\)} $text "library(\\1_$corner)" text]} {
+        error "no library statement at the head of $library"
+    }
+    set copy $::liberty_dir/[file rootname [file tail $library]]_$corner.lib
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    return $copy
+}
+
 # Read the three corners, each with the SRAMs' typical view
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners ss tt ff
 foreach {corner libraries} [list ss $::env(WC_NLDM_LIB_FILES) tt $::env(TC_NLDM_LIB_FILES) \
                                 ff $::env(BC_NLDM_LIB_FILES)] {
-    foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
+    foreach library $libraries {
+        read_liberty -corner $corner $library
+    }
+    foreach library $::env(ADDITIONAL_LIBS) {
+        if {$corner ne "ss"} {
+            set library [corner_copy $library $corner]
+        }
         read_liberty -corner $corner $library
     }
 }
@@ -228,6 +253,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
 }
 note "[llength $movable] cells to place"
+
+# Keep a site free on each side of the new and resized cells, which leaves the router room to
+# reach the pins of the cells beside them
+set_placement_padding -instances $movable -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]

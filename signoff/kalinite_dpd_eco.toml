@@ -9,13 +9,10 @@ odb = "build/kalinite_dpd/results/asap7/kalinite_dpd/eco/6_final.odb"
 gds = "build/kalinite_dpd/results/asap7/kalinite_dpd/eco/6_final.gds"
 
 # The ECO only sizes cells, swaps their threshold voltage, adds hold buffers and moves buffers of
-# one net onto another. Filler and decap cells are taken out before the edits and placed again
-# after routing.
+# one net onto another
 [frozen]
 start = "build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["FILLER_*"]
-reason = "filler and decap cells are removed ahead of the edits and placed again around the new cells"
 
 # Hold at TT and FF, +10 ps in both modes, for flat timing at the chip
 [[goal]]
