@@ -15,37 +15,13 @@ proc note {text} {
     puts "eco: $text"
 }
 
-# Give the TT and FF corners a copy of each SRAM library under a name of its own. OpenSTA skips
-# a library whose name it has already read, so one file read for every corner would leave the
-# SRAM pins untimed at TT and FF.
-set liberty_dir $::env(OBJECTS_DIR)/eco_liberty
-file mkdir $liberty_dir
-proc corner_copy {library corner} {
-    set channel [open $library]
-    set text [read $channel]
-    close $channel
-    if {![regsub {^library\s*\(\s*([A-Za-z0-9_]+)\s*\)} $text "library(\\1_$corner)" text]} {
-        error "no library statement at the head of $library"
-    }
-    set copy $::liberty_dir/[file rootname [file tail $library]]_$corner.lib
-    set channel [open $copy w]
-    puts -nonewline $channel $text
-    close $channel
-    return $copy
-}
-
-# Read the three corners, each with the SRAMs' typical view
+# Read the three corners. The SRAMs have one typical view, which OpenSTA reads once and uses at
+# every corner.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners ss tt ff
 foreach {corner libraries} [list ss $::env(WC_NLDM_LIB_FILES) tt $::env(TC_NLDM_LIB_FILES) \
                                 ff $::env(BC_NLDM_LIB_FILES)] {
-    foreach library $libraries {
-        read_liberty -corner $corner $library
-    }
-    foreach library $::env(ADDITIONAL_LIBS) {
-        if {$corner ne "ss"} {
-            set library [corner_copy $library $corner]
-        }
+    foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
         read_liberty -corner $corner $library
     }
 }
@@ -53,15 +29,18 @@ foreach {corner libraries} [list ss $::env(WC_NLDM_LIB_FILES) tt $::env(TC_NLDM_
 # Read the routed database and sign-off's extraction of it
 read_db $base_dir/6_final.odb
 set block [ord::get_db_block]
-foreach {corner name} {ss SS tt TT ff FF} {
-    set spef $signoff_dir/parasitics/$name.spef
-    if {![file exists $spef]} {
-        error "no sign-off extraction at $spef: run sign-off on the base database first"
+proc read_extraction {} {
+    foreach {corner name} {ss SS tt TT ff FF} {
+        set spef $::signoff_dir/parasitics/$name.spef
+        if {![file exists $spef]} {
+            error "no sign-off extraction at $spef: run sign-off on the base database first"
+        }
+        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+        read_spef -corner $corner $spef
+        sta::set_path_divider /
     }
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
 }
+read_extraction
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the flow constraints, which time the func and shift paths in one session
@@ -90,10 +69,13 @@ proc endpoints_below {side limit} {
     set found {}
     foreach path [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $limit -sort_by_slack] {
-        lappend found [list [get_full_name [$path pin]] [format %.1f [sta::time_sta_ui [$path slack]]] \
-                           [get_full_name [get_property $path startpoint]]]
+        set endpoint [get_full_name [$path pin]]
+        if {![dict exists $found $endpoint]} {
+            dict set found $endpoint [list $endpoint [format %.1f [sta::time_sta_ui [$path slack]]] \
+                                          [get_full_name [get_property $path startpoint]]]
+        }
     }
-    return $found
+    return [dict values $found]
 }
 
 note "base database $base_dir/6_final.odb"
@@ -225,7 +207,7 @@ report_slack "gain chains"
 
 # Size and swap the threshold voltage on the rest of the setup-critical paths
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -skip_pin_swap -max_utilization 70
+    -skip_pin_swap -match_cell_footprint -max_utilization 70
 report_slack "setup repair"
 
 # Add hold buffers on every endpoint under the hold margin at any corner, keeping setup above its margin
@@ -235,17 +217,56 @@ foreach item $short {
     note "  hold [lindex $item 1] ps at [lindex $item 0] from [lindex $item 2]"
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
+
+# Mend the endpoints that the resizer left as they were. It estimates each net that it changes
+# from its placement, which can read slower than the extraction, so an endpoint behind such a net
+# can look repaired with no new cell on its path. Each gets BUFx2 cells at its pin, one for every
+# 8 ps that it lacked on sign-off's extraction.
+set mended 0
+foreach item $short {
+    lassign $item endpoint slack
+    set pin [get_pins -quiet [list $endpoint]]
+    if {$pin eq ""} {
+        error "hold endpoint $endpoint not found after the repair"
+    }
+    set path [lindex [sta::find_timing_paths -path_delay min -to $pin -endpoint_path_count 1] 0]
+    set changed 0
+    foreach path_pin [[$path path] pins] {
+        set inst [sta::sta_to_db_inst [$path_pin instance]]
+        if {$inst ne "NULL" && ![info exists before_master([$inst getName])]} {
+            set changed 1
+        }
+    }
+    if {$changed} continue
+    set count [expr {int(ceil(($hold_margin - $slack) / 8.0))}]
+    for {set k 0} {$k < $count} {incr k} {
+        incr mended
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold[expr {900000 + $mended}]
+    }
+    note "  mended $endpoint ($slack ps) with $count hold buffers"
+}
 report_slack "hold repair"
-set left [endpoints_below min $hold_margin]
-foreach item $left {
-    note "  still under the hold margin: [lindex $item 1] ps at [lindex $item 0]"
+foreach item $short {
+    set pin [get_pins -quiet [list [lindex $item 0]]]
+    if {$pin eq ""} {
+        note "  hold endpoint [lindex $item 0] not found after the repair"
+        continue
+    }
+    set now [lindex [sta::find_timing_paths -path_delay min -to $pin -endpoint_path_count 1] 0]
+    note "  hold at [lindex $item 0] now [format %.1f [sta::time_sta_ui [$now slack]]] ps"
 }
 
 # Place the new and resized cells only
 set movable {}
+set added_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before_master($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
+    if {![info exists before_master($name)]} {
+        lappend movable $inst
+        lappend added_cells [sta::find_instance $name]
+        continue
+    }
+    if {$before_master($name) ne [[$inst getMaster] getName]} {
         lappend movable $inst
         continue
     }
@@ -254,9 +275,9 @@ foreach inst [$block getInsts] {
 }
 note "[llength $movable] cells to place"
 
-# Keep a site free on each side of the new and resized cells, which leaves the router room to
-# reach the pins of the cells beside them
-set_placement_padding -instances $movable -left 1 -right 1
+# Keep a site free on each side of the new cells, which leaves the router room to reach the pins
+# of the cells beside them
+set_placement_padding -instances $added_cells -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -4,8 +4,11 @@ Hold report
 
 Hold on the routed slice is repaired by the resizer at SS and FF together,
 with 15 ps of margin, once after the clock tree and once after global
-routing. It inserts BUFx2 cells named hold<N>, and the count, the area and
-the breakdown below are of those cells in the final database. The limit of
+routing. The timing ECO of release 1.1 then repairs the routed database
+again at SS, TT and FF together, with 15 ps of margin on sign-off's
+extraction (flow/eco.tcl). Both insert BUFx2 cells named hold<N>, and the
+count, the area and the breakdown below are of those cells in the ECO's
+final database. The limit of
 8% of the standard-cell area and the derivation of the hold budget are in
 *Kalinite-DPD specification*, section Hold budget.
 
@@ -299,11 +302,11 @@ Regenerating
 ``make hold-report`` runs the check on the database of the run and then
 the generator on the check's log and the run's sign-off folder::
 
-   make hold-report REPORT_RUN=r11
+   make hold-report FLOW_VARIANT=eco REPORT_SIGNOFF=build/signoff/kalinite_dpd-eco REPORT_RUN=r13
 
 REPORT_SIGNOFF names the sign-off folder, build/signoff/kalinite_dpd by
-default. ``make signoff`` runs it at the end of a full run, and the figures
-above come from the release run r11 (commit b6f828c).
+default. ``make release`` runs it on the ECO's database with the ECO's
+sign-off folder, build/signoff/kalinite_dpd-eco, at the end of a full run.
 
 The generator replaces only the part between its two markers. It stops
 with a FAIL line and leaves the file as it was when an input is missing or
