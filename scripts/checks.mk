@@ -80,7 +80,7 @@ check-slvt-selftest:
 
 # Hold-buffer share of the standard-cell area
 check-hold-buffers:
-	$(call run_check,hold-buffers,CHECK_ODB=$(CHECK_ODB) CHECK_LOGS=$(CHECK_LOGS) $(CHECK_OPENROAD) scripts/check_hold_buffers.tcl)
+	$(call run_check,hold-buffers,CHECK_ODB=$(CHECK_ODB) CHECK_LOGS="$(CHECK_LOGS)" $(CHECK_OPENROAD) scripts/check_hold_buffers.tcl)
 
 # The same on a copy with buffers of a fifth of the cell area added under hold-buffer names
 check-hold-buffers-selftest:
