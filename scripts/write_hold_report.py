@@ -210,13 +210,20 @@ def same_database(check, signoff):
     if not os.path.exists(odb):
         raise ReportError(f"the database {check['odb']} that the check read is gone, so it cannot be matched")
     inputs = signoff["report"].get("inputs", {})
-    signed = [digest for name, digest in inputs.items() if name.endswith(".odb")]
-    if len(signed) != 1:
-        raise ReportError(f"the sign-off report lists {len(signed)} databases among its inputs, not one")
+    signed = {name: digest for name, digest in inputs.items() if name.endswith(".odb")}
+    if not signed:
+        raise ReportError("the sign-off report lists no database among its inputs")
+    # An ECO's sign-off also lists its frozen start database, so match the check's by its path
+    name = shown(odb)
+    if len(signed) == 1:
+        name = next(iter(signed))
+    elif name not in signed:
+        raise ReportError(f"the sign-off report lists {len(signed)} databases among its inputs, "
+                          f"and {name}, which the check read, is not one of them")
     digest = sha256(odb)
-    if digest != signed[0]:
+    if digest != signed[name]:
         raise ReportError(f"the check read {shown(odb)} (SHA-256 {digest[:12]}), sign-off another "
-                          f"(SHA-256 {signed[0][:12]})")
+                          f"(SHA-256 {signed[name][:12]})")
     return digest
 
 
