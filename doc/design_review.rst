@@ -9,16 +9,16 @@ of the plan then worked five more cases through it (S1 to S5). All five held
 against the plan, and each was fixed in the specification before the RTL was
 written.
 
-A test named test=NAME is a run of the self-checking testbench. All eleven
-runs (workload, swap, identity, datapath, replies, capture, reset_obs,
-reset_dsp, learn, owners and resets) passed in the release sign-off of run
-r11, on the RTL and on the synthesized and final netlists, which also caught
-30 of 30 mutants and 19 of 20 control mutants. A flow run is named by its
-record in the runs table, and routed figures come from sign-off on run r11's
-database (extracted parasitics, 5% OCV) or from ``make checks`` on it, except
-where a row names run r08 or r10. The State column marks a finding as passed
-when a run that exists covers it, and the Test or run column says where that
-run covers less than the test that the finding asked for.
+A test named test=NAME is a run of the self-checking testbench. All eleven runs
+(workload, swap, identity, datapath, replies, capture, reset_obs, reset_dsp,
+learn, owners and resets) passed in the release sign-offs of runs r11 and r13,
+on the RTL and on the synthesized and final netlists, which also caught 30 of
+30 mutants and 19 of 20 control mutants. A flow run is named by its record in
+the runs table, and routed figures come from sign-off on run r11's database
+(extracted parasitics, 5% OCV) or from ``make checks`` on it, except where a
+row names run r08, r10 or r13. The State column marks a finding as passed when
+a run that exists covers it, and the Test or run column says where that run
+covers less than the test that the finding asked for.
 
 
 Plan review
@@ -365,4 +365,90 @@ worked through the same way before the RTL was changed.
        test=identity check the swap slot by slot against the model, and
        test=resets the output after reset. Run r10: setup +12.8 ps, the
        shaper +33.1 ps (runs/r10_setup_margin.rst).
+     - passed
+
+Release 1.1 timing ECO
+======================
+
+Release 1.0 was signed off with thin margins for a slice that the chip places
+32 times and times flat. Four findings on it were worked through the same way
+and fixed by a timing ECO on the routed database of release 1.0, which
+changes no RTL and relaxes no target (specification, section Hold budget).
+Release run r13 rebuilt the base database and the ECO from a clean checkout
+and signed both off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 10 24 26 10
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - E1
+     - Hold at release 1.0 is +5.2 ps at FF and +6.3 ps at TT in shift mode,
+       on scan_in ports into the first flop of a chain, and +6.8 ps at FF in
+       func mode on a loopback RAM's read address, whose view is typical
+       only. Flat timing at a top reads hold inside a block 4 to 6 ps worse
+       than the block alone, so these paths can fail at the chip.
+     - high
+     - The ECO adds hold buffers on every endpoint under 15 ps at SS, TT or
+       FF on sign-off's extraction, and BUFx2 cells at the pins of those
+       that the resizer's estimate passed with no new cell on their path.
+       The ECO's sign-off configuration holds hold at TT and FF in both
+       modes to at least +10 ps as goals.
+     - Run r13 (``make release``): hold at TT +22.6 ps in both modes and at
+       FF +12.6 ps in both modes, the loopback RAM's read address among the
+       mended endpoints. The hold buffers take 3.77% of the standard-cell
+       area (``make checks``). Flat timing of 32 copies at a chip was not
+       run, so the 4 to 6 ps rests on the measurement that the
+       specification cites.
+     - passed
+   * - E2
+     - Setup at SS in func mode is +11.9 ps. The worst path starts at the
+       gain register bank.gain[7], whose output reaches about 155 gates
+       through three buffers in series, so 181 ps pass before the first
+       gate. A derate that the chip adds breaks this path first.
+     - medium
+     - The ECO moves the second and third buffer of that chain onto the
+       register's own output, sizes the register from SDFHx1 to SDFHx3 and
+       takes the three buffers to SLVT. It then sizes and swaps the
+       remaining paths under 30 ps at SS within their footprints, and keeps
+       the hold buffers off paths under that margin. Goals: setup at SS at
+       least +20 ps in func, and no worse than release 1.0's +203.1 ps in
+       shift.
+     - Run r13: setup at SS +31.5 ps in func (now stat_ready into
+       u_packet_filter.stream_words[0]) and +207.7 ps in shift. SLVT is 12.7%
+       of the cells.
+     - passed
+   * - E3
+     - The flow has no ECO stage, although the deliverables list ECO
+       scripts, so a late timing fix would mean a new run from synthesis
+       and a new database to sign off in full.
+     - medium
+     - ``make eco`` (flow/eco.tcl, flow/eco_route.tcl) edits the routed
+       database with only new and resized cells placed and only touched
+       nets rerouted, and writes the eco variant's database and GDS.
+       signoff/kalinite_dpd_eco.toml signs it off with a [frozen] table
+       against the base database that keeps the ports, pins, pin order,
+       outline, clock tree, logic and placement.
+     - Run r13: the ECO's sign-off gave SIGNOFF PASS at the release bars
+       with the frozen table passing (218 cells added, 6 resized, none
+       moved, 481 nets rerouted), and the base configuration passed on the
+       base database in the same run.
+     - passed
+   * - E4
+     - The mode SDCs source the sign-off tool's SDC procedures from its
+       install path, so the chip team cannot read the constraints that
+       ``make views`` hands over.
+     - medium
+     - ``make views`` writes one standalone SDC per mode
+       (scripts/write_mode_sdc.tcl) with every port budget resolved to its
+       reference register on the final database.
+     - Run r13: ``make views-check`` read both files into OpenSTA without
+       the sign-off tool and timed the ECO database at SS and FF within
+       5 ps of sign-off. Its selftest, a func file with a shorter clk_dsp
+       period, fails. No timer other than OpenSTA read them.
      - passed

@@ -55,14 +55,14 @@ within 20 ps of each other at SS and FF.
 
 This part is written by scripts/write_integration_tables.py from
 build/reports/clock_latency.tsv, which scripts/report_clock_latency.tcl
-measured on the database of run r11 with the sign-off parasitics of each
+measured on the database of run r13 with the sign-off parasitics of each
 corner. Each cell gives the mean and, in parentheses, the earliest and latest
 pin, in ps from the clock port. Every register's latency is taken midway
 between its early and late arrival, which takes out the on-chip variation
 derates. The register means agree with the sign-off report's mean clock
-arrival within 0.2 ps.
+arrival within 0.1 ps.
 
-.. list-table:: Clock insertion delay in ps, run r11
+.. list-table:: Clock insertion delay in ps, run r13
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -77,58 +77,58 @@ arrival within 0.2 ps.
      - clk_dsp
      - registers, clk_dsp tree
      - 5092
-     - 275.8 (260.8 to 316.2)
-     - 201.5 (190.6 to 233.1)
-     - 161.0 (151.0 to 187.9)
+     - 276.3 (261.3 to 316.4)
+     - 201.9 (191.1 to 233.1)
+     - 161.3 (151.3 to 187.9)
    * - func
      - clk_dsp
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 286.7 (278.3 to 295.8)
-     - 211.6 (204.7 to 219.4)
-     - 170.7 (164.4 to 178.1)
+     - 287.2 (278.7 to 296.3)
+     - 212.0 (205.0 to 219.7)
+     - 171.0 (164.7 to 178.4)
    * - func
      - clk_obs
      - registers, clk_obs tree
      - 275
-     - 280.3 (273.0 to 285.7)
-     - 209.9 (203.8 to 214.5)
-     - 170.6 (165.1 to 174.9)
+     - 280.3 (272.9 to 286.2)
+     - 209.9 (203.8 to 214.9)
+     - 170.5 (165.0 to 175.2)
    * - func
      - clk_obs
      - SRAM clock pins, clk_obs tree
      - 4
-     - 293.1 (290.2 to 295.1)
-     - 220.0 (216.9 to 222.1)
-     - 179.2 (176.0 to 181.4)
+     - 293.0 (290.1 to 295.0)
+     - 219.9 (216.8 to 222.0)
+     - 179.0 (175.8 to 181.3)
    * - shift
      - clk_scan
      - registers, clk_dsp tree
      - 5092
-     - 275.3 (260.4 to 315.7)
-     - 201.8 (190.9 to 233.4)
-     - 161.5 (151.4 to 188.3)
+     - 275.8 (260.8 to 316.0)
+     - 202.2 (191.3 to 233.4)
+     - 161.8 (151.8 to 188.3)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 286.2 (277.8 to 295.3)
-     - 211.9 (205.0 to 219.7)
-     - 171.1 (164.9 to 178.6)
+     - 286.7 (278.2 to 295.8)
+     - 212.2 (205.3 to 220.0)
+     - 171.4 (165.2 to 178.9)
    * - shift
      - clk_scan
      - registers, clk_obs tree
      - 275
-     - 273.6 (266.2 to 279.0)
-     - 204.1 (198.0 to 208.6)
-     - 165.4 (159.8 to 169.7)
+     - 273.5 (266.1 to 279.4)
+     - 204.0 (197.9 to 209.0)
+     - 165.3 (159.7 to 170.0)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_obs tree
      - 4
-     - 286.4 (283.4 to 288.4)
-     - 214.1 (211.1 to 216.3)
-     - 173.9 (170.7 to 176.2)
+     - 286.3 (283.3 to 288.3)
+     - 214.0 (210.9 to 216.1)
+     - 173.8 (170.6 to 176.0)
 
 .. end of the clock latency part written by scripts/write_integration_tables.py
 
@@ -214,6 +214,52 @@ is at least +10 ps of hold at TT and FF in both modes (specification,
 section Hold budget).
 
 .. begin of the slack part written by scripts/write_integration_tables.py
+.. Written from data of the run, so edit the generator instead.
+
+This part is written by scripts/write_integration_tables.py from the sign-off
+report of run r13, which times the slice alone with its extracted parasitics
+and the mode constraints.
+
+.. list-table:: Worst slack inside the slice, run r13
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Hold less 6 ps (ps)
+   * - func
+     - SS
+     - +31.5
+     - +30.2
+     - +24.2
+   * - func
+     - TT
+     - +168.1
+     - +22.6
+     - +16.6
+   * - func
+     - FF
+     - +241.5
+     - +12.6
+     - +6.6
+   * - shift
+     - SS
+     - +207.7
+     - +24.5
+     - +18.5
+   * - shift
+     - TT
+     - +409.4
+     - +22.6
+     - +16.6
+   * - shift
+     - FF
+     - +520.0
+     - +12.6
+     - +6.6
+
 .. end of the slack part written by scripts/write_integration_tables.py
 
 Pins
@@ -227,13 +273,13 @@ near the middle of the north edge, close to the clock muxes.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r11. The outline of kalinite_dpd is 170 x
+build/views/kalinite_dpd.lef of run r13. The outline of kalinite_dpd is 170 x
 115 um, with its origin at the south-west corner. Spans run along the edge, x
 on the north and south edges and y on the west and east edges. The bits of a
 bus are spread over its span in no fixed order, so take each bit's place from
 the abstract.
 
-.. list-table:: Signal pins, run r11
+.. list-table:: Signal pins, run r13
    :header-rows: 1
    :widths: 9 7 30 10 8 20 16
 
@@ -374,9 +420,9 @@ whole outline:
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r11.
+build/views/kalinite_dpd.lef of run r13.
 
-.. list-table:: Blockages of the abstract, run r11
+.. list-table:: Blockages of the abstract, run r13
    :header-rows: 1
    :widths: 50 30 20
 
@@ -404,9 +450,9 @@ The supply pins are the M9 straps of VDD and VSS:
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r11.
+build/views/kalinite_dpd.lef of run r13.
 
-.. list-table:: Supply pins, run r11
+.. list-table:: Supply pins, run r13
    :header-rows: 1
    :widths: 8 9 7 8 10 10 24 24
 
@@ -450,9 +496,9 @@ static budget less the slice's 3%. The sign-off figures of the run are:
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run r11 and the limit of 3% per rail at SS in the sign-off limits.
+report of run r13 and the limit of 3% per rail at SS in the sign-off limits.
 
-.. list-table:: Static IR drop at SS inside the slice, run r11
+.. list-table:: Static IR drop at SS inside the slice, run r13
    :header-rows: 1
    :widths: 8 10 8 8 54 12
 
@@ -641,12 +687,12 @@ the two trees is safe for hold.
 
 This part is written by scripts/write_integration_tables.py from
 build/reports/scan_chains.tsv, which scripts/report_scan_chains.tcl traced
-from each scan_in port through the database of run r11. A chain shifts one bit
+from each scan_in port through the database of run r13. A chain shifts one bit
 per flop, from 334 to 335 clk_scan cycles, and the lock-up latch adds no
 cycle. The Output column tells whether the bits leave scan_out inverted from
 the way they entered scan_in.
 
-.. list-table:: Scan chains, run r11
+.. list-table:: Scan chains, run r13
    :header-rows: 1
    :widths: 18 7 8 8 9 28 22
 
@@ -787,11 +833,11 @@ Regenerating the tables
 The generated parts are rewritten from the database, the hand-off views and
 the sign-off folder of a run::
 
-   make integration-tables REPORT_RUN=r11
+   make integration-tables FLOW_VARIANT=eco REPORT_SIGNOFF=build/signoff/kalinite_dpd-eco REPORT_RUN=r13
 
 REPORT_SIGNOFF names the sign-off folder, build/signoff/kalinite_dpd by
-default, and ``make signoff`` writes these parts and the hold report's at the
-end of a full run.
+default. ``make release`` writes these parts and the hold report's from the
+ECO's database and sign-off folder at the end of a full run.
 
 A generator that meets a missing or unreadable input stops with a FAIL line
 and leaves the document as it was.

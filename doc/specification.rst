@@ -843,8 +843,10 @@ The ECO repairs hold with 15 ps of margin at SS, TT and FF in one session on
 sign-off's extraction. The 5 ps above the target cover the new wires, which
 the session estimates before they are routed, and the port budgets, whose
 reference register the session picks with all three corners loaded where
-sign-off picks it one corner at a time. It repairs setup on the paths under
-25 ps at SS.
+sign-off picks it one corner at a time. An endpoint that the resizer leaves
+with no new cell on its path gets one BUFx2 for every 8 ps that it lacks. Setup is repaired on the paths under
+30 ps at SS, and hold buffers must keep that margin, which leaves 10 ps above
+the target for the same estimates.
 
 
 Sizing parameter

@@ -43,33 +43,33 @@ Figures
 .. Written from the check log and the sign-off folder, so edit the generator instead.
 
 This part is written by scripts/write_hold_report.py. The figures in it are
-from run r11. The hold-buffer figures are taken from the log of
+from run r13. The hold-buffer figures are taken from the log of
 ``make check-hold-buffers`` (build/checks/hold-buffers.log) on
-build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.odb, and the slack
+build/kalinite_dpd/results/asap7/kalinite_dpd/eco/6_final.odb, and the slack
 figures from the sign-off report of the same database in
-build/signoff/kalinite_dpd (SHA-256 942dd1a49c0d1b76). They are not timed
+build/signoff/kalinite_dpd-eco (SHA-256 7a28080d82e4a731). They are not timed
 again here.
 
-.. list-table:: Hold buffers, run r11
+.. list-table:: Hold buffers, run r13
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Hold buffers (instances named hold<N>)
-     - 3,615
+     - 3,833
    * - Insertions reported by the flow logs
-     - 3,615 (4_1_cts.log, 5_1_grt.log)
+     - 3,683 (4_1_cts.log, 5_1_grt.log, 6_0_eco.log)
    * - Hold-buffer area
-     - 263.5 um2
+     - 279.4 um2
    * - Standard-cell area
-     - 7,401.5 um2
+     - 7,417.5 um2
    * - Share of the standard-cell area
-     - 3.56%, limit 8%
+     - 3.77%, limit 8%
    * - Check verdict
      - PASS
 
-.. list-table:: Hold buffers by contributor, run r11
+.. list-table:: Hold buffers by contributor, run r13
    :header-rows: 1
    :widths: 52 14 14 20
 
@@ -82,54 +82,54 @@ again here.
      - 0.0
      - 0.0%
    * - Registers into SRAM inputs
-     - 909
-     - 66.3
-     - 25.2%
+     - 919
+     - 67.0
+     - 24.0%
    * - Scan ports (scan_in, scan_en, scan_mode, scan_out)
-     - 11
-     - 0.8
-     - 0.3%
+     - 18
+     - 1.3
+     - 0.5%
    * - Functional ports
-     - 456
-     - 33.2
-     - 12.6%
+     - 457
+     - 33.3
+     - 11.9%
    * - Coefficient swap (shadow bank and swap strobe into the active groups)
-     - 28
-     - 2.0
-     - 0.8%
+     - 37
+     - 2.7
+     - 1.0%
    * - Shift hops between the clk_obs and clk_dsp trees
      - 0
      - 0.0
      - 0.0%
    * - Shift hops within one tree
-     - 2,042
-     - 148.9
-     - 56.5%
+     - 2,174
+     - 158.5
+     - 56.7%
    * - Other register-to-register paths
-     - 169
-     - 12.3
-     - 4.7%
+     - 228
+     - 16.6
+     - 5.9%
    * - Total
-     - 3,615
-     - 263.5
+     - 3,833
+     - 279.4
      - 100%
 
-Chains at SRAM pins, by macro type: fakeram7_128x64 434, fakeregfile_128x64
-320, fakeram7_256x32 157. A chain that reaches two macro types is counted
+Chains at SRAM pins, by macro type: fakeram7_128x64 436, fakeregfile_128x64
+326, fakeram7_256x32 159. A chain that reaches two macro types is counted
 under both.
 
-Chains at ports, by port: obs_data 261, samp_data 185, scan_in 11, samp_type
-5, dac_code 4, stat_ready 1.
+Chains at ports, by port: obs_data 261, samp_data 185, scan_in 18, samp_type
+5, dac_code 4, stat_ready 2.
 
 Other register-to-register chains, by the unit of their first functional sink:
-u_predistorter 65, u_capture 43, u_coef_store 36, u_packet_filter 12,
-u_learner 11, u_dsp_reset_sync 1, u_obs_reset_sync 1.
+u_predistorter 88, u_capture 75, u_coef_store 36, u_learner 14,
+u_packet_filter 13, u_dsp_reset_sync 1, u_obs_reset_sync 1.
 
-264 chains reach both a scan input and a functional pin and are counted in the
-functional rows. 450 traces had to pass a logic gate, and 0 stopped at the
+272 chains reach both a scan input and a functional pin and are counted in the
+functional rows. 497 traces had to pass a logic gate, and 0 stopped at the
 256-net bound of the trace.
 
-.. list-table:: Worst hold slack in ps, sign-off of run r11
+.. list-table:: Worst hold slack in ps, sign-off of run r13
    :header-rows: 1
    :widths: 8 8 12 32 10 30
 
@@ -141,42 +141,42 @@ functional rows. 450 traces had to pass a logic gate, and 0 stopped at the
      - Path
    * - func
      - SS
-     - +23.5
-     - u_packet_filter.pf_sample[33]/QN to u_learner.sum_low_q[9]/SI
-     - +109.6
+     - +30.2
+     - u_capture.lb_raddr_q[2]/QN to u_learner.u_multiply_add.stage1_q[0][25]/SI
+     - +109.4
      - u_packet_filter.stat_data[6]/QN to stat_data[6]
    * - func
      - TT
-     - +16.7
-     - u_predistorter.bank.shadow_fir[12]/QN to u_packet_filter.staging[6]/SI
+     - +22.6
+     - u_predistorter.tributary[0].shaped9[16]/QN to u_predistorter.tributary[0].shaped9[19]/SI
      - +74.9
      - u_packet_filter.stat_data[6]/QN to stat_data[6]
    * - func
      - FF
-     - +6.8
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
-     - +55.4
+     - +12.6
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
+     - +54.7
      - u_packet_filter.stat_data[6]/QN to stat_data[6]
    * - shift
      - SS
-     - +7.1
-     - scan_in[9] to u_packet_filter.queue[0][134]/SI
-     - +98.4
+     - +24.5
+     - scan_in[5] to u_learner.gain4_q[0][9]/SI
+     - +98.1
      - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
    * - shift
      - TT
-     - +6.3
-     - scan_in[9] to u_packet_filter.queue[0][134]/SI
-     - +67.1
+     - +22.6
+     - u_predistorter.tributary[0].shaped9[16]/QN to u_predistorter.tributary[0].shaped9[19]/SI
+     - +67.9
      - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
    * - shift
      - FF
-     - +5.2
-     - scan_in[15] to u_predistorter.bank.shadow_poly[40]/SI
-     - +49.4
+     - +12.6
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
+     - +49.3
      - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
 
-.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run r11
+.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run r13
    :header-rows: 1
    :widths: 14 10 10 28 28 10
 
@@ -188,40 +188,40 @@ functional rows. 450 traces had to pass a logic gate, and 0 stopped at the
      - SRAM pin
    * - func TT
      - clk_dsp
-     - +16.7
-     - u_predistorter.bank.shadow_fir[12]
-     - u_packet_filter.staging[6]
+     - +22.6
+     - u_predistorter.tributary[0].shaped9[16]
+     - u_predistorter.tributary[0].shaped9[19]
      - no
    * - func TT
      - clk_obs
-     - +23.1
-     - u_capture.u_sync_dsp_running.stage1_q
-     - u_capture.u_sync_dsp_running.q
+     - +23.5
+     - u_capture.u_sync_cap_req.stage1_q
+     - u_capture.u_sync_cap_req.q
      - no
    * - func FF
      - clk_dsp
-     - +6.8
+     - +12.6
      - u_capture.lb_raddr_q[2]
-     - u_capture.g_bank[3].u_loopback_ram.u_ram
+     - u_capture.g_bank[2].u_loopback_ram.u_ram
      - yes
    * - func FF
      - clk_obs
-     - +7.6
-     - u_capture.lb_wen_q[0]
-     - u_capture.g_bank[0].u_loopback_ram.u_ram
-     - yes
+     - +15.0
+     - u_capture.u_sync_cap_req.stage1_q
+     - u_capture.u_sync_cap_req.q
+     - no
    * - shift TT
      - clk_scan
-     - +6.3
-     - scan_in[9]
-     - u_packet_filter.queue[0][134]
+     - +22.6
+     - u_predistorter.tributary[0].shaped9[16]
+     - u_predistorter.tributary[0].shaped9[19]
      - no
    * - shift FF
      - clk_scan
-     - +5.2
-     - scan_in[15]
-     - u_predistorter.bank.shadow_poly[40]
-     - no
+     - +12.6
+     - u_capture.lb_raddr_q[2]
+     - u_capture.g_bank[2].u_loopback_ram.u_ram
+     - yes
 
 Sign-off times every path from or to a macro pin with the macros' typical
 Liberty at all three corners, and says so in its slack check ("paths that
@@ -231,7 +231,7 @@ SRAM rows of the contributor table, the rows marked yes in the path table
 above, and the following endpoints, whose worst hold path starts or ends at an
 SRAM pin.
 
-.. list-table:: Hold endpoints on SRAM paths, sign-off of run r11
+.. list-table:: Hold endpoints on SRAM paths, sign-off of run r13
    :header-rows: 1
    :widths: 8 8 16 14 54
 
@@ -243,33 +243,33 @@ SRAM pin.
    * - func
      - SS
      - 654 of 11,344
-     - +84.7
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
+     - +92.9
+     - u_capture.out_data_q[28]/QN to u_capture.g_bank[0].u_capture_ram.u_ram/wd_in[28]
    * - func
      - TT
      - 654 of 11,344
-     - +35.7
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
+     - +43.1
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
    * - func
      - FF
      - 654 of 11,344
-     - +6.8
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
+     - +12.6
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
    * - shift
      - SS
      - 645 of 11,247
-     - +84.7
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
+     - +92.9
+     - u_capture.out_data_q[28]/QN to u_capture.g_bank[0].u_capture_ram.u_ram/wd_in[28]
    * - shift
      - TT
      - 645 of 11,247
-     - +35.7
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
+     - +43.1
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
    * - shift
      - FF
      - 645 of 11,247
-     - +6.8
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[3].u_loopback_ram.u_ram/raddr_in[2]
+     - +12.6
+     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
 
 The verdict of this sign-off report is PASS. Every hold item of its slack
 check passed.

@@ -10,10 +10,10 @@ decided the stage that release run r13 rebuilt.
 First round
 -----------
 
-The first round repaired hold with the resizer alone, at a margin of 15 ps
-at every corner, and setup on the paths under 25 ps at SS. It added 199
-BUFx2 hold buffers, sized the gain register and its three buffers, and
-rerouted 400 nets. Sign-off passed every check except three goals and an
+The first round (commit b3a96a9) repaired hold with the resizer alone, at a
+margin of 15 ps at every corner, and setup on the paths under 25 ps at SS. It
+added 199 BUFx2 hold buffers, sized the gain register and its three buffers,
+and rerouted 400 nets. Sign-off passed every check except three goals and an
 unused frozen exception (27 passed):
 
 .. code-block:: text
@@ -113,16 +113,17 @@ database has the MD5 ea5b22193ec5ae18d6ac44ae20a263e1.
      - +12.6
      - at least +10
 
-The second round added 218 cells (199 from the resizer, 19 mending
-endpoints, all BUFx2 named hold<N>), resized 6 and moved none. Sign-off
-counts 481 rerouted nets, against the 436 that the ECO destroyed, since it
-also counts the nets whose wires the router moved. The worst setup path at
-SS now runs from the stat_ready port into u_packet_filter.stream_words[0]
+The second round added 218 cells (199 from the resizer, 19 mending 18
+endpoints, all BUFx2 named hold<N>), resized 6 and moved none. Sign-off counts
+481 rerouted nets, 45 more than the 436 whose wires the ECO removed. The
+difference was not traced net by net. The router may move wires of untouched
+neighbours, and one net was routed afresh after DRT-1231. The worst setup path
+at SS now runs from the stat_ready port into u_packet_filter.stream_words[0]
 (+31.5 ps), and the shaper's sample side follows at +32.0 ps. The gain
-register's path is not among the 15 paths that sign-off lists at SS, and
-the ECO session read it at +90.2 ps. The worst hold at FF is 12.6 ps. Skew is
-55.2 ps, IR drop 2.55%, power 74.3 mW and the cell area 7,417.5 um2
-(7,401.5 in r11).
+register's path is not among the 15 paths that sign-off lists at SS, and the
+ECO session read it at +90.2 ps. The worst hold at FF is 12.6 ps. Skew is 55.2
+ps, IR drop 2.55%, power 74.3 mW and the cell area 7,417.5 um2 (7,401.5 in
+r11).
 
 The router again stopped once on ``u_coef_store.ram_address[5]/SI`` despite
 the padding, and finished on its second start. Each start takes about

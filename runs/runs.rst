@@ -156,3 +156,29 @@ Routed rows give sign-off's figures, on parasitics that it extracts.
      - 0 router markers, 0 judged DRC markers
      - 7,401 (55,644 cells, 3,615 hold buffers)
      - SIGNOFF PASS with nothing open (runs/r11_release.rst)
+   * - r12
+     - b3a96a9 (first round), f97bf4b (second round)
+     - timing ECO on r11's database, GDS and sign-off of the ECO
+       configuration
+     - +31.5 / met (worst of both modes and all corners)
+     - 0
+     - +12.6 (func and shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,417 (55,862 cells, 218 cells added by the ECO)
+     - first round failed three goals; second round SIGNOFF PASS
+       (runs/r12_eco.rst)
+   * - r13 (release 1.1)
+     - f97bf4b, fast-forwarded to c7b4b35 before the ECO's sign-off
+     - ``make release`` from a clean checkout: base flow and its sign-off,
+       the ECO and its sign-off at the release bars, checks, views, hold
+       report and integration tables on the ECO's database
+     - +31.5 / met (worst of both modes and all corners)
+     - 0
+     - +12.6 (func and shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,417 (55,862 cells)
+     - SIGNOFF PASS of both configurations at the release bars; hold
+       check and report ran again after two script fixes
+       (runs/r13_release.rst)

@@ -4,40 +4,50 @@ Kalinite-DPD is one slice of an adaptive transmit predistortion array, in ASAP7 
 
 <img src="doc/images/routed.png" width="420" alt="routed kalinite_dpd, 170 x 115 um">
 
-The picture is the routed database of release run r11, 170 x 115 um, with the coefficient store at the north-west, the capture memories along the south edge and the signal routing on M2 to M7 (`make picture`).
+The picture is the ECO's routed database of release run r13, 170 x 115 um, with the coefficient store at the north-west, the capture memories along the south edge and the signal routing on M2 to M7 (`make picture`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b6f828c. `make signoff` ran in one piece from a clean checkout of it with an empty build folder, in 79 minutes on eight threads (run r11, runs/r11_release.rst). `signoff run signoff/kalinite_dpd.toml --release` gave **SIGNOFF PASS** on its database and GDS in func and shift at SS, TT and FF, with nothing open: 29 checks passed, the record and the locked outline goal among them, and frozen, antenna, rebuilt, levels and faults were not applicable. In the same run the project's own checks (`make checks`), the setup report by startpoint group, the hand-off views and their read-back (`make views views-check`), the hold report and the generated tables of the integration notes all passed or were written. Later commits change only documents and records and add `make picture`.
+Release 1.1 is release 1.0 with a timing ECO on its routed database, which readies the slice for a chip that places it 32 times and times it flat. It changes no RTL and relaxes no target. The ECO (`make eco`, flow/eco.tcl and flow/eco_route.tcl) adds 218 hold buffers, flattens the gain register's buffer chain and sizes or swaps six cells, with only the new cells placed and only the touched nets rerouted. `signoff run signoff/kalinite_dpd_eco.toml --release` gave **SIGNOFF PASS** on the ECO's database and GDS in func and shift at SS, TT and FF, with nothing open: 30 checks passed, among them the frozen table against release 1.0's database (ports, pins, pin order, outline, clock tree, logic and placement), the record and the ECO's own goals, which the specification's hold budget states. In the same run `signoff run signoff/kalinite_dpd.toml --release` gave **SIGNOFF PASS** on the rebuilt base database, which equals release 1.0's.
 
-The outline is the 170 x 115 um fixed at RTL freeze (die 19,550 um2, core 167.8 x 112.9 um). One RTL change was made after freeze, with run r08's worst setup path as its reason: the FIR taps are registered one cycle ahead of the swap strobe, so that neither the reset synchronizer nor the strobe drives the shaper through the tap multiplexer (design review C1, runs/r10_setup_margin.rst, `make formal`).
+`make release` ran in one piece from a clean checkout of commit f97bf4b with an empty build folder, in 137 minutes on eight threads (run r13, runs/r13_release.rst). During its base sign-off, before the ECO started, the checkout was fast-forwarded to c7b4b35, which adds only run r12's record and its row in runs/signoff.csv. The setup report and the hand-off views with one standalone SDC per mode and their read-back passed in that run. The hold-buffer check and the hold report failed there on two faults of the project's scripts, fixed in 8e80084 and e8cf00f, and `make checks`, the hold report and the integration tables then ran again on the same databases and passed. The figures below are from run r13, and this commit brings the documents up to it.
 
-| target | limit | measured in run r11 | source |
-|---|---|---|---|
-| clk_dsp and clk_obs met in both modes, SS with OCV | setup and hold slack >= 0 | setup +11.9 ps (func), +203.1 ps (shift); hold +23.5 / +7.1 ps | sign-off |
-| hold at FF, both modes | slack >= 0 | +6.8 ps (func), +5.2 ps (shift) | sign-off |
-| hold at TT, both modes | slack >= 0 | +16.7 ps (func), +6.3 ps (shift) | sign-off, runs/hold_report.rst |
-| throughput | 4 codes per cycle | 4.0 (`bench_samples_per_cycle`) | sign-off |
-| latency, sample in to DAC out | at most 18 cycles | 16 (`bench_latency_cycles`) | sign-off |
-| outline | at most 19,550 um2 | 19,550 um2 (170 x 115 um) | sign-off, goals |
-| SLVT share of cells | at most 35% | 12.8% (7,105 of 55,644) | `make checks` |
-| skew per domain | within 80 ps | 55.4 ps (sign-off and `make checks`) | both |
-| insertion delay, port through the mux, SS, both modes | at most 350 ps | 316.2 ps | `make checks` |
-| hold buffers | at most 8% of cell area | 3.56% (3,615 buffers, 263.5 um2) | `make checks`, runs/hold_report.rst |
-| static IR drop per rail, SS | within 3% | 2.50% VDD, 2.55% VSS | sign-off |
-| utilization, cells, taps and macros over the core | 56% at RTL freeze | 54.9% | `make checks` |
-| placed cells | about 50,000 | 55,644 with buffers and the tree (49,087 logic cells) | sign-off |
-| DRC, LVS, routing | no marker | 0 judged DRC markers, LVS clean, 0 router markers | sign-off |
-| coverage | 90% of lines and branches | 99.5% lines, 98.3% branches | sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | sign-off |
-| gate-level simulation | every run, synthesized and final netlists | 11 of 11 runs on both | sign-off |
-| power, workload run | none set | 74.3 mW (51.5 mW in the SRAMs) | sign-off |
+The outline is the 170 x 115 um fixed at RTL freeze (die 19,550 um2, core 167.8 x 112.9 um). One RTL change was made after freeze, for release 1.0: the FIR taps are registered one cycle ahead of the swap strobe (design review C1, runs/r10_setup_margin.rst, `make formal`). The ECO's four reasons are design review rows E1 to E4.
 
-What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs, the capture run over eight clk_obs phases), coverage, mutants and the tap-register proof in CI, constraints for both modes, the floorplan, power grid, pin placement, scan with 16 balanced chains, the clock trees, routing, GDS, every sign-off check at the release bars, the project's own checks (each seen to fail on a bad input), the hand-off views, the hold report (runs/hold_report.rst) and the integration notes (doc/integration.rst). Nothing is pending in signoff/. What stays open is listed under Known weaknesses.
+| target | limit | ECO target | run r13 (release 1.1) | run r11 (release 1.0) | source |
+|---|---|---|---|---|---|
+| setup at SS, func | slack >= 0 | at least +20 ps | +31.5 ps | +11.9 ps | sign-off |
+| setup at SS, shift | slack >= 0 | at least +203.1 ps | +207.7 ps | +203.1 ps | sign-off |
+| hold at TT, func / shift | slack >= 0 | at least +10 ps | +22.6 / +22.6 ps | +16.7 / +6.3 ps | sign-off, runs/hold_report.rst |
+| hold at FF, func / shift | slack >= 0 | at least +10 ps | +12.6 / +12.6 ps | +6.8 / +5.2 ps | sign-off |
+| hold at SS, func / shift | slack >= 0 | | +30.2 / +24.5 ps | +23.5 / +7.1 ps | sign-off |
+| throughput | 4 codes per cycle | | 4.0 | 4.0 | sign-off |
+| latency, sample in to DAC out | at most 18 cycles | | 16 | 16 | sign-off |
+| outline | at most 19,550 um2, 170 x 115 um | | 19,550 um2 | 19,550 um2 | sign-off, goals |
+| SLVT share of cells | at most 35% | | 12.7% (7,108 of 55,862) | 12.8% (7,105 of 55,644) | `make checks` |
+| skew per domain | within 80 ps | | 55.2 ps | 55.4 ps | sign-off and `make checks` |
+| insertion delay, port through the mux, SS, both modes | at most 350 ps | | 316.4 ps | 316.2 ps | `make checks` |
+| hold buffers | at most 8% of cell area | | 3.77% (3,833 buffers, 279.4 um2) | 3.56% (3,615 buffers, 263.5 um2) | `make checks`, runs/hold_report.rst |
+| static IR drop per rail, SS | within 3% | | 2.50% VDD, 2.55% VSS | 2.50% VDD, 2.55% VSS | sign-off |
+| utilization, cells, taps and macros over the core | 56% at RTL freeze | | 55.0% | 54.9% | `make checks` |
+| placed cells | about 50,000 | | 55,862 (49,087 logic cells) | 55,644 | sign-off |
+| ECO changes against release 1.0 | frozen table | | 218 cells added, 6 resized, 0 moved, 481 nets rerouted | | sign-off, frozen |
+| DRC, LVS, routing | no marker | | 0 judged DRC markers, LVS clean, 0 router markers | the same | sign-off |
+| coverage | 90% of lines and branches | | 99.5% lines, 98.3% branches | the same | sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | | 30 of 30, 19 of 20 | the same | sign-off |
+| gate-level simulation | every run, synthesized and final netlists | | 11 of 11 runs on both | the same | sign-off |
+| hand-off SDC against sign-off, SS and FF | within 5 ps | | at most 3.6 ps apart | not checked | `make views-check` |
+| power, workload run | none set | | 74.3 mW (51.5 mW in the SRAMs) | 74.3 mW | sign-off |
+
+What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs), coverage, mutants and the tap-register proof in CI, constraints for both modes, the floorplan, power grid, pin placement, scan with 16 balanced chains, the clock trees, routing, GDS, the timing ECO and its frozen check, every sign-off check at the release bars on both the base and the ECO's database, the project's own checks (each seen to fail on a bad input), the hand-off views with standalone SDC files, the hold report (runs/hold_report.rst) and the integration notes (doc/integration.rst). Nothing is pending in signoff/. What stays open is listed under Known weaknesses.
+
+### Rebuilding release 1.0
+
+Release 1.0 is commit b6f828c, whose database is the base of release 1.1. Check it out and run `make signoff REPORT_RUN=r11` with an empty build folder: it rebuilt the same database (6_final.odb MD5 9ce058ffe91c659c3f22ebce7deab9cc) and gave SIGNOFF PASS in 79 minutes (run r11, runs/r11_release.rst). At release 1.1, `make final` followed by `signoff run signoff/kalinite_dpd.toml --release` gives the same database and sign-off, and `make release` runs both as its first part.
 
 ## Tools
 
-The project needs the sign-off command `signoff`, installed on the build machine, and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, SymbiYosys with Yices, Verilator, Icarus Verilog and Python 3 with pytest. `signoff run signoff/kalinite_dpd.toml` is the sign-off; only its SIGNOFF PASS signs the design off. The mode constraints source the sign-off tool's SDC procedures, so a chip team that reads them needs that file too (doc/integration.rst).
+The project needs the sign-off command `signoff`, installed on the build machine, and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, SymbiYosys with Yices, Verilator, Icarus Verilog and Python 3 with pytest. `signoff run signoff/kalinite_dpd_eco.toml` is the sign-off of the released database and `signoff run signoff/kalinite_dpd.toml` that of the base flow's; only SIGNOFF PASS signs a database off. The committed mode constraints source the sign-off tool's SDC procedures. The chip reads the standalone SDC files that `make views` writes from them instead (doc/integration.rst, section Constraints for the chip).
 
 ## Use
 
@@ -52,14 +62,16 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make timing-place` | worst slack per clock at SS on the placed database |
 | `make cts`, `make clock-tree` | the clock-tree stage, and skew and insertion per tree, mode and corner on its database |
 | `make route final` | routing, fill, the final database and the GDS |
-| `make signoff REPORT_RUN=rNN` | the flow from the sources to GDS, then `signoff run --release` in func and shift at SS, TT and FF, `make checks`, `make setup-groups`, `make views views-check`, and the generated parts of the hold report and the integration notes (79 minutes on this machine) |
+| `make release REPORT_RUN=rNN` | the flow from the sources to GDS and `signoff run --release` on it, the timing ECO and `signoff run --release` of its configuration, then `make checks`, `make setup-groups`, `make views views-check`, the generated parts of the hold report and the integration notes, and the picture, all on the ECO's database (137 minutes in run r13) |
+| `make eco` | the timing ECO on the base flow's final database, with sign-off's extraction of it (flow/eco.tcl, flow/eco_route.tcl), into the eco variant's folder |
+| `make signoff REPORT_RUN=rNN` | release 1.0's target: the flow from the sources to GDS, then `signoff run --release`, the checks, views and reports on the base database (79 minutes in run r11) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final database (scan shift through every chain, four-state run, utilization, skew and insertion per domain and mode, SLVT share, hold-buffer area and its contributors), and each one on a bad input |
 | `make setup-groups` | setup slack at SS by startpoint group, the reset's fanout and the worst paths into the shaper, on sign-off's parasitics |
-| `make views`, `make views-check` | the hand-off views in build/views (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, each in a session of its own, SDC), read back and compared |
+| `make views`, `make views-check`, `make views-check-sdc-selftest` | the hand-off views in build/views (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, each in a session of its own, and one standalone SDC per mode), read back and compared, each SDC timed at SS and FF against sign-off within 5 ps, and that timing on an SDC with a shortened clk_dsp period, which must fail |
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. It took 14.5 minutes in a clean checkout of commit 4c009bd with an empty HOME and no other environment than PATH, its function and layout halves running side by side.
+`.ci/run` installs what CI needs and calls `make ci`. It took 16.0 minutes in a clean checkout of commit c7b4b35 with an empty HOME and no other environment than PATH, its function and layout halves running side by side at the lowest priority beside the ECO stage of release run r13 (14.5 minutes alone at commit 4c009bd).
 
 ## Layout of the repository
 
@@ -71,10 +83,10 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | formal/ | the SymbiYosys proof of the tap register's rule, with a store memory of free read data |
 | tests/cases/ | vector cases written by model/gen_cases.py (generated, do not edit) |
 | constraints/ | SDC for func, shift, the scan ports and the flow |
-| flow/ | ORFS settings and the project's Tcl hooks |
+| flow/ | ORFS settings, the project's Tcl hooks and the ECO stage |
 | scripts/ | the project's own checks, the hand-off views and the layout picture |
 | tests/scan_shift/, tests/four_state/ | the benches of the scan-shift and four-state checks, with kit-cell models |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the base and ECO sign-off configurations, their shared settings and the locked limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs, the record of each run that decided something, the release run's hold report and runs/signoff.csv |
 
@@ -84,10 +96,13 @@ The project needs the sign-off command `signoff`, installed on the build machine
 - MEMORY_TAPS is 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst). The memory polynomial then has no memory term.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
-- Setup at SS has 11.9 ps to spare in func mode (run r11). The worst path now starts at the gain register `bank.gain[7]`, which drives about 155 gain-row gates through three buffers (181 ps before the first gate); the shaper has 27.9 ps. Registering copies of the gain per row group would be the next step, and was not taken.
-- Hold has 5.2 ps to spare at FF and 6.3 ps at TT in shift mode, on scan-in ports into the first flops of chains, and 6.8 ps at FF in func mode on an SRAM read address. This is thinner than run r08's 7.6 ps.
-- Three capture registers that lie far from their leaf buffers get a clock buffer of their own after the tree. They arrive about 17 ps after the rest of the clk_dsp tree and set the skew, 55.4 ps against 40.4 ps in run r08, and the largest insertion delay, 316.2 ps.
-- The rtl check pairs the reply queue and the learner's fetch_dest registers with the RTL only through the [[retimed]] entry, because synthesis merges their write ports into wide words and renames their bits; the registers that they feed rest on random cycles where the proof does not reach. In run r11, 2 of 17,344 compare points (`u_learner.gain4_q[*][17]`) rest on 64 random runs of 20,000 cycles rather than a proof.
+- Setup at SS has 31.5 ps to spare in func mode after the ECO (run r13), on the path from the stat_ready port into `u_packet_filter.stream_words[0]`, with the shaper's sample side at +32.0 ps. The gain register's buffer chain was flattened by the ECO, not by registering copies of the gain, which would change the RTL.
+- Hold has 12.6 ps to spare at FF in both modes after the ECO (run r13), 2.6 ps above its own target. Flat timing of the slice at a chip was not run, so the 4 to 6 ps that flat timing has cost a block elsewhere is taken from that measurement and not from this design.
+- The ECO's hold repair relies on a rule of its own for the endpoints that the resizer passes without a new cell on their path (its estimate of a changed net reads slower than the extraction): one BUFx2 for every 8 ps that the endpoint lacked. In run r12's first round the resizer alone left three SRAM inputs at +7.2 to +8.0 ps while reading them as repaired; the rule added 19 buffers at 18 endpoints in release run r13.
+- The ECO's detailed router stops once on `u_coef_store.ram_address[5]/SI` (DRT-1231, a pin without an access point next to a new cell), and the stage starts it again with that net routed afresh, which adds about 15 minutes. Its own report ends with 64 markers, mostly spacing of clock nets under a non-default rule to the supply rails, and a few on M2 next to new buffers. Sign-off's router check, which holds those nets to the LEF's spacing, finds none, and DRC and LVS pass, but the markers were not traced one by one.
+- Each standalone SDC refers to one reference register per clock for all three corners, where sign-off picks one per corner; their timing differs from sign-off's by up to 3.9 ps on run r11's database and stays within the 5 ps that views-check allows. OpenSTA skips the clock gates' CLK to GCLK arc in shift mode with the platform's libraries, so a chip timer must be checked for that (doc/integration.rst).
+- Three capture registers that lie far from their leaf buffers get a clock buffer of their own after the tree. They arrive about 17 ps after the rest of the clk_dsp tree and set the skew, 55.2 ps in run r13 (55.4 ps in r11) against 40.4 ps in run r08, and the largest insertion delay.
+- The rtl check pairs the reply queue and the learner's fetch_dest registers with the RTL only through the [[retimed]] entry, because synthesis merges their write ports into wide words and renames their bits; the registers that they feed rest on random cycles where the proof does not reach. In runs r11 and r13, 2 of 17,344 compare points (`u_learner.gain4_q[*][17]`) rest on 64 random runs of 20,000 cycles rather than a proof.
 - The SRAMs have typical-only timing views, so every path that touches them is an estimate at SS and FF (sign-off derates them by 10%). The hold report lists the endpoints that rest on them.
 - Hold at TT is taken from sign-off's slack check, which times each mode at TT on its own extraction; the hold report quotes it and the project keeps no separate TT timing script, since it would repeat that check.
 - The abstract blocks every layer from M1 to M9 over the whole outline, so the chip cannot route across the slice, M8 and M9 included (doc/integration.rst).
