@@ -71,7 +71,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. It took 16.0 minutes in a clean checkout of commit c7b4b35 with an empty HOME and no other environment than PATH, its function and layout halves running side by side at the lowest priority beside the ECO stage of release run r13 (14.5 minutes alone at commit 4c009bd).
+`.ci/run` installs what CI needs and calls `make ci`. It took 15.0 minutes in a clean checkout of commit 43a7ee8 with an empty HOME and no other environment than PATH, its function and layout halves running side by side.
 
 ## Layout of the repository
 
