@@ -138,6 +138,7 @@ ci-function:
 ci-layout:
 	$(MAKE) ci-place
 	$(MAKE) early
+	$(MAKE) netlist-check netlist-check-selftest
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout
@@ -237,3 +238,4 @@ release:
 # Hand-off views and the project's own checks
 include scripts/views.mk
 include scripts/checks.mk
+include scripts/netlist.mk
