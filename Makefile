@@ -1,8 +1,21 @@
 # Kalinite-DPD build
 
 FLOW_HOME ?= /opt/orfs/flow
+# PRODUCT selects the released one-tap slice (the default) or the two-tap derivative,
+# kalinite_dpd_mt2, whose own flow configuration sets what differs
+PRODUCT ?= kalinite_dpd
+ifeq ($(PRODUCT),kalinite_dpd)
 DESIGN_CONFIG := $(CURDIR)/flow/config.mk
-WORK_HOME ?= $(CURDIR)/build/kalinite_dpd
+else ifeq ($(PRODUCT),kalinite_dpd_mt2)
+DESIGN_CONFIG := $(CURDIR)/flow/kalinite_dpd_mt2.mk
+DESIGN_JSON := designs/kalinite_dpd_mt2.json
+CHECKS_DIR ?= build/checks_mt2
+REPORTS_DIR ?= build/reports_mt2
+ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/kalinite_dpd_mt2-base
+else
+$(error PRODUCT is kalinite_dpd or kalinite_dpd_mt2, not $(PRODUCT))
+endif
+WORK_HOME ?= $(CURDIR)/build/$(PRODUCT)
 FLOW_VARIANT ?= base
 NUM_CORES := 8
 
@@ -12,8 +25,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-RESULTS := $(WORK_HOME)/results/asap7/kalinite_dpd/$(FLOW_VARIANT)
-LOGS := $(WORK_HOME)/logs/asap7/kalinite_dpd/$(FLOW_VARIANT)
+RESULTS := $(WORK_HOME)/results/asap7/$(PRODUCT)/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/asap7/$(PRODUCT)/$(FLOW_VARIANT)
 OPENROAD := openroad -exit -no_splash -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds check-floorplan check-floorplan-selftest check-place timing-place ci-place clean
@@ -76,10 +89,10 @@ ci-place: place
 	$(MAKE) check-place check-floorplan check-floorplan-selftest
 
 clean:
-	rm -rf $(WORK_HOME)/*/asap7/kalinite_dpd/$(FLOW_VARIANT)
+	rm -rf $(WORK_HOME)/*/asap7/$(PRODUCT)/$(FLOW_VARIANT)
 
 # Model, cases and bench
-.PHONY: model cases-check bench mutants function early ci ci-function ci-layout
+.PHONY: model cases-check bench mutants function early ci ci-function ci-layout ci-mt2-function ci-mt2-layout
 
 model:
 	python3 -m pytest -q model/test_model.py
@@ -124,7 +137,7 @@ formal-selftest:
 
 # Constraints and taps on the placed database
 early:
-	signoff run signoff/kalinite_dpd.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/$(PRODUCT).toml --early $(RESULTS)/3_place.odb
 
 # Continuous integration: the function checks, with the four-state run, beside the flow through placement
 # Each half runs its steps in order; the two halves run side by side
@@ -140,8 +153,37 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) netlist-check netlist-check-selftest
 
+# The two-tap derivative's halves: its generated top, cases, four-state run and function sign-off,
+# and its flow through placement with the same checks
+ci-mt2-function:
+	$(MAKE) mt2-top-check mt2-top-check-selftest
+	$(MAKE) mt2-cases-check
+	$(MAKE) PRODUCT=kalinite_dpd_mt2 check-four-state
+	$(MAKE) mt2-function
+
+ci-mt2-layout:
+	$(MAKE) PRODUCT=kalinite_dpd_mt2 ci-place
+	$(MAKE) PRODUCT=kalinite_dpd_mt2 early
+
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j4 ci-function ci-layout ci-mt2-function ci-mt2-layout
+
+# The derivative's top, written from the one-tap top by its generator, must equal the committed one
+.PHONY: mt2-top-check mt2-top-check-selftest
+mt2-top-check:
+	@mkdir -p build/mt2_top
+	scripts/write_mt2_top.sh rtl/kalinite_dpd.sv > build/mt2_top/kalinite_dpd_mt2.sv
+	@diff -u rtl/mt2/kalinite_dpd_mt2.sv build/mt2_top/kalinite_dpd_mt2.sv && \
+		echo "mt2-top-check: rtl/mt2/kalinite_dpd_mt2.sv equals its generator's output"
+
+# The same comparison against a top written from a one-tap top with a changed line, which must fail
+mt2-top-check-selftest:
+	@mkdir -p build/mt2_top
+	sed 's/assign scan_out = 16.d0;/assign scan_out = 16'"'"'d1;/' rtl/kalinite_dpd.sv > build/mt2_top/changed.sv
+	@scripts/write_mt2_top.sh build/mt2_top/changed.sv > build/mt2_top/changed_mt2.sv
+	@if diff -q rtl/mt2/kalinite_dpd_mt2.sv build/mt2_top/changed_mt2.sv > /dev/null; then \
+		echo "mt2-top-check-selftest: the changed top was not caught"; exit 1; \
+	else echo "mt2-top-check-selftest: the changed top was caught"; fi
 
 # Skew and insertion of both clock trees at SS and FF, in each mode, on the tree's database
 .PHONY: clock-tree clock-tree-selftest
@@ -166,7 +208,7 @@ picture:
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Setup slack at SS in func by startpoint group, on the final database with sign-off's SS parasitics
-SETUP_GROUPS_SPEF ?= build/signoff/kalinite_dpd/parasitics/SS.spef
+SETUP_GROUPS_SPEF ?= build/signoff/$(PRODUCT)/parasitics/SS.spef
 .PHONY: setup-groups
 setup-groups:
 	@mkdir -p build/setup_groups
@@ -180,9 +222,9 @@ setup-groups:
 # Timing ECO on the routed database. It reads sign-off's extraction of the base database, so the
 # base sign-off runs first, and writes the eco variant's filled database, which the flow's final
 # report and GDS steps then take as their own.
-ECO_RESULTS := $(WORK_HOME)/results/asap7/kalinite_dpd/eco
-ECO_BASE_RESULTS ?= $(WORK_HOME)/results/asap7/kalinite_dpd/base
-ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/kalinite_dpd
+ECO_RESULTS := $(WORK_HOME)/results/asap7/$(PRODUCT)/eco
+ECO_BASE_RESULTS ?= $(WORK_HOME)/results/asap7/$(PRODUCT)/base
+ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/$(PRODUCT)
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS)
@@ -233,6 +275,23 @@ release:
 	$(ECO_MAKE) views views-check || status=1; \
 	$(ECO_MAKE) hold-report integration-tables || status=1; \
 	$(ECO_MAKE) picture || status=1; \
+	exit $$status
+
+# The two-tap derivative's full pass: its flow to GDS and sign-off in both modes at every corner,
+# the post-route repair on sign-off's extraction and its sign-off, and the project's checks on the
+# repaired database. Each part after the flow runs even when one before it fails.
+MT2_MAKE = $(MAKE) PRODUCT=kalinite_dpd_mt2
+MT2_ECO_MAKE = $(MT2_MAKE) FLOW_VARIANT=eco \
+	CHECK_LOGS="$(CURDIR)/build/kalinite_dpd_mt2/logs/asap7/kalinite_dpd_mt2/base $(CURDIR)/build/kalinite_dpd_mt2/logs/asap7/kalinite_dpd_mt2/eco" \
+	REPORT_SIGNOFF=build/signoff/kalinite_dpd_mt2-eco
+.PHONY: mt2-pass
+mt2-pass:
+	$(MT2_MAKE) synth floorplan place cts route final
+	@status=0; \
+	signoff run signoff/kalinite_dpd_mt2.toml || status=1; \
+	$(MT2_MAKE) eco || exit 1; \
+	signoff run signoff/kalinite_dpd_mt2.toml -D variant=eco || status=1; \
+	$(MT2_ECO_MAKE) checks || status=1; \
 	exit $$status
 
 # Hand-off views and the project's own checks

@@ -141,7 +141,10 @@ feed_port clk_obs [list [$obs_mux findITerm A1]]
 
 # Give each register that lies far from its leaf buffer a clock buffer of its own beside it. The
 # capture clock gate's few registers spread over the die, and in run r10 one of them sat 80 um
-# from its leaf and saw 60 ps of clock slew at TT.
+# from its leaf and saw 60 ps of clock slew at TT. The two-tap derivative sets
+# KALINITE_FAR_CLOCK_BUFFERS to 0 and bounds the leaf clusters' diameter in the tree instead; it
+# still lists the registers that would have been buffered.
+set far_buffers [expr {![env_var_equals KALINITE_FAR_CLOCK_BUFFERS 0]}]
 set far_limit [expr {40 * $dbu}]
 set far_count 0
 foreach net [$block getNets] {
@@ -162,6 +165,12 @@ foreach net [$block getNets] {
         if {$distance <= $far_limit} {
             continue
         }
+        if {!$far_buffers} {
+            puts [format "Far from its leaf: %s, %.1f um from %s" [$inst getName] \
+                [expr {$distance / double($dbu)}] [[$driver getInst] getName]]
+            incr far_count
+            continue
+        }
         set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_far_buffer_$far_count]
         set far_net [odb::dbNet_create $block clock_far_net_$far_count]
         $far_net setSigType CLOCK
@@ -176,7 +185,11 @@ foreach net [$block getNets] {
         incr far_count
     }
 }
-puts "Buffered $far_count registers far from their leaf buffers"
+if {$far_buffers} {
+    puts "Buffered $far_count registers far from their leaf buffers"
+} else {
+    puts "Left $far_count registers far from their leaf buffers to the tree's clustering"
+}
 
 # Average the register clock pins' latencies, per domain, clock and corner
 proc mean_latencies {} {

@@ -35,10 +35,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--fault", choices=["lost_reset"])
+    parser.add_argument("--design", default="design.json")
     arguments = parser.parse_args()
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
-    design = json.load(open(f"{PROJECT}/design.json"))
+    design = json.load(open(f"{PROJECT}/{arguments.design}"))
     sources = [f"{PROJECT}/{path}" for path in design["files"]]
     print(f"Four-state simulation of {design['top']}, {len(sources)} RTL files" +
           (", with the reset of stat_valid removed" if arguments.fault else ""), flush=True)
@@ -57,12 +58,15 @@ def main():
 
     # Elaborate the RTL with Yosys into one module. Icarus 13 refuses a loop variable that indexes
     # a packed dimension ahead of another index (window[lane][tap] in linear_shaper.sv), so it
-    # simulates the elaborated RTL, registers and all, before any optimization.
+    # simulates the elaborated RTL, registers and all, before any optimization. The bench
+    # instantiates kalinite_dpd, so another product's top is renamed to it.
     kit = f"{PROJECT}/tests/four_state/kit_cells.v"
     models = sorted(glob.glob(f"{PROJECT}/tb/models/*.sv"))
     elaborated = f"{work}/{design['top']}_elaborated.v"
     script = (f"read_verilog -lib {kit}; read_verilog -lib -sv {' '.join(models)}; "
-              f"read_slang {' '.join(sources)} --top {design['top']}; proc; write_verilog -noattr {elaborated}")
+              f"read_slang {' '.join(sources)} --top {design['top']}; proc; "
+              + (f"rename {design['top']} kalinite_dpd; " if design["top"] != "kalinite_dpd" else "")
+              + f"write_verilog -noattr {elaborated}")
     log = f"{work}/elaborate.log"
     status = run(["yosys", "-q", "-p", script], log)
     if status != 0 or not os.path.exists(elaborated):

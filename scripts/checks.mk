@@ -3,6 +3,7 @@
 CHECK_ODB ?= $(RESULTS)/6_final.odb
 CHECK_LOGS ?= $(LOGS)
 CHECKS_DIR ?= build/checks
+DESIGN_JSON ?= design.json
 CHECKS := scan-shift four-state utilization clock-tree slvt hold-buffers
 CHECK_OPENROAD = openroad -exit -no_splash -threads 1
 
@@ -41,11 +42,11 @@ check-scan-shift-selftest:
 
 # Control outputs of the RTL never unknown after reset, in Icarus
 check-four-state:
-	$(call run_check,four-state,python3 scripts/check_four_state.py --work $(CHECKS_DIR)/four_state)
+	$(call run_check,four-state,python3 scripts/check_four_state.py --design $(DESIGN_JSON) --work $(CHECKS_DIR)/four_state)
 
 # The same on a copy of the RTL whose stat_valid register has no reset
 check-four-state-selftest:
-	$(call run_selftest,four-state,python3 scripts/check_four_state.py --work $(CHECKS_DIR)/selftest/four_state \
+	$(call run_selftest,four-state,python3 scripts/check_four_state.py --design $(DESIGN_JSON) --work $(CHECKS_DIR)/selftest/four_state \
 		--fault lost_reset,^FAIL four-state: stat_valid is [xz])
 
 # Cells, taps and macros over the core
