@@ -298,3 +298,4 @@ mt2-pass:
 include scripts/views.mk
 include scripts/checks.mk
 include scripts/netlist.mk
+include scripts/mt2_function.mk

@@ -910,3 +910,142 @@ and 90% over. The memory polynomial then has no memory term, and the swap
 boundary has no polynomial history (section Coefficient sets and the swap).
 The outline and the hold budget above are derived from the placement at one
 tap.
+
+
+Two-tap derivative
+==================
+
+The two-tap derivative, ``kalinite_dpd_mt2``, is the same RTL built at
+MEMORY_TAPS = 2. Its ports, word formats, commands, store layout and timing of
+the sequencer and the write-back are those of the one-tap slice, and every rule
+of this specification holds at two taps as written for a general MEMORY_TAPS.
+This section gives what differs in use.
+
+Function at two taps
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - One tap
+     - Two taps
+   * - ID register
+     - 0x4B41
+     - 0x4B42
+   * - Predistorter multiplies
+     - 16
+     - 28
+   * - Latency, input slot to dac_code
+     - 16 cycles
+     - 16 cycles
+   * - Codes a cycle
+     - 4
+     - 4
+   * - Learner terms per tributary
+     - 3
+     - 6
+   * - Learner cycles per fitted sample
+     - 40
+     - 50
+   * - Fit of both tributaries at the reset value of LEARN_CTRL
+     - 40,960 cycles
+     - 51,200 cycles
+
+Each lane evaluates both tap chains of section Pipeline and latency in
+parallel. Tap 0 takes x(n) and tap 1 takes x(n−1), so stages 7 to 12 hold two
+chains per lane. The earlier lane's x(n−1) and s(n−1) are the later lane's
+values of the previous cycle, held one cycle longer at stages 6, 8 and 10. The
+tap sum of stage 13 adds the two products and saturates once. At one tap that
+saturation cannot act, and at two taps it does when both products are near
+full scale with the same sign. The stage count is unchanged, so the latency
+stays 16 cycles against the bound of 18, and the slice delivers four codes
+every cycle.
+
+At two taps the swap boundary has one history sample per tributary. Let the
+new set take effect from slot j. The earlier sample of slot j takes its x(n−1)
+from the later sample of slot j − 1, which was shaped with the old FIR taps,
+and the new tap-1 coefficients and the new gain are applied to it. The later
+sample of slot j takes its x(n−1) from the earlier sample of the same slot,
+which is shaped with the new taps. The first code of each tributary after a
+swap is therefore the only one that mixes the two sets. When slot j − 1 is the
+SWAP command itself, both its samples are 0, and xs(n−1) holds only the old h2
+and h3 applied to the samples of slot j − 2.
+
+The learner fits six terms per tributary, (v, v³, v⁵) of LB[t][n] for tap 0
+and of LB[t][n−1] for tap 1, and writes a1, a3 and a5 of both taps back. Its
+first fitted sample is n = 1. The single multiply-add engine is not widened.
+It runs the six terms one after another, which makes each fitted sample take
+10 × MEMORY_TAPS + 30 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Learner phase
+     - Cycles
+     - At two taps
+   * - Fetch of the loopback samples and the target
+     - MEMORY_TAPS + 4
+     - 6
+   * - v², v³ and v⁵, each
+     - MEMORY_TAPS + 4
+     - 3 × 6
+   * - Sum of the weighted terms
+     - 3 × MEMORY_TAPS + 4
+     - 10
+   * - Error
+     - 4
+     - 4
+   * - Weight update
+     - 3 × MEMORY_TAPS + 6
+     - 12
+   * - Each fitted sample
+     - 10 × MEMORY_TAPS + 30
+     - 50
+
+With decimation D a tributary has ceil((2049 − MEMORY_TAPS) / D) fitted
+samples, so a fit of both tributaries takes 2 × ceil((2049 − MEMORY_TAPS) / D)
+× (10 × MEMORY_TAPS + 30) cycles. At the reset value of LEARN_CTRL (D = 4)
+that is 2 × 512 × 50 = 51,200 cycles at two taps, 45.5 µs at 1.125 GHz, against
+40,960 cycles at one tap. At D = 128 the formula gives 1,600 cycles at two taps
+and 1,280 at one tap. The testbenches see the write-back refuse a STORE_WRITE
+from 1,603 and 1,283 cycles after the LEARN slot, so the three further cycles
+between the LEARN slot and the write-back do not depend on MEMORY_TAPS. The
+write-back itself is unchanged, and the timing of section Coefficient store
+sequencer holds with the longer fit.
+
+Model residual
+--------------
+
+The second tap is there for modulators with memory. The Python model's closed
+loop drives the Wiener modulator of the SDR 04 Technical Conference paper on
+the FPGA implementation of a Volterra series PA predistorter (section 3),
+whose filter (1 + 0.5 z⁻²) / (1 − 0.2 z⁻¹) spreads each code over the following
+samples. The loop captures, learns with write-back (LEARN_CTRL = 0x0003, so
+mu = 3 and D = 1), loads and swaps seven times. The residual is the RMS
+difference between the loopback and the input scaled by the gain, over both
+tributaries of the last capture, in codes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - MEMORY_TAPS
+     - Before learning
+     - After 7 passes
+     - Command
+   * - 1
+     - 13.763 codes
+     - 13.859 codes
+     - ``python3 model/closed_loop.py --memory-taps 1``
+   * - 2
+     - 13.763 codes
+     - 2.655 codes
+     - ``python3 model/closed_loop.py --memory-taps 2``
+
+Each command prints the figure on its line ``wiener residual after 7 passes``.
+One tap has no memory term and leaves the residual where it started, so the
+closed loop checks the fall below a quarter only at two taps. Two taps take out
+four fifths of it.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Closed-loop learner run
 
+import argparse
 import math
 import os
 import random
@@ -19,9 +20,10 @@ PASSES = 8
 
 
 class LoopBench:
-    def __init__(self, modulator_factory, gain, write_back, rms, peak, lowpass, learn_ctrl, seed):
+    def __init__(self, modulator_factory, gain, write_back, rms, peak, lowpass, learn_ctrl, seed, memory_taps):
         self.rng = random.Random(seed)
-        self.model = km.KaliniteModel(2)
+        self.memory_taps = memory_taps
+        self.model = km.KaliniteModel(memory_taps)
         self.model.set_obs_state(in_reset=False, synced=True)
         self.modulators = [modulator_factory(), modulator_factory()]
         self.gain = gain
@@ -119,7 +121,7 @@ class LoopBench:
         assert not self.model.learner_busy
         if self.write_back == "unscaled":
             gain_word = self.model.store[DESTINATION * km.SET_WORDS + 13]
-            words = km.writeback_words(self.model.weights, gain_word, 2, gain_scaling=False)
+            words = km.writeback_words(self.model.weights, gain_word, self.memory_taps, gain_scaling=False)
             for w, word in sorted(words.items()):
                 self.write_word(DESTINATION * km.SET_WORDS + w, word)
         self.activate()
@@ -135,8 +137,8 @@ def cubic_term(xs, residual):
     return (s11 * r3 - s13 * r1) / (s11 * s33 - s13 * s13)
 
 
-def run_loop(label, modulator_factory, gain, write_back, rms, peak, lowpass, learn_ctrl):
-    bench = LoopBench(modulator_factory, gain, write_back, rms, peak, lowpass, learn_ctrl, SEED)
+def run_loop(label, modulator_factory, gain, write_back, rms, peak, lowpass, learn_ctrl, memory_taps):
+    bench = LoopBench(modulator_factory, gain, write_back, rms, peak, lowpass, learn_ctrl, SEED, memory_taps)
     bench.samples(50)
     bench.setup()
     results = []
@@ -153,20 +155,32 @@ def run_loop(label, modulator_factory, gain, write_back, rms, peak, lowpass, lea
 
 
 def main():
-    print("Wiener modulator, gain 1.0, input scale %.2f" % pa_model.INPUT_SCALE, flush=True)
-    wiener = run_loop("wiener", pa_model.WienerModulator, 1024, "scaled", 0.3, 0.85, True, 0x0003)
+    parser = argparse.ArgumentParser(description="Run the learner in closed loop with the modulator models.")
+    parser.add_argument("--memory-taps", type=int, default=2, choices=[1, 2, 3])
+    arguments = parser.parse_args()
+    taps = arguments.memory_taps
+
+    print("Wiener modulator, gain 1.0, input scale %.2f, %d memory taps" % (pa_model.INPUT_SCALE, taps), flush=True)
+    wiener = run_loop("wiener", pa_model.WienerModulator, 1024, "scaled", 0.3, 0.85, True, 0x0003, taps)
 
     print("cubic modulator, gain 0.5, write-back with gain scaling", flush=True)
-    scaled = run_loop("scaled", pa_model.CubicModulator, 512, "scaled", 0.5, 1.0, False, 0x0001)
+    scaled = run_loop("scaled", pa_model.CubicModulator, 512, "scaled", 0.5, 1.0, False, 0x0001, taps)
     print("cubic modulator, gain 0.5, write-back without gain scaling", flush=True)
-    unscaled = run_loop("unscaled", pa_model.CubicModulator, 512, "unscaled", 0.5, 1.0, False, 0x0001)
+    unscaled = run_loop("unscaled", pa_model.CubicModulator, 512, "unscaled", 0.5, 1.0, False, 0x0001, taps)
 
+    print("wiener residual after %d passes at MEMORY_TAPS = %d: %.3f codes, from %.3f codes"
+          % (PASSES - 1, taps, wiener[-1][0], wiener[0][0]))
+
+    # One tap has no memory term, so the Wiener modulator's memory stays in the residual
     checks = [
-        ("wiener error falls below a quarter", wiener[-1][0] <= 0.25 * wiener[0][0]),
         ("scaled cubic term falls below a quarter", abs(scaled[-1][1]) <= 0.25 * abs(scaled[0][1])),
         ("scaled error falls below half", scaled[-1][0] <= 0.5 * scaled[0][0]),
         ("unscaled cubic term ends above the first pass", abs(unscaled[-1][1]) > abs(unscaled[0][1])),
     ]
+    if taps > 1:
+        checks.insert(0, ("wiener error falls below a quarter", wiener[-1][0] <= 0.25 * wiener[0][0]))
+    else:
+        print("wiener error falls below a quarter: not checked at one memory tap")
     for name, passed in checks:
         print("%s: %s" % (name, "ok" if passed else "failed"))
     print("closed loop %s" % ("PASS" if all(passed for _, passed in checks) else "FAIL"))

@@ -305,3 +305,39 @@ def test_readout_order_and_wrap():
         expected += [words[w] & 0xFFFFFFFF, words[w] >> 32]
     assert replies[3][2] == expected
     assert expected[0] & 0xFF == lb[0][2040] & 0xFF and expected[1] & 0xFF == lb[1][2040] & 0xFF
+
+
+# Two memory taps
+
+def test_two_tap_swap_case_covers_history():
+    import gen_cases
+    case, _ = gen_cases.build_swap(random.Random("swap-%d" % gen_cases.SEED))
+    codes, _ = gen_cases.run_case(case, 2)
+    differing, swaps = gen_cases.history_boundaries(case, 2, codes)
+    assert 0 < differing <= swaps
+    one_tap_codes, _ = gen_cases.run_case(case, 1)
+    assert gen_cases.history_boundaries(case, 1, one_tap_codes)[0] == 0
+
+
+def test_two_tap_learner_fits_loop_memory():
+    rng = random.Random(13)
+    oc = [[rng.randint(-60, 60) for _ in range(km.CAPTURE_SAMPLES)] for _ in range(2)]
+    lb = [[km.sat(x - (previous >> 3), 8) for x, previous in zip(trib, [0] + trib[:-1])] for trib in oc]
+    weights = km.identity_weights()
+    for _ in range(4):
+        weights = km.learner_pass(weights, oc, lb, 2, 0, 2)
+    for t in range(2):
+        assert all(weights[t][2][k] == 0 for k in range(3))
+        assert 0.09 < weights[t][1][0] / km.IDENTITY_WEIGHT < 0.16
+    coefficients = km.writeback_coefficients(weights, [1024, 1024], 2)
+    assert coefficients[km.coefficient_index(0, 1, 0)] == km.sat(km.rnd(weights[0][1][0], 8), 16) > 0
+    one_tap = km.learner_pass(km.identity_weights(), oc, lb, 1, 0, 2)
+    assert all(one_tap[t][m][k] == 0 for t in range(2) for m in (1, 2) for k in range(3))
+
+
+def test_id_register_follows_memory_taps():
+    for memory_taps in (1, 2, 3):
+        model = km.KaliniteModel(memory_taps)
+        command(model, km.OP_REG_READ, km.REG_ID << 24)
+        model.drain()
+        assert headers(model.transferred)[0][2] == [0x4B40 + memory_taps]
