@@ -157,7 +157,7 @@ ci-layout:
 # and its flow through placement with the same checks
 ci-mt2-function:
 	$(MAKE) mt2-top-check mt2-top-check-selftest
-	$(MAKE) mt2-cases-check
+	$(MAKE) mt2-cases-check mt2-bench-check
 	$(MAKE) PRODUCT=kalinite_dpd_mt2 check-four-state
 	$(MAKE) mt2-function
 
