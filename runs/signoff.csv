@@ -31,3 +31,19 @@ kalinite_dpd-eco,setup_slack_ns,0.031456
 kalinite_dpd-eco,synth_cells,54192
 kalinite_dpd-eco,timed_endpoints,22883
 kalinite_dpd-eco,wire_length_um,255489
+kalinite_dpd_mt2-base,bench_cycles,6176
+kalinite_dpd_mt2-base,bench_latency_cycles,16
+kalinite_dpd_mt2-base,bench_samples_per_cycle,4
+kalinite_dpd_mt2-base,cell_area_um2,9772.71
+kalinite_dpd_mt2-base,core_area_um2,23201.1
+kalinite_dpd_mt2-base,die_area_um2,23868
+kalinite_dpd_mt2-base,excepted_endpoints,654
+kalinite_dpd_mt2-base,exceptions,24
+kalinite_dpd_mt2-base,hold_slack_ns,0.004171
+kalinite_dpd_mt2-base,max_delays_ns,0.8889
+kalinite_dpd_mt2-base,period_ns,0.8889
+kalinite_dpd_mt2-base,power_mw,82.2416
+kalinite_dpd_mt2-base,setup_slack_ns,0.032692
+kalinite_dpd_mt2-base,synth_cells,73438
+kalinite_dpd_mt2-base,timed_endpoints,28131
+kalinite_dpd_mt2-base,wire_length_um,328160

@@ -203,6 +203,9 @@ def main():
 
     # Leave out the cells without signal pins
     stripped = re.sub(r"^ *\w+ +(\\\S+ |[\w$]+) *\(\s*\);\n", "", text, flags=re.M)
+
+    # Name the top kalinite_dpd, which the bench instantiates, whichever product the netlist is
+    stripped = re.sub(r"^module kalinite_dpd_mt2\b", "module kalinite_dpd", stripped, count=1, flags=re.M)
     open(f"{work}/netlist_sim.v", "w").write(stripped)
 
     # Shift the pattern through every chain
