@@ -12,6 +12,7 @@ DESIGN_JSON := designs/kalinite_dpd_mt2.json
 CHECKS_DIR ?= build/checks_mt2
 REPORTS_DIR ?= build/reports_mt2
 ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/kalinite_dpd_mt2-base
+PICTURE_PNG ?= doc/images/routed_mt2.png
 else
 $(error PRODUCT is kalinite_dpd or kalinite_dpd_mt2, not $(PRODUCT))
 endif
@@ -202,9 +203,10 @@ clock-tree-selftest:
 		else echo "selftest: the tight skew limit was not caught"; exit 1; fi
 
 # Picture of the routed database for the README
+PICTURE_PNG ?= doc/images/routed.png
 .PHONY: picture
 picture:
-	DESIGN_ODB=$(RESULTS)/6_final.odb PICTURE=$(CURDIR)/doc/images/routed.png PICTURE_ROUTING=1 \
+	DESIGN_ODB=$(RESULTS)/6_final.odb PICTURE=$(CURDIR)/$(PICTURE_PNG) PICTURE_ROUTING=1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Setup slack at SS in func by startpoint group, on the final database with sign-off's SS parasitics

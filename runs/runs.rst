@@ -182,3 +182,47 @@ Routed rows give sign-off's figures, on parasitics that it extracts.
      - SIGNOFF PASS of both configurations at the release bars; hold
        check and report ran again after two script fixes
        (runs/r13_release.rst)
+
+Two-tap derivative
+------------------
+
+Runs of ``kalinite_dpd_mt2`` (``make PRODUCT=kalinite_dpd_mt2``) are named
+mNN. The columns are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS clk_dsp / clk_obs (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - result
+   * - m01
+     - 985ce72
+     - synthesis; detailed placement on a 170 x 145 um trial outline
+     - -14.6 / +751.2
+     - -17.1
+     - +10.7
+     -
+     -
+     - 9,147 after synthesis (73,438 cells); 9,364 placed
+     - within 5% of the period without an RTL change; utilization 51.6%
+       (runs/m01_mt2_synth_place.rst)
+   * - m02
+     - 985ce72
+     - full pass on 170 x 140.4 um: flow to GDS, sign-off, post-route
+       repair and its sign-off, checks
+     - +2.4 / +757.4 placed; +30.3 / met repaired (worst of both modes
+       and all corners)
+     - 0
+     - +4.2 routed, +13.8 repaired (shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 9,795 (74,379 cells, 4,524 hold buffers)
+     - routed SIGNOFF FAIL on FF hold goals; repaired SIGNOFF PASS
+       (runs/m02_mt2_first_pass.rst)
