@@ -1088,15 +1088,15 @@ one-tap slice's.
 
 The plan expected about 80,000 placed cells at two taps. The derivative
 synthesizes to 9,147 µm² instead of the 9,566 µm² that the estimate assumed,
-and its repaired routed database holds 74,379 placed cells, which replaces
-that figure. The height follows from run m01's placement (9,448 µm² of cells and
-taps) and the one-tap slice's growth of 5.6% from placement to routing:
-(9,448 × 1.056 + 2,919) / 0.56 = 23,030 µm² of core, rounded up to 512 rows
-of 0.27 µm. Routed and repaired, the cells, taps and macros fill 55.2% of
-that core, a little under the 56% aimed at. A trial clock tree on this outline gave at most 341.3 ps of
-insertion at SS with placement parasitics, against the one-tap slice's
-345.1 ps at the same stage, so the outline was kept
-(*Two-tap derivative: first full pass*).
+and its repaired routed database holds 74,379 placed cells, which replaces that
+figure. The height follows from run m01's placement (9,448 µm² of cells and
+taps) and the one-tap slice's growth of 5.6% from placement to routing: (9,448
+× 1.056 + 2,919) / 0.56 = 23,030 µm² of core, rounded up to 512 rows of 0.27
+µm. Routed and repaired, the cells, taps and macros fill 55.2% of that core, a
+little under the 56% aimed at. A trial clock tree on this outline gave at most
+341.3 ps of insertion at SS with placement parasitics, against the one-tap
+slice's 345.1 ps at the same stage, so the outline was kept (*Two-tap
+derivative: first full pass*).
 
 Targets
 -------
@@ -1116,8 +1116,9 @@ RTL freeze
 ----------
 
 The derivative's RTL is frozen at the RTL of commit 985ce72, which run m02
-built, with the outline above, 170 × 140.4 µm (die area 23,868 µm²). Its RTL is the one-tap slice's units, unchanged,
-and its top, rtl/mt2/kalinite_dpd_mt2.sv, which scripts/write_mt2_top.sh
-writes from the one-tap top with MEMORY_TAPS = 2. After freeze, a change to
-the shared RTL files changes both products and needs a failing test at one
-tap as well as at two.
+built, with the outline above, 170 × 140.4 µm (die area 23,868 µm²). Its RTL
+is the one-tap slice's units, unchanged, and its top,
+rtl/mt2/kalinite_dpd_mt2.sv, which scripts/write_mt2_top.sh writes from the
+one-tap top with MEMORY_TAPS = 2. After freeze, a change to the shared RTL
+files changes both products and needs a failing test at one tap as well as
+at two.

@@ -6,6 +6,15 @@ Kalinite-DPD is one slice of an adaptive transmit predistortion array, in ASAP7 
 
 The picture is the ECO's routed database of release run r13, 170 x 115 um, with the coefficient store at the north-west, the capture memories along the south edge and the signal routing on M2 to M7 (`make picture`).
 
+## Products
+
+| product | top and configuration | MEMORY_TAPS | outline | state |
+|---|---|---|---|---|
+| one-tap slice | `kalinite_dpd`, signoff/kalinite_dpd_eco.toml (release), signoff/kalinite_dpd.toml (base flow) | 1 | 170 x 115 um | release 1.1, signed off |
+| two-tap derivative | `kalinite_dpd_mt2`, signoff/kalinite_dpd_mt2.toml | 2 | 170 x 140.4 um | RTL frozen, first full pass (run m02), not released |
+
+Both products are built from the same RTL units. The derivative's top, rtl/mt2/kalinite_dpd_mt2.sv, is written by scripts/write_mt2_top.sh from the one-tap top with MEMORY_TAPS = 2, and `make PRODUCT=kalinite_dpd_mt2 TARGET` runs any flow or check target for it, with its own flow settings (flow/kalinite_dpd_mt2.mk) and build folder. The default product is the one-tap slice, whose flow, scripts and netlist stay as released: CI compares its synthesized netlist with release 1.1's (`make netlist-check`).
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with a timing ECO on its routed database, which readies the slice for a chip that places it 32 times and times it flat. It changes no RTL and relaxes no target. The ECO (`make eco`, flow/eco.tcl and flow/eco_route.tcl) adds 218 hold buffers, flattens the gain register's buffer chain and sizes or swaps six cells, with only the new cells placed and only the touched nets rerouted. `signoff run signoff/kalinite_dpd_eco.toml --release` gave **SIGNOFF PASS** on the ECO's database and GDS in func and shift at SS, TT and FF, with nothing open: 30 checks passed, among them the frozen table against release 1.0's database (ports, pins, pin order, outline, clock tree, logic and placement), the record and the ECO's own goals, which the specification's hold budget states. In the same run `signoff run signoff/kalinite_dpd.toml --release` gave **SIGNOFF PASS** on the rebuilt base database, which equals release 1.0's.
@@ -45,15 +54,56 @@ What is closed: the specification and interface documents, the bit-exact model a
 
 Release 1.0 is commit b6f828c, whose database is the base of release 1.1. Check it out and run `make signoff REPORT_RUN=r11` with an empty build folder: it rebuilt the same database (6_final.odb MD5 9ce058ffe91c659c3f22ebce7deab9cc) and gave SIGNOFF PASS in 79 minutes (run r11, runs/r11_release.rst). At release 1.1, `make final` followed by `signoff run signoff/kalinite_dpd.toml --release` gives the same database and sign-off, and `make release` runs both as its first part.
 
+## Two-tap derivative kalinite_dpd_mt2
+
+The derivative is the same slice at the two memory taps of the plan, for a modulator whose memory the one-tap slice cannot correct: on the model's Wiener modulator, seven learning passes leave 2.655 codes of residual at two taps and 13.859 at one (`python3 model/closed_loop.py --memory-taps N`). It is not released. Its RTL is frozen at the RTL of commit 985ce72, with the outline 170 x 140.4 um (die area 23,868 um2, core 167.8 x 138.2 um), and run m02 is its first full pass (runs/m02_mt2_first_pass.rst): the flow to GDS, `signoff run signoff/kalinite_dpd_mt2.toml` on the routed database in func and shift at SS, TT and FF, the post-route repair stage on sign-off's extraction (`make PRODUCT=kalinite_dpd_mt2 eco`) and its sign-off with `-D variant=eco`.
+
+On the repaired database, `signoff run signoff/kalinite_dpd_mt2.toml -D variant=eco` gave **SIGNOFF PASS** in func and shift at SS, TT and FF: 28 checks passed, among them all ten goals with the hand-off margins of release 1.1. On the routed database before the repair it gave SIGNOFF FAIL, with 27 checks passed and only the goals on hold at FF missed (+8.7 ps in func and +4.2 ps in shift against +10 ps). The derivative is not released: it has not been through a release run from a clean checkout at the release bars (`--release`), and the hand-off views are not made for it.
+
+| target | limit or goal | run m02, repaired (eco) | run m02, routed (base) | source |
+|---|---|---|---|---|
+| setup at SS, func | at least +20 ps | +30.3 ps | +32.7 ps | sign-off, goals |
+| setup at SS, shift | slack >= 0 | +189.8 ps | +190.2 ps | sign-off |
+| hold at TT, func / shift | at least +10 ps | +20.6 / +20.6 ps | +16.5 / +12.7 ps | sign-off, goals |
+| hold at FF, func / shift | at least +10 ps | +13.8 / +13.8 ps | +8.7 / +4.2 ps | sign-off, goals |
+| hold at SS, both modes | slack >= 0 | +27.1 ps | +24.5 ps | sign-off |
+| throughput | 4 codes per cycle | 4.0 | 4.0 | sign-off |
+| latency, sample in to DAC out | at most 18 cycles | 16 | 16 | sign-off |
+| outline | 170 x 140.4 um at RTL freeze | 23,868 um2 | 23,868 um2 | sign-off |
+| utilization, cells, taps and macros over the core | 56% at RTL freeze | 55.2% | 55.1% | `make checks` |
+| placed cells | at most 160,000 | 74,379 (66,417 logic cells) | 74,076 | sign-off |
+| SLVT share of cells | at most 35% | 16.2% | 16.3% | `make checks` |
+| clock skew | within 80 ps | 76.0 ps (40.8 ps per tree by `make checks`) | 75.8 ps | sign-off, goals |
+| insertion delay, SS | at most 350 ps | 306.1 ps (319.8 ps to an SRAM clock pin by `make checks`) | 305.4 ps | sign-off, goals |
+| hold buffers | at most 8% of cell area | 3.37% (4,524 buffers) | 3.15% (4,221) | `make checks` |
+| static IR drop per rail, SS | within 3% | 2.50% VDD, 2.55% VSS | the same | sign-off |
+| DRC, LVS, routing | no marker | 0 judged DRC markers, LVS clean, 0 router markers | the same | sign-off |
+| bench, coverage, mutants | 11 runs, 90% lines and branches | 11 of 11 runs, 99.5% lines, 98.3% branches, mutants 30 of 30 and 20 of 20 | the same | sign-off |
+| scan shift | every chain | 16 chains of 416 to 417 flops | the same | `make checks` |
+| power, workload run, SS | none set | 82.3 mW (51.5 mW in the SRAMs) | 82.2 mW | sign-off |
+
+<img src="doc/images/routed_mt2.png" width="420" alt="routed kalinite_dpd_mt2, 170 x 140.4 um">
+
+The picture is the repaired database of run m02, 170 x 140.4 um, with the same floorplan as the one-tap slice (`make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco picture`).
+
+What is closed for the derivative: its specification section (function at two taps, the learner's fit time, the model residual, size, outline, targets and RTL freeze), cases, generated top and testbench with all eleven runs, coverage and mutants in CI, the floorplan at 170 x 140.4 um with a trial clock tree measured before it was fixed, the full pass with SIGNOFF PASS on the repaired database, the project's checks on it, and design review rows D1 to D4 and X1 to X5 (doc/design_review.rst). What is open: a release run from a clean checkout at the release bars, the hand-off views, and the weaknesses listed below. The figures in this section are from run m02, whose flow settings and RTL are those of commit 985ce72.
+
+`make mt2-pass` runs the whole pass. The derivative's bench, coverage and mutants (`make mt2-function`), its four-state run and its flow through placement with `signoff --early` run in CI beside the one-tap slice's.
+
 ## Tools
 
-The project needs the sign-off command `signoff`, installed on the build machine, and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, SymbiYosys with Yices, Verilator, Icarus Verilog and Python 3 with pytest. `signoff run signoff/kalinite_dpd_eco.toml` is the sign-off of the released database and `signoff run signoff/kalinite_dpd.toml` that of the base flow's; only SIGNOFF PASS signs a database off. The committed mode constraints source the sign-off tool's SDC procedures. The chip reads the standalone SDC files that `make views` writes from them instead (doc/integration.rst, section Constraints for the chip).
+The project needs the sign-off command `signoff`, installed on the build machine, and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, SymbiYosys with Yices, Verilator, Icarus Verilog and Python 3 with pytest. `signoff run signoff/kalinite_dpd_eco.toml` is the sign-off of the released database and `signoff run signoff/kalinite_dpd.toml` that of the base flow's; `signoff run signoff/kalinite_dpd_mt2.toml` signs off the derivative's routed database, and with `-D variant=eco` its repaired one. Only SIGNOFF PASS signs a database off. The committed mode constraints source the sign-off tool's SDC procedures. The chip reads the standalone SDC files that `make views` writes from them instead (doc/integration.rst, section Constraints for the chip).
 
 ## Use
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, case check, the four-state check, the tap-register proof, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command, four halves side by side: for the one-tap slice, model tests, case check, the four-state check, the tap-register proof and `signoff --only lock,design,bench,coverage,mutants`, and its flow through placement with its checks, `signoff --early` and the netlist comparison with release 1.1; for the derivative, the checks of its generated top, testbench and cases, its four-state check and its function sign-off, and its flow through placement with the same checks and `signoff --early` |
+| `make PRODUCT=kalinite_dpd_mt2 TARGET` | any flow, check or report target for the two-tap derivative, in build/kalinite_dpd_mt2 and its own check folders |
+| `make mt2-pass` | the derivative's flow to GDS, `signoff run` on it, the post-route repair, `signoff run -D variant=eco` and `make checks` on the repaired database (run m02 ran these parts one by one, about 3 hours in all) |
+| `make mt2-bench`, `make mt2-function`, `make mt2-bench-selftest` | the derivative's `signoff --only lock,design,bench` and with coverage and mutants, and its swap and learn checks on faults in the testbench's reference |
+| `make mt2-top-check`, `make mt2-bench-check`, `make mt2-cases-check` | the derivative's top, testbench and cases compared with their generators' output |
+| `make netlist-check`, `make netlist-check-selftest` | the one-tap synthesized netlist compared with release 1.1's (flow/kalinite_dpd_release_1v1.netlist), and the same on a copy with one pin rewired |
 | `make model` | the model's tests and the closed-loop learner run |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make formal`, `make formal-selftest` | the proof that no shadow FIR word is written on the edge after a swap issue, and the same proof on a sequencer that must fail it |
@@ -77,23 +127,27 @@ The project needs the sign-off command `signoff`, installed on the build machine
 
 | folder | holds |
 |---|---|
-| rtl/ | the SystemVerilog, one module per file |
-| tb/ | the testbench and the SRAM models |
+| rtl/ | the SystemVerilog, one module per file; rtl/mt2/ holds the derivative's generated top |
+| tb/ | the testbench and the SRAM models; tb/mt2/ holds the derivative's generated testbench |
 | model/ | the reference model, case generator, PA model and closed-loop run |
 | formal/ | the SymbiYosys proof of the tap register's rule, with a store memory of free read data |
-| tests/cases/ | vector cases written by model/gen_cases.py (generated, do not edit) |
+| tests/cases/, tests/cases_mt2/ | vector cases at one and at two taps written by model/gen_cases.py (generated, do not edit) |
+| designs/ | the derivative's design file for sign-off |
 | constraints/ | SDC for func, shift, the scan ports and the flow |
 | flow/ | ORFS settings, the project's Tcl hooks and the ECO stage |
 | scripts/ | the project's own checks, the hand-off views and the layout picture |
 | tests/scan_shift/, tests/four_state/ | the benches of the scan-shift and four-state checks, with kit-cell models |
-| signoff/ | the base and ECO sign-off configurations, their shared settings and the locked limits |
+| signoff/ | the base, ECO and derivative sign-off configurations, the one-tap slice's shared settings and both products' locked limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs, the record of each run that decided something, the release run's hold report and runs/signoff.csv |
 
 ## Known weaknesses
 
 - One mutant of the control draw survives the bench: `packet_filter.sv:137`, a store-write pulse that loses its reset. It differs from the RTL only in the first edge of a clk_dsp reset, where a STORE_WRITE decoded in that cycle still reaches the store sequencer. reset_sync holds the reset for two more edges and the sequencer is in reset as well, so the RAM's chip and write enables stay at 0 and only its address and data pins change, for one cycle. Two tests were tried on the mutant netlist, and neither tells it apart, so neither is in the bench. STORE_WRITEs in each of the eight slots around the fall of rst_dsp_n, read back after the reset, return the same words with and without the mutant, and every output of every run matches the unmutated netlist in every cycle. Sign-off sets the mutant aside on its idle-pins rule in some runs and counts it as a survivor in others. The first draw's former survivor, `coef_store.sv:237` (the write-back grant inverted), ends a write-back one cycle early when the port is free. *Kalinite-DPD specification*, section Coefficient store sequencer, now gives the RTL's write-back timing, and test=learn catches the mutant with a STORE_WRITE to the set in the last cycle of a write-back with the port free.
-- MEMORY_TAPS is 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst). The memory polynomial then has no memory term.
+- The released slice has MEMORY_TAPS = 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst), so its memory polynomial has no memory term. The two-tap derivative has one but is not released.
+- Derivative: sign-off's clock skew is 76.0 ps against 80, set in shift at SS by the lock-up latch scan_lockup_0 against `u_capture.lb_ren_q[0]`, which lies 49 um from its leaf on a branch buffer. The tree's clustering, which the derivative uses in place of a buffer per far register, did not reach the capture clock gate's net, and four registers stay more than 40 um from their leaf. The clock slew at `lb_ren_q[0]` is 56.2 ps at TT against 60.
+- Derivative: utilization after routing is 55.2%, under the 56% that the outline was sized for. The derivative has no hand-off views, standalone SDC files or setup report by startpoint group yet, and no release run from a clean checkout.
+- Derivative: the post-route repair's detailed router stopped once with DRT-1231 on `u_learner.update_new_q[9]` SE and left 84 markers of its own, not traced one by one; sign-off's router check, DRC and LVS pass.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
 - Setup at SS has 31.5 ps to spare in func mode after the ECO (run r13), on the path from the stat_ready port into `u_packet_filter.stream_words[0]`, with the shaper's sample side at +32.0 ps. The gain register's buffer chain was flattened by the ECO, not by registering copies of the gain, which would change the RTL.
