@@ -452,3 +452,168 @@ and signed both off.
        5 ps of sign-off. Its selftest, a func file with a shorter clk_dsp
        period, fails. No timer other than OpenSTA read them.
      - passed
+
+Two-tap derivative
+==================
+
+The derivative ``kalinite_dpd_mt2`` builds the same RTL at MEMORY_TAPS = 2 on
+an outline of its own, beside the released one-tap slice. Its plan was
+reviewed once before design work, by a reviewer who had no part in it, and
+four findings (D1 to D4) came out. Rows X1 to X5 are decisions taken while
+building the derivative that a reviewer would question. Run m01 is its first
+synthesis and placement, run m02 its first full pass
+(*Two-tap derivative: first synthesis and placement*, *Two-tap derivative:
+first full pass*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 10 24 26 10
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - D1
+     - A flow change made for the derivative in a shared hook, such as the
+       handling of far registers at the tree's clustering, changes the
+       one-tap base database, so make no longer rebuilds release 1.0 and
+       release 1.1's ECO starts from another database. Protecting only the
+       synthesized netlist misses this.
+     - high
+     - The derivative's flow differences sit in flow/kalinite_dpd_mt2.mk
+       and in variables that only it sets (KALINITE_FAR_CLOCK_BUFFERS,
+       its CTS_ARGS, its outline); the Makefile selects it with
+       PRODUCT=kalinite_dpd_mt2, and every default is the one-tap
+       slice's. The one-tap RTL files are unchanged.
+     - CI runs ``make netlist-check``, which compares the one-tap netlist
+       with release 1.1's figure, and its selftest. At commit 3b98c4c a
+       clean clone rebuilt the one-tap base flow with the changed hooks:
+       1_synth.odb, 3_place.odb and 4_cts.odb have release run r13's MD5
+       sums, and its route and final stages gave 6_final.odb with
+       release 1.0's MD5 sum 9ce058ffe91c659c3f22ebce7deab9cc. Release 1.1's ECO database was
+       not rebuilt. It starts from that database and sign-off's
+       extraction of it, and the ECO's rules changed only in the
+       Makefile's folder names, whose one-tap values are unchanged.
+     - passed
+   * - D2
+     - The flow's repair reads placement and global-route estimates and
+       left the one-tap slice at +5.2 ps hold and +11.9 ps setup after
+       routing; only the ECO on sign-off's extraction reached the hand-off
+       margins. At two taps there are more flops, shift hops and
+       coefficient fanout, and the locked limits carry no goal on these
+       margins.
+     - high
+     - The derivative's flow has a post-route repair stage, ``make
+       PRODUCT=kalinite_dpd_mt2 eco``, which runs flow/eco.tcl and
+       flow/eco_route.tcl on sign-off's SS, TT and FF extraction of its
+       routed database. signoff/kalinite_dpd_mt2.toml carries the margins
+       as goals: hold at least +10 ps at TT and FF in both modes, setup at
+       SS at least +20 ps in func.
+     - Run m02: the routed database missed the hold goals at FF (+8.7 ps
+       in func, +4.2 ps in shift, SIGNOFF FAIL on the goals alone). The
+       repair added 303 hold buffers and rerouted 601 nets, and
+       ``signoff run signoff/kalinite_dpd_mt2.toml -D variant=eco`` gave
+       SIGNOFF PASS with all ten goals: hold +20.6 ps at TT and +13.8 ps at
+       FF in both modes, setup +30.3 ps at SS in func. The hold buffers
+       take 3.37% of the standard-cell area (``make checks``).
+     - passed
+   * - D3
+     - Insertion delay grows with the reach from the clock muxes at the
+       middle of the die to its farthest corner; a 200 x 125 um outline
+       adds about 35 um of reach and lands near the 350 ps limit with 25%
+       more sinks.
+     - medium
+     - The width stays at the 170 um that the south macro row sets, and
+       the extra area goes into height. A trial tree on the candidate
+       outline was measured before it was fixed.
+     - Run m02's tree on 170 x 140.4 um, placement parasitics, clock wires
+       on M5 (``make PRODUCT=kalinite_dpd_mt2 clock-tree`` on 4_cts.odb):
+       skew 42.6 ps for clk_dsp and 29.3 ps for clk_obs, insertion up to
+       341.3 ps at SS in shift at an SRAM clock pin (u_capture_ram of bank
+       0), 329.8 ps in func; the one-tap slice's tree read 345.1 ps by the
+       same script at the same stage. Routed and repaired (``make checks``): skew 40.8 ps per tree,
+       insertion at most 319.8 ps at SS; sign-off's clock latency figure
+       306.1 ps.
+     - passed
+   * - D4
+     - The one-tap slice's CI takes 15.0 minutes with its two halves side
+       by side; the derivative's bench, mutants and a larger placement add
+       15 to 20 minutes if run after it.
+     - medium
+     - ``make ci`` runs four halves side by side: each product's function
+       checks and its flow through placement with the floorplan, scan and
+       early sign-off checks. The one-tap netlist comparison runs in the
+       one-tap layout half.
+     - ``.ci/run`` in a clean checkout of commit 8e62d5d with an empty HOME
+       passed in 19.2 minutes with all four halves, against the 20-minute
+       aim (README).
+     - passed
+   * - X1
+     - The derivative's top could be a wrapper that instantiates
+       kalinite_dpd with MEMORY_TAPS = 2, but every instance name would
+       then gain a prefix, and each hook, constraint, sign-off entry and
+       check that names an instance would need a second form.
+     - decision
+     - rtl/mt2/kalinite_dpd_mt2.sv is written by scripts/write_mt2_top.sh
+       from the one-tap top, with only the module's name and the
+       MEMORY_TAPS default changed, and is committed as generated.
+     - CI's ``make mt2-top-check`` compares it with its generator's output;
+       its selftest writes a top from a changed one-tap top and sees the
+       comparison fail.
+     - passed
+   * - X2
+     - The two-tap testbench must run all eleven tests through the
+       derivative's top while the one-tap testbench stays as released, and
+       a second hand-kept copy of it would drift.
+     - decision
+     - scripts/write_mt2_bench.py derives tb/mt2/kalinite_dpd_mt2_tb.sv
+       from the one-tap testbench with anchored edits: the top, the case
+       folder, the swap boundary's history sample and a learn phase on a
+       loopback with memory.
+     - CI's ``make mt2-bench-check`` compares it with the generator's
+       output. ``make mt2-bench-selftest`` shows the history, memory-tap
+       learning and memory-tap application checks fail on faults in the
+       testbench's reference. ``make mt2-function``: all eleven runs pass,
+       coverage 99.54% of lines and 98.31% of branches, mutants 30 of 30
+       and 20 of 20.
+     - passed
+   * - X3
+     - The plan expected about 80,000 placed cells and a 170 x 145 um
+       outline. The derivative synthesized to 73,438 cells and 9,147 um2,
+       so that outline would end near 53%, not 56%.
+     - decision
+     - The outline was set from run m01's placed area and the one-tap
+       slice's growth from placement to routing: 170 x 140.4 um, 512 rows.
+     - Run m02: 55.2% after routing and repair by the project's check
+       (sign-off 55.17%), 0.8 points under the 56% aimed at; the outline
+       was kept rather than spend another full pass on 504 rows.
+     - open
+   * - X4
+     - The plan expected the tap sum at stage 13 and the doubled
+       coefficient fanout to need RTL changes for timing at two taps.
+     - decision
+     - No RTL change was made for timing. Placed timing at SS in func, with
+       scan flops, clock gates, OCV and uncertainty, was within 5% of the
+       clk_dsp period without one, and its worst path is the reply path
+       that the one-tap slice shares.
+     - Run m01: clk_dsp -14.6 ps on 170 x 145 um; run m02: +2.4 ps on
+       170 x 140.4 um, clk_obs +757.4 ps. Routed: setup at SS +30.3 ps in func after the repair, on the
+       same reply path.
+     - passed
+   * - X5
+     - The one-tap flow gives each register more than 40 um from its leaf
+       buffer a clock buffer of its own after the tree. The derivative is
+       to handle such registers at the tree's clustering.
+     - decision
+     - The derivative's tree bounds leaf clusters to 30 um across
+       (-sink_clustering_max_diameter 30) and adds no buffer per register;
+       post_cts.tcl lists the registers that stay far from their leaf.
+     - Run m02: the builder did not cluster the capture clock gate's
+       net (155 sinks, no leaf buffers), and four registers stay more than
+       40 um from their leaf, up to 71.9 um. ``u_capture.lb_ren_q[0]``
+       hangs on a branch buffer and arrives 17 ps early; with the lock-up
+       latch it sets sign-off's clock skew at 76.0 ps against 80, and its
+       clock slew is 56.2 ps at TT against 60. Both pass, thinly.
+     - open

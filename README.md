@@ -54,6 +54,10 @@ What is closed: the specification and interface documents, the bit-exact model a
 
 Release 1.0 is commit b6f828c, whose database is the base of release 1.1. Check it out and run `make signoff REPORT_RUN=r11` with an empty build folder: it rebuilt the same database (6_final.odb MD5 9ce058ffe91c659c3f22ebce7deab9cc) and gave SIGNOFF PASS in 79 minutes (run r11, runs/r11_release.rst). At release 1.1, `make final` followed by `signoff run signoff/kalinite_dpd.toml --release` gives the same database and sign-off, and `make release` runs both as its first part.
 
+### Rebuilding release 1.1
+
+Release 1.1 is commit 43a7ee8. Run `make release REPORT_RUN=rNN` with an empty build folder, at that commit or at any later one, since the one-tap slice's defaults did not change with the derivative: it builds release 1.0's base database, signs it off, runs the ECO and signs off release 1.1's database (6_final.odb MD5 ea5b22193ec5ae18d6ac44ae20a263e1 in run r13), in about 140 minutes on eight threads. At commit 3b98c4c, a clean checkout's `make synth floorplan place cts route final` rebuilt the base database with release 1.0's MD5 sum; the ECO was not rerun there.
+
 ## Two-tap derivative kalinite_dpd_mt2
 
 The derivative is the same slice at the two memory taps of the plan, for a modulator whose memory the one-tap slice cannot correct: on the model's Wiener modulator, seven learning passes leave 2.655 codes of residual at two taps and 13.859 at one (`python3 model/closed_loop.py --memory-taps N`). It is not released. Its RTL is frozen at the RTL of commit 985ce72, with the outline 170 x 140.4 um (die area 23,868 um2, core 167.8 x 138.2 um), and run m02 is its first full pass (runs/m02_mt2_first_pass.rst): the flow to GDS, `signoff run signoff/kalinite_dpd_mt2.toml` on the routed database in func and shift at SS, TT and FF, the post-route repair stage on sign-off's extraction (`make PRODUCT=kalinite_dpd_mt2 eco`) and its sign-off with `-D variant=eco`.
@@ -121,7 +125,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. It took 15.0 minutes in a clean checkout of commit 43a7ee8 with an empty HOME and no other environment than PATH, its function and layout halves running side by side.
+`.ci/run` installs what CI needs and calls `make ci`. It took 19.2 minutes in a clean checkout of commit 8e62d5d with an empty HOME and no other environment than PATH, with the four halves of both products running side by side on the machine's 15 cores (15.0 minutes for the one-tap slice alone at commit 43a7ee8).
 
 ## Layout of the repository
 
