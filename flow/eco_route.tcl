@@ -11,6 +11,21 @@ read_db $::env(RESULTS_DIR)/6_0_eco.odb
 set block [ord::get_db_block]
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 
+# Set the clock tree's non-default rules aside while routing. Their 36 nm spacing on M1 and M2
+# cannot hold at the clock buffers' own pins, which the cells draw 18 nm from the rails, and run
+# m02's router kept those markers to the end. The wires stay as the tree's routing drew them.
+set rules_aside {}
+if {[info exists ::env(KALINITE_ECO_ROUTE_CLOCK_NDR)] && !$::env(KALINITE_ECO_ROUTE_CLOCK_NDR)} {
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend rules_aside $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    note "non-default rules set aside on [expr {[llength $rules_aside] / 2}] clock nets for routing"
+}
+
 # Route again where the router stops on a pin without an access point (DRT-1231). It can do so
 # on an untouched net next to a new cell, whose wires are then removed as well.
 for {set attempt 1} {1} {incr attempt} {
@@ -33,6 +48,13 @@ for {set attempt 1} {1} {incr attempt} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+}
+
+foreach {net rule} $rules_aside {
+    $net setNonDefaultRule $rule
+}
+if {[info exists ::env(KALINITE_ECO_ROUTE_CLOCK_NDR)]} {
+    note "detailed routing ran $attempt times"
 }
 
 # Fill and connect the supplies

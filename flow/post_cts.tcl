@@ -139,6 +139,151 @@ feed_port clk_scan [list [$dsp_mux findITerm B1] [$obs_mux findITerm B1]]
 feed_port clk_dsp [list [$dsp_mux findITerm A1]]
 feed_port clk_obs [list [$obs_mux findITerm A1]]
 
+# Move each register that hangs on a branch net of the tree, or lies more than 30 um from its
+# leaf buffer, to the nearest leaf net of the same tree, so that it keeps the leaves' depth. The
+# builder clusters only nets with more sinks than a fixed count: in run m02 it built the capture
+# gate's net (155 registers) as an H-tree whose leaves lay up to 72 um from their registers, and
+# hung u_capture.lb_ren_q[0] on a branch net, one buffer ahead of the rest of its tree.
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc leaf_nets_below {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set buffers 0
+        set registers 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+                incr buffers
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                incr registers
+            }
+        }
+        if {$registers && !$buffers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+if {[env_var_equals KALINITE_REGISTERS_TO_NEAREST_LEAF 1]} {
+    set moves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set branch 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* [$master getName]]} {
+                set branch 1
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend registers [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+            }
+        }
+        foreach item $registers {
+            lassign $item iterm distance
+            if {$branch || $distance > 30 * $dbu} {
+                lappend moves [list $iterm $net $distance]
+            }
+        }
+    }
+    set leaves_of {}
+    set leaf_count 0
+    foreach move $moves {
+        lassign $move iterm net distance
+        set root [tree_root $net]
+        if {![dict exists $leaves_of [$root getName]]} {
+            dict set leaves_of [$root getName] [leaf_nets_below $root]
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set best {}
+        foreach leaf [dict get $leaves_of [$root getName]] {
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {![llength $best] || $leaf_distance < [lindex $best 0]} {
+                set best [list $leaf_distance $leaf]
+            }
+        }
+        if {![llength $best]} {
+            error "no leaf net in the tree of [$root getName] for [[$iterm getInst] getName]"
+        }
+        lassign $best leaf_distance leaf
+        if {$leaf eq $net} {
+            continue
+        }
+        $iterm disconnect
+
+        # Give a register with no leaf within 40 um a leaf buffer of its own beside it, fed from
+        # the net that feeds the nearest leaf buffer, so that it still sits at the leaves' depth
+        if {$leaf_distance > 40 * $dbu} {
+            set leaf_buffer [[$leaf getFirstOutput] getInst]
+            set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_leaf_buffer_$leaf_count]
+            set own_net [odb::dbNet_create $block clock_leaf_net_$leaf_count]
+            $own_net setSigType CLOCK
+            [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+            [$buffer findITerm Y] connect $own_net
+            $iterm connect $own_net
+            $buffer setLocation [expr {max($x - [[$buffer getMaster] getWidth], [[$block getCoreArea] xMin])}] $y
+            $buffer setPlacementStatus PLACED
+            puts [format "Gave %s a leaf buffer of its own beside it, fed like %s (%.1f um away)" \
+                [[$iterm getInst] getName] [$leaf_buffer getName] [expr {$leaf_distance / double($dbu)}]]
+            incr leaf_count
+            continue
+        }
+        $iterm connect $leaf
+        puts [format "Moved the clock of %s from %s (%.1f um) to leaf net %s (%.1f um)" [[$iterm getInst] getName] \
+            [$net getName] [expr {$distance / double($dbu)}] [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
+    }
+    puts "Checked [llength $moves] registers on branch nets or far from their leaf buffers"
+}
+
+# Clock each lock-up latch from the net ahead of its leaf buffer. The latch opens on the falling
+# edge, which reached it 33 ps after the latest rising edge at any flop in run m02 (SS, shift),
+# about one buffer's delay.
+if {[env_var_equals KALINITE_LOCKUP_CLOCK_AHEAD 1]} {
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set leaf_net [$clock_pin getNet]
+        set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+        if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+            error "lock-up latch [$inst getName] is not clocked from a buffer"
+        }
+        set ahead [[$leaf_buffer findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $ahead
+        puts "Clocked [$inst getName] from [$ahead getName], ahead of [$leaf_buffer getName]"
+    }
+}
+
 # Give each register that lies far from its leaf buffer a clock buffer of its own beside it. The
 # capture clock gate's few registers spread over the die, and in run r10 one of them sat 80 um
 # from its leaf and saw 60 ps of clock slew at TT. The two-tap derivative sets
@@ -254,6 +399,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Report each clock's spread of active-edge arrivals at each corner, on placement parasitics
+estimate_parasitics -placement
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set by_corner {}
+    dict for {pin corners} $pins {
+        dict for {corner seconds} $corners {
+            dict lappend by_corner $corner [list [expr {$seconds * 1e12}] [get_full_name $pin]]
+        }
+    }
+    dict for {corner arrivals} $by_corner {
+        set arrivals [lsort -real -index 0 $arrivals]
+        lassign [lindex $arrivals 0] early early_pin
+        lassign [lindex $arrivals end] late late_pin
+        puts [format "Clock %s at %s: %d sinks, arrivals %.1f to %.1f ps, spread %.1f ps (%s to %s)" \
+            $clock $corner [llength $arrivals] $early $late [expr {$late - $early}] $early_pin $late_pin]
+    }
+}
 
 # Connect the supply pins of the new cells
 global_connect

@@ -91,3 +91,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze, 170 x 138.24 um (504 rows) for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23501

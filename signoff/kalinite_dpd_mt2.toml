@@ -120,10 +120,15 @@ min = 0.010
 figure = "setup_slack_func_SS_ns"
 min = 0.020
 
-# Clock tree and outline targets of the requirements
+# Clock tree and outline targets of the requirements, with the skew of the derivative's closure
+# run: 60 ps against the requirement's 80, and the clock slew at TT 10% under sign-off's 60 ps
 [[goal]]
 figure = "clock_skew_ns"
-max = 0.080
+max = 0.060
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 54
 
 [[goal]]
 figure = "clock_latency_ns"
