@@ -13,6 +13,14 @@ CHECKS_DIR ?= build/checks_mt2
 REPORTS_DIR ?= build/reports_mt2
 ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/kalinite_dpd_mt2-base
 PICTURE_PNG ?= doc/images/routed_mt2.png
+VIEWS_DESIGN := kalinite_dpd_mt2
+VIEWS_DIR ?= build/views_mt2
+VIEWS_CHECK_DIR ?= build/views_check_mt2
+VIEWS_SIGNOFF_DIR ?= build/signoff/kalinite_dpd_mt2-$(FLOW_VARIANT)
+REPORT_SIGNOFF ?= build/signoff/kalinite_dpd_mt2-$(FLOW_VARIANT)
+SETUP_GROUPS_SPEF ?= build/signoff/kalinite_dpd_mt2-$(FLOW_VARIANT)/parasitics/SS.spef
+SETUP_GROUPS_DIR ?= build/setup_groups_mt2
+HOLD_REPORT ?= runs/hold_report_mt2.rst
 else
 $(error PRODUCT is kalinite_dpd or kalinite_dpd_mt2, not $(PRODUCT))
 endif
@@ -211,15 +219,17 @@ picture:
 
 # Setup slack at SS in func by startpoint group, on the final database with sign-off's SS parasitics
 SETUP_GROUPS_SPEF ?= build/signoff/$(PRODUCT)/parasitics/SS.spef
+SETUP_GROUPS_ODB ?= $(RESULTS)/6_final.odb
+SETUP_GROUPS_DIR ?= build/setup_groups
 .PHONY: setup-groups
 setup-groups:
-	@mkdir -p build/setup_groups
+	@mkdir -p $(SETUP_GROUPS_DIR)
 	@cells="$$($(VIEWS_PRINT) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')"; \
 	macros="$$($(VIEWS_PRINT) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
-	REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(SETUP_GROUPS_SPEF) REPORT_LIBERTY="$$cells $$macros" \
+	REPORT_ODB=$(SETUP_GROUPS_ODB) REPORT_SPEF=$(SETUP_GROUPS_SPEF) REPORT_LIBERTY="$$cells $$macros" \
 		REPORT_SDC="constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc" \
-		openroad -exit -no_splash -threads 4 scripts/report_setup_groups.tcl > build/setup_groups/report.log 2>&1; \
-		status=$$?; grep -v '^\[WARNING' build/setup_groups/report.log; exit $$status
+		openroad -exit -no_splash -threads 4 scripts/report_setup_groups.tcl > $(SETUP_GROUPS_DIR)/report.log 2>&1; \
+		status=$$?; grep -v '^\[WARNING' $(SETUP_GROUPS_DIR)/report.log; exit $$status
 
 # Timing ECO on the routed database. It reads sign-off's extraction of the base database, so the
 # base sign-off runs first, and writes the eco variant's filled database, which the flow's final
@@ -265,8 +275,14 @@ signoff:
 # ECO runs even when one before it fails, and the target fails when any did.
 ECO_MAKE = $(MAKE) FLOW_VARIANT=eco CHECK_LOGS="$(LOGS) $(WORK_HOME)/logs/asap7/kalinite_dpd/eco" \
 	REPORT_SIGNOFF=build/signoff/kalinite_dpd-eco VIEWS_SIGNOFF_DIR=build/signoff/kalinite_dpd-eco
-.PHONY: release
-release:
+.PHONY: release release-one-tap release-mt2
+ifeq ($(PRODUCT),kalinite_dpd)
+release: release-one-tap
+else
+release: release-mt2
+endif
+
+release-one-tap:
 	$(MAKE) synth floorplan place cts route final
 	@status=0; \
 	signoff run signoff/kalinite_dpd.toml --release || status=1; \
@@ -277,6 +293,28 @@ release:
 	$(ECO_MAKE) views views-check || status=1; \
 	$(ECO_MAKE) hold-report integration-tables || status=1; \
 	$(ECO_MAKE) picture || status=1; \
+	exit $$status
+
+# The derivative's release: its flow to GDS, sign-off's timing group on the routed database,
+# whose extraction the repair reads (the hold goals are met only after the repair, so the full
+# sign-off judges the repaired database alone), the repair and its sign-off at the release bars,
+# then the project's checks, the setup report, the hand-off views, the generated report tables
+# and the layout picture on the repaired database. Each part after the repair runs even when one
+# before it fails, and the target fails when any did.
+MT2_RELEASE_MAKE = $(MAKE) PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco \
+	CHECK_LOGS="$(CURDIR)/build/kalinite_dpd_mt2/logs/asap7/kalinite_dpd_mt2/base $(CURDIR)/build/kalinite_dpd_mt2/logs/asap7/kalinite_dpd_mt2/eco" \
+	REPORT_SIGNOFF=build/signoff/kalinite_dpd_mt2-eco VIEWS_SIGNOFF_DIR=build/signoff/kalinite_dpd_mt2-eco
+release-mt2:
+	$(MAKE) PRODUCT=kalinite_dpd_mt2 synth floorplan place cts route final
+	signoff run signoff/kalinite_dpd_mt2.toml --only timing --out build/signoff/kalinite_dpd_mt2-base
+	$(MAKE) PRODUCT=kalinite_dpd_mt2 eco
+	@status=0; \
+	signoff run signoff/kalinite_dpd_mt2.toml -D variant=eco --release || status=1; \
+	$(MT2_RELEASE_MAKE) checks || status=1; \
+	$(MT2_RELEASE_MAKE) setup-groups SETUP_GROUPS_SPEF=build/signoff/kalinite_dpd_mt2-eco/parasitics/SS.spef || status=1; \
+	$(MT2_RELEASE_MAKE) views views-check || status=1; \
+	$(MT2_RELEASE_MAKE) hold-report integration-tables || status=1; \
+	$(MT2_RELEASE_MAKE) picture || status=1; \
 	exit $$status
 
 # The two-tap derivative's full pass: its flow to GDS and sign-off in both modes at every corner,

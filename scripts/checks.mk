@@ -116,8 +116,9 @@ checks-selftest:
 
 REPORT_RUN ?= $(shell git rev-parse --short HEAD)
 REPORT_SIGNOFF ?= build/signoff/kalinite_dpd
-REPORT_LEF ?= $(VIEWS_DIR)/kalinite_dpd.lef
+REPORT_LEF ?= $(VIEWS_DIR)/$(VIEWS_DESIGN).lef
 REPORTS_DIR ?= build/reports
+HOLD_REPORT ?= runs/hold_report.rst
 
 .PHONY: hold-report clock-latency scan-chains pin-table integration-tables reports-selftest
 
@@ -135,7 +136,7 @@ endef
 # Hold report of the run, from the hold-buffer check's log and the sign-off folder
 hold-report: check-hold-buffers
 	$(call run_report,hold-report,python3 scripts/write_hold_report.py --check-log $(CHECKS_DIR)/hold-buffers.log \
-		--signoff $(REPORT_SIGNOFF) --run $(REPORT_RUN))
+		--signoff $(REPORT_SIGNOFF) --run $(REPORT_RUN) --product $(PRODUCT) --report $(HOLD_REPORT))
 
 # Clock insertion delay in both modes at SS, TT and FF, one session for each, on sign-off's parasitics
 clock-latency:
@@ -151,13 +152,13 @@ scan-chains:
 
 # Pin, supply and blockage tables of the integration notes, from the abstract
 pin-table:
-	$(call run_report,pin-table,python3 scripts/write_pin_table.py --lef $(REPORT_LEF) --run $(REPORT_RUN))
+	$(call run_report,pin-table,python3 scripts/write_pin_table.py --lef $(REPORT_LEF) --run $(REPORT_RUN) --product $(PRODUCT))
 
 # Every generated table of the integration notes
 integration-tables: clock-latency scan-chains pin-table
 	$(call run_report,integration-tables,python3 scripts/write_integration_tables.py \
 		--latency $(REPORTS_DIR)/clock_latency.tsv --chains $(REPORTS_DIR)/scan_chains.tsv \
-		--signoff $(REPORT_SIGNOFF) --run $(REPORT_RUN))
+		--signoff $(REPORT_SIGNOFF) --run $(REPORT_RUN) --product $(PRODUCT))
 
 # Each report and generator on a bad input, on copies of the documents, where each must stop
 # with its FAIL line: a check log without its breakdown, a missing parasitics folder, a missing
@@ -167,13 +168,13 @@ reports-selftest:
 	@test -s $(CHECKS_DIR)/hold-buffers.log || { echo "reports-selftest: run make check-hold-buffers first"; exit 1; }
 	@test -s $(REPORTS_DIR)/clock_latency.tsv || { echo "reports-selftest: run make clock-latency first"; exit 1; }
 	@test -s $(REPORTS_DIR)/scan_chains.tsv || { echo "reports-selftest: run make scan-chains first"; exit 1; }
-	@cp runs/hold_report.rst doc/integration.rst $(CHECKS_DIR)/selftest/reports/
+	@cp $(HOLD_REPORT) doc/integration.rst $(CHECKS_DIR)/selftest/reports/
 	@grep -v "by contributor" $(CHECKS_DIR)/hold-buffers.log > $(CHECKS_DIR)/selftest/reports/hold-buffers.log
 	@sed '0,/^ *RECT /s/^\( *RECT  *[0-9.]*\) /\1 x /' $(REPORT_LEF) > $(CHECKS_DIR)/selftest/reports/broken.lef
 	@awk -F '\t' '$$2 != "FF"' $(REPORTS_DIR)/clock_latency.tsv > $(CHECKS_DIR)/selftest/reports/clock_latency.tsv
 	$(call run_selftest,hold-report,python3 scripts/write_hold_report.py \
 		--check-log $(CHECKS_DIR)/selftest/reports/hold-buffers.log --signoff $(REPORT_SIGNOFF) --run selftest \
-		--report $(CHECKS_DIR)/selftest/reports/hold_report.rst,^FAIL hold-report: .* no breakdown by contributor)
+		--product $(PRODUCT) --report $(CHECKS_DIR)/selftest/reports/$(notdir $(HOLD_REPORT)),^FAIL hold-report: .* no breakdown by contributor)
 	$(call run_selftest,clock-latency,FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(CHECK_ODB) \
 		LATENCY_SPEF_DIR=$(CHECKS_DIR)/selftest/reports/no_parasitics LATENCY_WORK=$(CHECKS_DIR)/selftest/reports \
 		LATENCY_LIBS_SS="$(call report_libs,ss)" LATENCY_LIBS_TT="$(call report_libs,tt)" \
@@ -181,11 +182,11 @@ reports-selftest:
 	$(call run_selftest,scan-chains,DESIGN_ODB=$(CHECKS_DIR)/selftest/reports/missing.odb \
 		CHAINS_WORK=$(CHECKS_DIR)/selftest/reports $(CHECK_OPENROAD) scripts/report_scan_chains.tcl,^FAIL scan-chains: cannot read)
 	$(call run_selftest,pin-table,python3 scripts/write_pin_table.py --lef $(CHECKS_DIR)/selftest/reports/broken.lef \
-		--run selftest --doc $(CHECKS_DIR)/selftest/reports/integration.rst,^FAIL pin-table: cannot read the shape)
+		--run selftest --product $(PRODUCT) --doc $(CHECKS_DIR)/selftest/reports/integration.rst,^FAIL pin-table: cannot read the shape)
 	$(call run_selftest,integration-tables,python3 scripts/write_integration_tables.py \
 		--latency $(CHECKS_DIR)/selftest/reports/clock_latency.tsv --chains $(REPORTS_DIR)/scan_chains.tsv \
-		--signoff $(REPORT_SIGNOFF) --run selftest --doc $(CHECKS_DIR)/selftest/reports/integration.rst,^FAIL integration-tables: .* has no registers on .* at FF)
-	@cmp -s runs/hold_report.rst $(CHECKS_DIR)/selftest/reports/hold_report.rst && \
+		--signoff $(REPORT_SIGNOFF) --run selftest --product $(PRODUCT) --doc $(CHECKS_DIR)/selftest/reports/integration.rst,^FAIL integration-tables: .* has no registers on .* at FF)
+	@cmp -s $(HOLD_REPORT) $(CHECKS_DIR)/selftest/reports/$(notdir $(HOLD_REPORT)) && \
 		cmp -s doc/integration.rst $(CHECKS_DIR)/selftest/reports/integration.rst && \
 		echo "reports-selftest: every bad input was caught and no document was changed" || \
 		{ echo "reports-selftest: a generator changed a document on a bad input"; exit 1; }

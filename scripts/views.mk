@@ -4,7 +4,7 @@ VIEWS_DIR ?= build/views
 VIEWS_CHECK_DIR ?= build/views_check
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
-VIEWS_DESIGN := kalinite_dpd
+VIEWS_DESIGN ?= kalinite_dpd
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 VIEWS_SDC_func := constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc
@@ -28,7 +28,7 @@ VIEWS_PRINT = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 
 views: views-gds views-physical $(addprefix views-liberty-,$(VIEWS_CORNERS))
 	$(MAKE) --no-print-directory views-sdc
-	FLOW_HOME=$(FLOW_HOME) scripts/write_views_readme.sh $(VIEWS_DIR) $(VIEWS_ODB) $(VIEWS_GDS)
+	FLOW_HOME=$(FLOW_HOME) scripts/write_views_readme.sh $(VIEWS_DIR) $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_DESIGN)
 	@echo "views: written to $(VIEWS_DIR)"
 
 views-dir:
@@ -116,6 +116,8 @@ VIEWS_SIGNOFF_DIR ?= build/signoff/kalinite_dpd
 VIEWS_SDC_TOLERANCE_PS ?= 5
 VIEWS_SDC_CHECK_MODES ?= $(VIEWS_MODES)
 VIEWS_SDC_CHECK_CORNERS := ss ff
+VIEWS_SDC_JOBS ?= 4
+VIEWS_SDC_THREADS ?= 2
 VIEWS_SDC_SESSIONS = $(foreach mode,$(VIEWS_SDC_CHECK_MODES),$(foreach corner,$(VIEWS_SDC_CHECK_CORNERS),$(mode)-$(corner)))
 VIEWS_SDC_CHECK_ENV = $(VIEWS_ENV) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_SIGNOFF_DIR=$(VIEWS_SIGNOFF_DIR)
 VIEWS_SDC_CHECK_TARGETS := $(foreach mode,$(VIEWS_MODES),$(addprefix views-check-sdc-$(mode)-,$(VIEWS_SDC_CHECK_CORNERS)))
@@ -124,7 +126,7 @@ VIEWS_SDC_CHECK_TARGETS := $(foreach mode,$(VIEWS_MODES),$(addprefix views-check
 views-check-sdc:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@rm -f $(VIEWS_CHECK_DIR)/sdc_*.result
-	-@$(MAKE) --no-print-directory -k -j4 $(addprefix views-check-sdc-,$(VIEWS_SDC_SESSIONS))
+	-@$(MAKE) --no-print-directory -k -j$(VIEWS_SDC_JOBS) $(addprefix views-check-sdc-,$(VIEWS_SDC_SESSIONS))
 	@$(VIEWS_SDC_CHECK_ENV) VIEWS_CHECK_STEP=compare VIEWS_CHECK_SESSIONS="$(subst -,/,$(VIEWS_SDC_SESSIONS))" \
 		VIEWS_SDC_TOLERANCE_PS=$(VIEWS_SDC_TOLERANCE_PS) tclsh scripts/check_mode_sdc.tcl > $(VIEWS_CHECK_DIR)/sdc_compare.log; \
 		status=$$?; cat $(VIEWS_CHECK_DIR)/sdc_compare.log; exit $$status
@@ -138,7 +140,7 @@ $(VIEWS_SDC_CHECK_TARGETS): views-check-sdc-%:
 	echo "views: timing $$mode at $$corner with $(VIEWS_DIR)/sdc/$(VIEWS_DESIGN)_$$mode.sdc, log in $(VIEWS_CHECK_DIR)/sdc_$(subst -,_,$*).log"; \
 	$(VIEWS_SDC_CHECK_ENV) VIEWS_CHECK_STEP=session VIEWS_CHECK_MODE=$$mode VIEWS_CHECK_CORNER=$$corner \
 		VIEWS_LIBERTY="$$cells $$macros" $(if $(VIEWS_SDC_PERTURB),PERTURB=$(VIEWS_SDC_PERTURB)) \
-		timeout 900 openroad -exit -no_splash -threads 2 scripts/check_mode_sdc.tcl \
+		timeout 900 openroad -exit -no_splash -threads $(VIEWS_SDC_THREADS) scripts/check_mode_sdc.tcl \
 		> $(VIEWS_CHECK_DIR)/sdc_$(subst -,_,$*).log 2>&1; status=$$?; \
 	grep -E "^(Perturbed|FAIL|$$mode [A-Z]+: worst)" $(VIEWS_CHECK_DIR)/sdc_$(subst -,_,$*).log; \
 	if [ $$status -ne 0 ]; then echo "views: $$mode at $$corner ended with status $$status"; fi; exit $$status

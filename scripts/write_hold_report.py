@@ -12,6 +12,10 @@ import textwrap
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BEGIN = ".. begin of the part written by scripts/write_hold_report.py"
 END = ".. end of the part written by scripts/write_hold_report.py"
+REPORTS = {
+    "kalinite_dpd": os.path.join(REPO, "runs", "hold_report.rst"),
+    "kalinite_dpd_mt2": os.path.join(REPO, "runs", "hold_report_mt2.rst"),
+}
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 CONTRIBUTORS = (
@@ -224,7 +228,7 @@ def same_database(check, signoff):
     if digest != signed[name]:
         raise ReportError(f"the check read {shown(odb)} (SHA-256 {digest[:12]}), sign-off another "
                           f"(SHA-256 {signed[name][:12]})")
-    return digest
+    return digest, name
 
 
 def ps(nanoseconds):
@@ -254,12 +258,17 @@ def paragraph(text):
     return [line.replace("\0", " ") for line in lines] + [""]
 
 
-def render(check, signoff, run, check_log, folder, digest):
+def render(check, signoff, run, check_log, folder, digest, signed_name):
     lines = [BEGIN, ".. Written from the check log and the sign-off folder, so edit the generator instead.", ""]
+
+    # Name a copy of the database by the path that sign-off lists, since the digests match
+    database = shown(check["odb"])
+    if database != signed_name:
+        database = f"{signed_name} (read from a copy with the same SHA-256)"
     lines += paragraph(
         f"This part is written by scripts/write_hold_report.py. "
         f"The figures in it are from run {run}. The hold-buffer figures are taken from the log of "
-        f"``make check-hold-buffers`` ({shown(check_log)}) on {shown(check['odb'])}, and the slack "
+        f"``make check-hold-buffers`` ({shown(check_log)}) on {database}, and the slack "
         f"figures from the sign-off report of the same database in {shown(folder)} (SHA-256 "
         f"{digest[:16]}). They are not timed again here.")
 
@@ -371,8 +380,11 @@ def main():
     parser.add_argument("--check-log", required=True, help="log of make check-hold-buffers")
     parser.add_argument("--signoff", required=True, help="sign-off output folder of the run")
     parser.add_argument("--run", required=True, help="name of the run, such as r08")
-    parser.add_argument("--report", default=os.path.join(REPO, "runs", "hold_report.rst"))
+    parser.add_argument("--product", choices=sorted(REPORTS), default="kalinite_dpd",
+                        help="product whose report is written, which sets the default of --report")
+    parser.add_argument("--report", help="report to write, runs/hold_report.rst for the one-tap slice")
     args = parser.parse_args()
+    args.report = args.report or REPORTS[args.product]
 
     try:
         print(f"Reading {shown(args.check_log)}")
@@ -380,11 +392,11 @@ def main():
         print(f"Reading {shown(args.signoff)}")
         signoff = read_signoff(args.signoff)
         print(f"Matching the database {shown(check['odb'])} with sign-off's")
-        digest = same_database(check, signoff)
+        digest, signed_name = same_database(check, signoff)
         text = read_text(args.report, "the report")
         if text.count(BEGIN) != 1 or text.count(END) != 1 or text.index(BEGIN) > text.index(END):
             raise ReportError(f"{args.report} lacks exactly one pair of markers for the generated part")
-        part = render(check, signoff, args.run, args.check_log, args.signoff, digest)
+        part = render(check, signoff, args.run, args.check_log, args.signoff, digest, signed_name)
         head, rest = text.split(BEGIN)
         tail = rest.split(END, 1)[1]
         with open(args.report + ".new", "w") as handle:

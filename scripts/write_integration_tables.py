@@ -238,6 +238,12 @@ def slack_part(report, run):
     return lines
 
 
+# Name a part of the document. The derivative's parts carry its name, so that both products' tables
+# can stand in one document.
+def part_name(product, name):
+    return name if product == "kalinite_dpd" else f"{product} {name}"
+
+
 def replace_part(text, name, content):
     begin = f".. begin of the {name} part written by {SCRIPT}"
     end = f".. end of the {name} part written by {SCRIPT}"
@@ -253,10 +259,13 @@ def main():
     parser.add_argument("--latency", required=True, help="table of scripts/report_clock_latency.tcl")
     parser.add_argument("--chains", required=True, help="table of scripts/report_scan_chains.tcl")
     parser.add_argument("--signoff", required=True, help="sign-off output folder of the run")
-    parser.add_argument("--limits", default=os.path.join(REPO, "signoff", "kalinite_dpd.limits.toml"))
+    parser.add_argument("--product", choices=("kalinite_dpd", "kalinite_dpd_mt2"), default="kalinite_dpd",
+                        help="product whose parts of the document are written")
+    parser.add_argument("--limits", help="sign-off limits, signoff/PRODUCT.limits.toml by default")
     parser.add_argument("--run", required=True, help="name of the run, such as r08")
     parser.add_argument("--doc", default=os.path.join(REPO, "doc", "integration.rst"))
     args = parser.parse_args()
+    args.limits = args.limits or os.path.join(REPO, "signoff", f"{args.product}.limits.toml")
 
     try:
         report_path = os.path.join(args.signoff, "report.json")
@@ -280,7 +289,7 @@ def main():
             raise TableError(f"cannot read {args.doc}: {error.strerror}")
         for name, content in (("clock latency", latency), ("scan chain", chains), ("supply", power),
                               ("slack", slack)):
-            text = replace_part(text, name, content)
+            text = replace_part(text, part_name(args.product, name), content)
         with open(args.doc + ".new", "w") as handle:
             handle.write(text)
         os.replace(args.doc + ".new", args.doc)

@@ -210,6 +210,12 @@ def render(lef, run, name, width, height, pins, blockages):
     return {"signal pin": signal, "supply pin": supply, "blockage": blocked}
 
 
+# Name a part of the document. The derivative's parts carry its name, so that both products' tables
+# can stand in one document.
+def part_name(product, name):
+    return name if product == "kalinite_dpd" else f"{product} {name}"
+
+
 def replace_part(text, name, content):
     begin = f".. begin of the {name} part written by {SCRIPT}"
     end = f".. end of the {name} part written by {SCRIPT}"
@@ -224,6 +230,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the pin tables of the integration notes from the abstract")
     parser.add_argument("--lef", required=True, help="abstract of the slice")
     parser.add_argument("--run", required=True, help="name of the run, such as r08")
+    parser.add_argument("--product", choices=("kalinite_dpd", "kalinite_dpd_mt2"), default="kalinite_dpd",
+                        help="product whose parts of the document are written")
     parser.add_argument("--doc", default=os.path.join(REPO, "doc", "integration.rst"))
     args = parser.parse_args()
 
@@ -238,7 +246,7 @@ def main():
         except OSError as error:
             raise TableError(f"cannot read {args.doc}: {error.strerror}")
         for part, content in parts.items():
-            text = replace_part(text, part, content)
+            text = replace_part(text, part_name(args.product, part), content)
         with open(args.doc + ".new", "w") as handle:
             handle.write(text)
         os.replace(args.doc + ".new", args.doc)

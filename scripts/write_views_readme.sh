@@ -5,7 +5,7 @@ set -e
 views_dir=$1
 odb=$2
 gds=$3
-design=kalinite_dpd
+design=${4:-kalinite_dpd}
 logs=$views_dir/logs
 
 # Collect the run time of each view from the session logs
@@ -38,12 +38,39 @@ if [ -z "$references" ]; then
 fi
 removed=$(sed -n 's/^Writing .* without \([0-9]*\) physical-only masters$/\1/p' $logs/physical.log)
 
+# Set the file table in one column, whatever the design's name
+row() {
+    printf "  %-32s %s\n" "$1" "$2"
+}
+files=$( {
+    row File "How it was made"
+    row $design.gds "Copy of $gds"
+    row $design.lef "write_abstract_lef -bloat_occupied_layers. Every layer with a shape"
+    row "" "(M1 to M9) is blocked over the whole block, so route around it"
+    row "" "and join VDD and VSS at the M9 pins."
+    row $design.v "write_verilog without supply pins. The $removed masters with no"
+    row "" "signal pin (fillers, decaps, taps) are left out."
+    row ${design}_pg.v "write_verilog -include_pwr_gnd, with every instance"
+    row ${design}_ss.spef "extract_parasitics with the platform's rcx_patterns.rules, then write_spef"
+    row ${design}_tt.spef "Copy of the SS file"
+    row ${design}_ff.spef "Copy of the SS file"
+    row ${design}_ss.lib "write_timing_model at SS (the platform's WC libraries)"
+    row ${design}_tt.lib "write_timing_model at TT (TC libraries)"
+    row ${design}_ff.lib "write_timing_model at FF (BC libraries)"
+    row sdc/${design}_func.sdc "Functional-mode constraints, standing alone"
+    row sdc/${design}_shift.sdc "Scan shift constraints, standing alone"
+    row model_sdc/ "The functional constraints as the Liberty models read them"
+    row logs/ "The openroad session logs"
+} )
+title="$design hand-off views"
+underline=$(echo "$title" | sed 's/./=/g')
+
 echo "Writing $views_dir/README.txt"
 cat > $views_dir/README.txt <<EOF
-kalinite_dpd hand-off views
-===========================
+$title
+$underline
 
-These are the views of the routed kalinite_dpd block for chip integration. They were written
+These are the views of the routed $design block for chip integration. They were written
 by 'make views' (scripts/views.mk with the Tcl scripts it names) from the database below, and
 each file is rewritten on every run.
 
@@ -53,24 +80,7 @@ each file is rewritten on every run.
 Files
 -----
 
-  File                             How it was made
-  $design.gds                 Copy of $gds
-  $design.lef                 write_abstract_lef -bloat_occupied_layers. Every layer with a shape
-                                   (M1 to M9) is blocked over the whole block, so route around it
-                                   and join VDD and VSS at the M9 pins.
-  $design.v                   write_verilog without supply pins. The $removed masters with no
-                                   signal pin (fillers, decaps, taps) are left out.
-  ${design}_pg.v                write_verilog -include_pwr_gnd, with every instance
-  ${design}_ss.spef             extract_parasitics with the platform's rcx_patterns.rules, then write_spef
-  ${design}_tt.spef             Copy of the SS file
-  ${design}_ff.spef             Copy of the SS file
-  ${design}_ss.lib              write_timing_model at SS (the platform's WC libraries)
-  ${design}_tt.lib              write_timing_model at TT (TC libraries)
-  ${design}_ff.lib              write_timing_model at FF (BC libraries)
-  sdc/kalinite_dpd_func.sdc        Functional-mode constraints, standing alone
-  sdc/kalinite_dpd_shift.sdc       Scan shift constraints, standing alone
-  model_sdc/                       The functional constraints as the Liberty models read them
-  logs/                            The openroad session logs
+$files
 
 The three SPEF files are equal, because the platform's extraction rules hold a single RC model.
 Use them at every corner.
@@ -93,7 +103,7 @@ that shares its name with an instance (${spef_nets:-none}). It leaves those entr
 Constraints
 -----------
 
-Time the block with sdc/kalinite_dpd_func.sdc in functional mode and with sdc/kalinite_dpd_shift.sdc
+Time the block with sdc/${design}_func.sdc in functional mode and with sdc/${design}_shift.sdc
 in scan shift. Each file holds the project's constraints for the mode followed by its scan-port
 constraints, with only the branches that the mode takes, and reads no other file. The clocks are
 propagated. Each port delay refers to the clock pin of one register (-reference_pin), the one
