@@ -50,16 +50,16 @@ kalinite_dpd_mt2-base,wire_length_um,328160
 kalinite_dpd_mt2-eco,bench_cycles,6176
 kalinite_dpd_mt2-eco,bench_latency_cycles,16
 kalinite_dpd_mt2-eco,bench_samples_per_cycle,4
-kalinite_dpd_mt2-eco,cell_area_um2,9794.8
-kalinite_dpd_mt2-eco,core_area_um2,23201.1
-kalinite_dpd_mt2-eco,die_area_um2,23868
+kalinite_dpd_mt2-eco,cell_area_um2,9796.14
+kalinite_dpd_mt2-eco,core_area_um2,22838.6
+kalinite_dpd_mt2-eco,die_area_um2,23500.8
 kalinite_dpd_mt2-eco,excepted_endpoints,654
 kalinite_dpd_mt2-eco,exceptions,24
-kalinite_dpd_mt2-eco,hold_slack_ns,0.013797
+kalinite_dpd_mt2-eco,hold_slack_ns,0.013111
 kalinite_dpd_mt2-eco,max_delays_ns,0.8889
 kalinite_dpd_mt2-eco,period_ns,0.8889
-kalinite_dpd_mt2-eco,power_mw,82.275
-kalinite_dpd_mt2-eco,setup_slack_ns,0.030267
+kalinite_dpd_mt2-eco,power_mw,82.375
+kalinite_dpd_mt2-eco,setup_slack_ns,0.030035
 kalinite_dpd_mt2-eco,synth_cells,73438
 kalinite_dpd_mt2-eco,timed_endpoints,28131
-kalinite_dpd_mt2-eco,wire_length_um,328416
+kalinite_dpd_mt2-eco,wire_length_um,335446
