@@ -841,3 +841,683 @@ ECO's database and sign-off folder at the end of a full run.
 
 A generator that meets a missing or unreadable input stops with a FAIL line
 and leaves the document as it was.
+
+Two-tap derivative
+==================
+
+The two-tap derivative ``kalinite_dpd_mt2`` is the same slice built at
+MEMORY_TAPS = 2 (*Kalinite-DPD specification*, section Two-tap derivative).
+It is release 1.2. To the chip it is the one-tap slice with a taller
+outline. Its ports, pin sides and layers, clocks, port budgets, resets,
+calibration and scan ports are those of the one-tap slice, and every section
+above holds for it except where this section says otherwise.
+
+The generated parts of this section are from release run m04, on the
+derivative's repaired database, its hand-off views and its sign-off folder.
+
+What differs
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - One-tap slice
+     - Two-tap derivative
+   * - Cell, top module and view names
+     - kalinite_dpd
+     - kalinite_dpd_mt2
+   * - Outline
+     - 170 x 115 um, 19,550 um2
+     - 170 x 138.24 um, 23,500.8 um2
+   * - Core, rows of 0.27 um
+     - (1.08, 1.08) to (168.92, 113.94), 418 rows
+     - (1.08, 1.08) to (168.92, 137.16), 504 rows
+   * - Memory taps
+     - 1
+     - 2
+   * - ID register
+     - 0x4B41
+     - 0x4B42
+   * - Fit of both tributaries at the reset value of LEARN_CTRL
+     - 40,960 clk_dsp cycles
+     - 51,200 clk_dsp cycles
+   * - Hand-off views
+     - build/views
+     - build/views_mt2
+
+The latency (16 cycles), the four codes a cycle, the nine SRAM macros and the
+command set are unchanged. Note that at two taps the first code of each
+tributary after a swap mixes the old and the new set (*Kalinite-DPD
+specification*, section Function at two taps).
+
+Outline
+-------
+
+Reserve 170 x 138.24 um for each copy. The width is the one-tap slice's,
+because the south macro row sets it, and the extra area is in height, 23.24 um
+more than the one-tap slice. The core is inset 1.08 um on every side and holds
+504 rows. A copy takes 3,950.8 um2 more than a one-tap copy, 126,425.6 um2 for
+32 copies.
+
+Pins
+----
+
+The signal pins are on the same sides and layers as the one-tap slice's
+(section Pins), with clk_dsp near the middle of the west edge and clk_scan near
+the middle of the north edge. The pin placer chooses each pin's place along its
+edge from the derivative's own placement, so the spans differ from the one-tap
+slice's, and the pins of the west and east edges move with the height. Take
+every pin's place from the derivative's abstract and not from the one-tap
+slice's.
+
+.. begin of the kalinite_dpd_mt2 signal pin part written by scripts/write_pin_table.py
+.. Written from the abstract, so edit the generator instead.
+
+This part is written by scripts/write_pin_table.py from
+build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02. The outline of
+kalinite_dpd_mt2 is 170 x 140.4 um, with its origin at the south-west corner.
+Spans run along the edge, x on the north and south edges and y on the west and
+east edges. The bits of a bus are spread over its span in no fixed order, so
+take each bit's place from the abstract.
+
+.. list-table:: Signal pins, run m02
+   :header-rows: 1
+   :widths: 9 7 30 10 8 20 16
+
+   * - Side
+     - Layer
+     - Pins
+     - Direction
+     - Count
+     - Span (um)
+     - Shape (um)
+   * - West
+     - M4
+     - samp_data[39:0]
+     - input
+     - 40
+     - 67.104 to 95.16
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - clk_dsp
+     - input
+     - 1
+     - 67.2 to 67.224
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - rst_dsp_n
+     - input
+     - 1
+     - 75.264 to 75.288
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - samp_type
+     - input
+     - 1
+     - 78.048 to 78.072
+     - 0.084 x 0.024
+   * - East
+     - M4
+     - dac_code[31:0]
+     - output
+     - 32
+     - 24.768 to 27.768
+     - 0.084 x 0.024
+   * - South
+     - M5
+     - clk_obs
+     - input
+     - 1
+     - 16.32 to 16.344
+     - 0.024 x 0.084
+   * - South
+     - M5
+     - obs_data[63:0]
+     - input
+     - 64
+     - 46.08 to 53.016
+     - 0.024 x 0.084
+   * - South
+     - M5
+     - rst_obs_n
+     - input
+     - 1
+     - 51.264 to 51.288
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_out[15:0]
+     - output
+     - 16
+     - 12.96 to 116.568
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_mode
+     - input
+     - 1
+     - 15.36 to 15.384
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - stat_valid
+     - output
+     - 1
+     - 55.296 to 55.32
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - stat_ready
+     - input
+     - 1
+     - 55.392 to 55.416
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - stat_data[31:0]
+     - output
+     - 32
+     - 59.04 to 76.824
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - clk_scan
+     - input
+     - 1
+     - 82.08 to 82.104
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_in[15:0]
+     - input
+     - 16
+     - 167.616 to 169.176
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_en
+     - input
+     - 1
+     - 168.192 to 168.216
+     - 0.024 x 0.084
+
+.. end of the kalinite_dpd_mt2 signal pin part written by scripts/write_pin_table.py
+
+Abstract
+--------
+
+The derivative's abstract is written as the one-tap slice's (section Routing
+over the slice). It blocks every layer over the whole outline, so you must
+route around each copy and join the supplies at the M9 pins.
+
+.. begin of the kalinite_dpd_mt2 blockage part written by scripts/write_pin_table.py
+.. Written from the abstract, so edit the generator instead.
+
+This part is written by scripts/write_pin_table.py from
+build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02.
+
+.. list-table:: Blockages of the abstract, run m02
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Layers
+     - Rectangle (um)
+     - Covers
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9
+     - 0 0 170 140.4
+     - the whole outline
+
+.. end of the kalinite_dpd_mt2 blockage part written by scripts/write_pin_table.py
+
+Power
+-----
+
+The power grid is the one-tap slice's, with VDD and VSS straps at a pitch of
+16 um on M8 and M9, and the supply pins are the M9 straps. They run over the
+height of the core, so they are longer than the one-tap slice's.
+
+.. begin of the kalinite_dpd_mt2 supply pin part written by scripts/write_pin_table.py
+.. Written from the abstract, so edit the generator instead.
+
+This part is written by scripts/write_pin_table.py from
+build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02.
+
+.. list-table:: Supply pins, run m02
+   :header-rows: 1
+   :widths: 8 9 7 8 10 10 24 24
+
+   * - Net
+     - Use
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - x of the straps (um)
+     - y (um)
+   * - VSS
+     - ground
+     - M9
+     - 11
+     - 1.6
+     - 16
+     - 4.28 to 164.28
+     - 1.071 to 139.329
+   * - VDD
+     - power
+     - M9
+     - 11
+     - 1.6
+     - 16
+     - 6.28 to 166.28
+     - 1.071 to 139.329
+
+.. end of the kalinite_dpd_mt2 supply pin part written by scripts/write_pin_table.py
+
+The static drop inside the slice must stay within 3% of each rail at SS, as
+for the one-tap slice (section Power). The derivative draws more than the
+one-tap slice, because each lane evaluates two tap chains. The current for 32
+copies below assumes that the derivative takes the place of every one-tap
+copy.
+
+.. begin of the kalinite_dpd_mt2 supply part written by scripts/write_integration_tables.py
+.. Written from data of the run, so edit the generator instead.
+
+This part is written by scripts/write_integration_tables.py from the sign-off
+report of run m02 and the limit of 3% per rail at SS in the sign-off limits.
+
+.. list-table:: Static IR drop at SS inside the slice, run m02
+   :header-rows: 1
+   :widths: 8 10 8 8 54 12
+
+   * - Rail
+     - Drop
+     - Limit
+     - mV
+     - Worst instance (x, y in um)
+     - Sign-off
+   * - VDD
+     - 2.50%
+     - 3%
+     - 15.8
+     - u_capture.g_bank[1].u_loopback_ram.u_ram (27.508, 18.048)
+     - pass
+   * - VSS
+     - 2.55%
+     - 3%
+     - 16.1
+     - u_capture.g_bank[1].u_loopback_ram.u_ram (27.508, 17.664)
+     - pass
+
+The drop is taken with ideal supplies at the M9 pins, at 0.63 V. The slice
+therefore leaves at least 0.45% of its own 3% unused in this run. In the
+sign-off workload (test=workload, func mode, SS) the slice draws 82.3 mW, of
+which 51.5 mW is in the SRAMs (their Liberty power at the workload's activity
+plus the stated draw of the limits' power table), that is about 131 mA per
+rail and 4.2 A for 32 copies.
+
+Sign-off notes on these figures:
+
+- static, with ideal supplies: VDD over its 11 pin shapes on M9; VSS over its
+  11 pin shapes on M9.
+- activity comes from a run without cell delays, so glitch power is left out.
+- the power of fakeram7_128x64, fakeregfile_128x64, fakeram7_256x32 is only
+  what Liberty and power.macro_mw state, if anything, so power and IR drop are
+  estimates.
+
+.. end of the kalinite_dpd_mt2 supply part written by scripts/write_integration_tables.py
+
+Clocks and insertion delay
+--------------------------
+
+The clocks, their ports and the clock muxes are the one-tap slice's (section
+Clocks). The derivative's trees bound each leaf cluster to 30 um across, keep
+every register within 40 um of its leaf buffer and carry more sinks, so their
+insertion delay differs from the one-tap slice's.
+Balance the chip's tree to the mean of the registers' row of each clock in
+the table below, not in the one-tap table.
+
+.. begin of the kalinite_dpd_mt2 clock latency part written by scripts/write_integration_tables.py
+.. Written from data of the run, so edit the generator instead.
+
+This part is written by scripts/write_integration_tables.py from
+build/reports_mt2_dev/clock_latency.tsv, which
+scripts/report_clock_latency.tcl measured on the database of run m02 with the
+sign-off parasitics of each corner. Each cell gives the mean and, in
+parentheses, the earliest and latest pin, in ps from the clock port. Every
+register's latency is taken midway between its early and late arrival, which
+takes out the on-chip variation derates. The register means agree with the
+sign-off report's mean clock arrival within 0.1 ps.
+
+.. list-table:: Clock insertion delay in ps, run m02
+   :header-rows: 1
+   :widths: 8 10 26 8 16 16 16
+
+   * - Mode
+     - Clock
+     - Sinks
+     - Pins
+     - SS
+     - TT
+     - FF
+   * - func
+     - clk_dsp
+     - registers, clk_dsp tree
+     - 6404
+     - 287.6 (262.8 to 301.7)
+     - 211.2 (192.9 to 225.2)
+     - 169.5 (152.3 to 183.7)
+   * - func
+     - clk_dsp
+     - SRAM clock pins, clk_dsp tree
+     - 9
+     - 299.6 (294.1 to 303.6)
+     - 223.0 (217.9 to 227.6)
+     - 181.1 (176.3 to 186.2)
+   * - func
+     - clk_obs
+     - registers, clk_obs tree
+     - 275
+     - 306.0 (293.8 to 314.3)
+     - 230.0 (220.4 to 236.9)
+     - 187.4 (178.9 to 193.9)
+   * - func
+     - clk_obs
+     - SRAM clock pins, clk_obs tree
+     - 4
+     - 316.3 (312.3 to 319.8)
+     - 237.9 (233.8 to 241.5)
+     - 194.0 (189.8 to 197.6)
+   * - shift
+     - clk_scan
+     - registers, clk_dsp tree
+     - 6404
+     - 295.8 (270.9 to 309.8)
+     - 219.1 (200.7 to 233.0)
+     - 176.5 (159.3 to 190.7)
+   * - shift
+     - clk_scan
+     - SRAM clock pins, clk_dsp tree
+     - 9
+     - 307.7 (302.2 to 311.7)
+     - 230.8 (225.8 to 235.4)
+     - 188.1 (183.3 to 193.1)
+   * - shift
+     - clk_scan
+     - registers, clk_obs tree
+     - 275
+     - 304.3 (292.1 to 312.6)
+     - 228.5 (218.9 to 235.5)
+     - 186.0 (177.4 to 192.5)
+   * - shift
+     - clk_scan
+     - SRAM clock pins, clk_obs tree
+     - 4
+     - 314.6 (310.6 to 318.0)
+     - 236.4 (232.4 to 240.0)
+     - 192.6 (188.4 to 196.2)
+
+.. end of the kalinite_dpd_mt2 clock latency part written by scripts/write_integration_tables.py
+
+Constraints and timing margins
+------------------------------
+
+Time each copy with the two standalone files that ``make
+PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco views`` writes into
+build/views_mt2/sdc, kalinite_dpd_mt2_func.sdc in functional mode and
+kalinite_dpd_mt2_shift.sdc in scan shift. The same script writes them from
+the same committed mode constraints as the one-tap files, so the clocks, case
+analysis, derates, port budgets and exceptions are equal. Only the reference
+pins differ, since each is a register of the derivative's own tree (section
+Constraints for the chip). ``make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco
+views-check`` requires the worst setup and hold slack with these files to lie
+within 5 ps of sign-off's at SS and FF in both modes, as for the one-tap
+slice.
+
+The derivative's targets include the hand-off margins of release 1.1 from the
+start: at least +10 ps of hold at TT and FF in both modes and at least +20 ps
+of setup at SS in func. The last column takes the 6 ps of flat timing at a
+top off the hold slack, as in section Timing margins.
+
+.. begin of the kalinite_dpd_mt2 slack part written by scripts/write_integration_tables.py
+.. Written from data of the run, so edit the generator instead.
+
+This part is written by scripts/write_integration_tables.py from the sign-off
+report of run m02, which times the slice alone with its extracted parasitics
+and the mode constraints.
+
+.. list-table:: Worst slack inside the slice, run m02
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Hold less 6 ps (ps)
+   * - func
+     - SS
+     - +30.3
+     - +27.1
+     - +21.1
+   * - func
+     - TT
+     - +164.2
+     - +20.6
+     - +14.6
+   * - func
+     - FF
+     - +235.7
+     - +13.8
+     - +7.8
+   * - shift
+     - SS
+     - +189.8
+     - +27.1
+     - +21.1
+   * - shift
+     - TT
+     - +389.4
+     - +20.6
+     - +14.6
+   * - shift
+     - FF
+     - +498.9
+     - +13.8
+     - +7.8
+
+.. end of the kalinite_dpd_mt2 slack part written by scripts/write_integration_tables.py
+
+Scan
+----
+
+The derivative has the one-tap slice's 16 chains and scan ports, with the
+clk_obs flops and the lock-up latch at the head of chain 0. Its chains are
+longer, so a full shift takes more clk_scan cycles. Take the count from the
+Flops column below.
+
+.. begin of the kalinite_dpd_mt2 scan chain part written by scripts/write_integration_tables.py
+.. Written from data of the run, so edit the generator instead.
+
+This part is written by scripts/write_integration_tables.py from
+build/reports_mt2_dev/scan_chains.tsv, which scripts/report_scan_chains.tcl
+traced from each scan_in port through the database of run m02. A chain shifts
+one bit per flop, from 416 to 417 clk_scan cycles, and the lock-up latch adds
+no cycle. The Output column tells whether the bits leave scan_out inverted
+from the way they entered scan_in.
+
+.. list-table:: Scan chains, run m02
+   :header-rows: 1
+   :widths: 18 7 8 8 9 28 22
+
+   * - Chain
+     - Flops
+     - clk_obs flops
+     - Lock-up latches
+     - Output
+     - Head
+     - Last flop
+   * - scan_in[0] to scan_out[0]
+     - 417
+     - 266
+     - 1
+     - inverted
+     - u_capture.obs_q[47], then u_capture.dac_prev_q[6] on clk_dsp
+     - u_predistorter.tributary[1].gain_carry14[55]
+   * - scan_in[1] to scan_out[1]
+     - 417
+     - 0
+     - 0
+     - inverted
+     - u_predistorter.tributary[1].gain_carry14[54]
+     - u_predistorter.tributary[1].p12[62]
+   * - scan_in[2] to scan_out[2]
+     - 417
+     - 0
+     - 0
+     - inverted
+     - u_predistorter.tributary[1].p12[60]
+     - u_capture.out_done_q
+   * - scan_in[3] to scan_out[3]
+     - 417
+     - 0
+     - 0
+     - inverted
+     - u_capture.cap_launch_q
+     - u_learner.fetch_dest[0][2]
+   * - scan_in[4] to scan_out[4]
+     - 417
+     - 0
+     - 0
+     - inverted
+     - u_learner.estimate_q[6]
+     - u_packet_filter.queue[0][199]
+   * - scan_in[5] to scan_out[5]
+     - 417
+     - 0
+     - 0
+     - inverted
+     - u_packet_filter.queue[0][230]
+     - u_learner.gain2_q[0][4]
+   * - scan_in[6] to scan_out[6]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_learner.gain2_q[0][6]
+     - u_learner.u_multiply_add.stage2_q[0][45]
+   * - scan_in[7] to scan_out[7]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_learner.u_multiply_add.stage2_q[0][7]
+     - u_packet_filter.queue[1][3]
+   * - scan_in[8] to scan_out[8]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_packet_filter.reply1_header[6]
+     - u_coef_store.wb_grant
+   * - scan_in[9] to scan_out[9]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_packet_filter.reply1_address[0]
+     - u_predistorter.tributary[1].square6[10]
+   * - scan_in[10] to scan_out[10]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[1].square8[26]
+     - u_predistorter.tributary[1].t_sum7[60]
+   * - scan_in[11] to scan_out[11]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[1].t_carry7[60]
+     - u_predistorter.tributary[0].u10[52]
+   * - scan_in[12] to scan_out[12]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[0].u_sum9[93]
+     - u_predistorter.tributary[0].u_sum9[18]
+   * - scan_in[13] to scan_out[13]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[0].u_carry9[19]
+     - u_packet_filter.pf_sample[14]
+   * - scan_in[14] to scan_out[14]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_packet_filter.pf_sample[10]
+     - u_predistorter.tributary[0].shaper.sum_rows[28]
+   * - scan_in[15] to scan_out[15]
+     - 416
+     - 0
+     - 0
+     - not inverted
+     - u_predistorter.tributary[0].shaper.sum_rows[3]
+     - u_predistorter.tributary[0].shaper.sum_rows[81]
+
+16 registers are on no chain (12 DFFHQNx1_ASAP7_75t_L, 4
+DFFASRHQNx1_ASAP7_75t_L). They are the stages of u_capture.u_sync_cap_ack,
+u_capture.u_sync_cap_req, u_capture.u_sync_dsp_running,
+u_capture.u_sync_obs_running, u_capture.u_sync_sync_ack,
+u_capture.u_sync_sync_req, u_dsp_reset_sync, u_obs_reset_sync.
+
+.. end of the kalinite_dpd_mt2 scan chain part written by scripts/write_integration_tables.py
+
+Hand-off views of the derivative
+--------------------------------
+
+``make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco views`` writes the views of
+the repaired database into build/views_mt2, and ``views-check`` reads them back
+into build/views_check_mt2. The Liberty models carry the limits of section
+Timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - kalinite_dpd_mt2.gds
+   * - Abstract
+     - kalinite_dpd_mt2.lef
+   * - Netlist
+     - kalinite_dpd_mt2.v, kalinite_dpd_mt2_pg.v
+   * - Parasitics
+     - kalinite_dpd_mt2_ss.spef, _tt, _ff
+   * - Timing
+     - kalinite_dpd_mt2_ss.lib, _tt, _ff
+   * - Constraints
+     - sdc/kalinite_dpd_mt2_func.sdc, sdc/kalinite_dpd_mt2_shift.sdc
+
+Regenerating the derivative's tables
+------------------------------------
+
+The generated parts of this section are rewritten from the derivative's
+repaired database, its hand-off views and its sign-off folder::
+
+   make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco views
+   make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco integration-tables REPORT_RUN=mNN
+
+With PRODUCT=kalinite_dpd_mt2, REPORT_SIGNOFF defaults to
+build/signoff/kalinite_dpd_mt2-FLOW_VARIANT and the abstract is read from
+build/views_mt2. The generators write only the parts named kalinite_dpd_mt2
+and leave the one-tap slice's as they are.

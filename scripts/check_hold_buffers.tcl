@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Sum the standard-cell area, and that of the buffers that repair_timing inserted for hold. The
-# resizer names each of those hold<N>, so they are counted by name.
+# resizer names each of those hold<N>, and the derivative's repair names the buffers that mend
+# shift endpoints hold_shift<N>, so they are counted by name.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^hold(_shift)?[0-9]+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         dict incr hold_masters [$master getName]

@@ -277,7 +277,7 @@ def render(check, signoff, run, check_log, folder, digest, signed_name):
     logged = (f"{check['logged'][1]:,} ({check['logged'][0]})" if check["logged"]
               else "not compared, no CTS or global-route log was read")
     lines += list_table(f"Hold buffers, run {run}", ["Figure", "Value"], [
-        ["Hold buffers (instances named hold<N>)", f"{check['count']:,}"],
+        ["Hold buffers (instances named hold<N> and hold_shift<N>)", f"{check['count']:,}"],
         ["Insertions reported by the flow logs", logged],
         ["Hold-buffer area", f"{check['area']:.1f} um2"],
         ["Standard-cell area", f"{check['cell_area']:,.1f} um2"],
