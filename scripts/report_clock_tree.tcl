@@ -4,7 +4,7 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform_dir/lib/NLDM
 set modes {func shift}
-set corners {SS FF}
+set corners {SS TT FF}
 set roots {dsp u_dsp_clock_mux.u_mux obs u_obs_clock_mux.u_mux}
 
 # Measure one mode at one corner in a session of its own, as sign-off does
@@ -114,7 +114,8 @@ if {[info exists ::env(CLOCK_TREE_PASS)]} {
             continue
         }
         set middle [expr {([dict get $latency min] + [dict get $latency max]) / 2}]
-        dict lappend sinks $domain [list $middle [sta::get_full_name $pin]]
+        set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+        dict lappend sinks $domain [list $middle [sta::get_full_name $pin] $slew]
         unset latency
         incr count
     }
@@ -124,9 +125,10 @@ if {[info exists ::env(CLOCK_TREE_PASS)]} {
     dict for {domain entries} $sinks {
         set middles [lsort -real [lmap entry $entries {lindex $entry 0}]]
         set latest [lindex [lsort -real -index 0 $entries] end]
+        set slowest [lindex [lsort -real -index 2 $entries] end]
         set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
-        puts [format "TREE %s %s %s %d %.1f %.1f %.1f %s" $mode $corner $domain [llength $middles] \
-            [lindex $middles 0] $mean [lindex $middles end] [lindex $latest 1]]
+        puts [format "TREE %s %s %s %d %.1f %.1f %.1f %s %.1f %s" $mode $corner $domain [llength $middles] \
+            [lindex $middles 0] $mean [lindex $middles end] [lindex $latest 1] [lindex $slowest 2] [lindex $slowest 1]]
     }
     exit 0
 }
@@ -138,7 +140,7 @@ set pad_limit [expr {[info exists ::env(PAD_LIMIT_PS)] ? $::env(PAD_LIMIT_PS) : 
 
 puts "Clock trees of [file tail $::env(DESIGN_ODB)]"
 
-# Extract the parasitics of a routed database once, with the platform's rules, for all four
+# Extract the parasitics of a routed database once, with the platform's rules, for all six
 # sessions. An unrouted one is timed on placement estimates.
 read_db $::env(DESIGN_ODB)
 set routed 0
@@ -169,7 +171,7 @@ if {$routed} {
 }
 puts "Parasitics $parasitics"
 
-# Start the four sessions side by side, one thread each
+# Start the six sessions side by side, one thread each
 set sessions {}
 foreach mode $modes {
     foreach corner $corners {
@@ -199,9 +201,9 @@ foreach {pass channel} $sessions {
             puts "  $pass: $line"
         }
         if {[lindex $line 0] eq "TREE"} {
-            lassign $line - mode corner domain count minimum mean maximum latest_pin
+            lassign $line - mode corner domain count minimum mean maximum latest_pin slew slew_pin
             dict set trees $mode $corner $domain [dict create count $count minimum $minimum mean $mean \
-                maximum $maximum skew [expr {$maximum - $minimum}] latest_pin $latest_pin]
+                maximum $maximum skew [expr {$maximum - $minimum}] latest_pin $latest_pin slew $slew]
         }
     }
 }
@@ -216,9 +218,10 @@ proc verdict {ok what} {
     }
 }
 
-# Print the latencies from the clock port through the mux. The insertion is the latest register's.
+# Print the latencies from the clock port through the mux, and the worst clock-pin slew. The
+# insertion is the latest register's.
 puts ""
-puts [format "%-6s %-3s %-4s %6s %8s %8s %8s %8s" mode corner tree sinks min_ps mean_ps max_ps skew_ps]
+puts [format "%-6s %-3s %-4s %6s %8s %8s %8s %8s %8s" mode corner tree sinks min_ps mean_ps max_ps skew_ps slew_ps]
 foreach mode $modes {
     foreach corner $corners {
         foreach domain {dsp obs} {
@@ -226,9 +229,9 @@ foreach mode $modes {
                 continue
             }
             set tree [dict get $trees $mode $corner $domain]
-            puts [format "%-6s %-3s %-4s %6d %8.1f %8.1f %8.1f %8.1f" $mode $corner $domain \
+            puts [format "%-6s %-3s %-4s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $mode $corner $domain \
                 [dict get $tree count] [dict get $tree minimum] [dict get $tree mean] [dict get $tree maximum] \
-                [dict get $tree skew]]
+                [dict get $tree skew] [dict get $tree slew]]
         }
     }
 }
@@ -257,7 +260,7 @@ foreach mode $modes {
 
 # Check that clk_scan reaches both trees alike in shift mode, their means within the pad limit at
 # SS and FF and the skew over both within the skew limit at SS
-foreach corner $corners {
+foreach corner {SS FF} {
     if {![dict exists $trees shift $corner dsp] || ![dict exists $trees shift $corner obs]} {
         verdict 0 "shift $corner both trees measured"
         continue
