@@ -916,13 +916,13 @@ slice's.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02. The outline of
-kalinite_dpd_mt2 is 170 x 140.4 um, with its origin at the south-west corner.
+build/views_mt2/kalinite_dpd_mt2.lef of run m04. The outline of
+kalinite_dpd_mt2 is 170 x 138.24 um, with its origin at the south-west corner.
 Spans run along the edge, x on the north and south edges and y on the west and
 east edges. The bits of a bus are spread over its span in no fixed order, so
 take each bit's place from the abstract.
 
-.. list-table:: Signal pins, run m02
+.. list-table:: Signal pins, run m04
    :header-rows: 1
    :widths: 9 7 30 10 8 20 16
 
@@ -935,31 +935,31 @@ take each bit's place from the abstract.
      - Shape (um)
    * - West
      - M4
-     - samp_data[39:0]
-     - input
-     - 40
-     - 67.104 to 95.16
-     - 0.084 x 0.024
-   * - West
-     - M4
      - clk_dsp
      - input
      - 1
-     - 67.2 to 67.224
+     - 66.144 to 66.168
      - 0.084 x 0.024
    * - West
      - M4
      - rst_dsp_n
      - input
      - 1
-     - 75.264 to 75.288
+     - 68.352 to 68.376
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - samp_data[39:0]
+     - input
+     - 40
+     - 71.712 to 93.048
      - 0.084 x 0.024
    * - West
      - M4
      - samp_type
      - input
      - 1
-     - 78.048 to 78.072
+     - 82.272 to 82.296
      - 0.084 x 0.024
    * - East
      - M4
@@ -973,56 +973,56 @@ take each bit's place from the abstract.
      - clk_obs
      - input
      - 1
-     - 16.32 to 16.344
+     - 16.704 to 16.728
      - 0.024 x 0.084
    * - South
      - M5
      - obs_data[63:0]
      - input
      - 64
-     - 46.08 to 53.016
+     - 46.08 to 52.92
      - 0.024 x 0.084
    * - South
      - M5
      - rst_obs_n
      - input
      - 1
-     - 51.264 to 51.288
+     - 52.992 to 53.016
      - 0.024 x 0.084
    * - North
      - M5
      - scan_out[15:0]
      - output
      - 16
-     - 12.96 to 116.568
+     - 12.096 to 107.928
      - 0.024 x 0.084
    * - North
      - M5
      - scan_mode
      - input
      - 1
-     - 15.36 to 15.384
+     - 16.896 to 16.92
      - 0.024 x 0.084
    * - North
      - M5
      - stat_valid
      - output
      - 1
-     - 55.296 to 55.32
+     - 58.272 to 58.296
      - 0.024 x 0.084
    * - North
      - M5
      - stat_ready
      - input
      - 1
-     - 55.392 to 55.416
+     - 58.368 to 58.392
      - 0.024 x 0.084
    * - North
      - M5
      - stat_data[31:0]
      - output
      - 32
-     - 59.04 to 76.824
+     - 61.824 to 80.28
      - 0.024 x 0.084
    * - North
      - M5
@@ -1043,7 +1043,7 @@ take each bit's place from the abstract.
      - scan_en
      - input
      - 1
-     - 168.192 to 168.216
+     - 168.096 to 168.12
      - 0.024 x 0.084
 
 .. end of the kalinite_dpd_mt2 signal pin part written by scripts/write_pin_table.py
@@ -1059,9 +1059,9 @@ route around each copy and join the supplies at the M9 pins.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02.
+build/views_mt2/kalinite_dpd_mt2.lef of run m04.
 
-.. list-table:: Blockages of the abstract, run m02
+.. list-table:: Blockages of the abstract, run m04
    :header-rows: 1
    :widths: 50 30 20
 
@@ -1069,7 +1069,7 @@ build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02.
      - Rectangle (um)
      - Covers
    * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9
-     - 0 0 170 140.4
+     - 0 0 170 138.24
      - the whole outline
 
 .. end of the kalinite_dpd_mt2 blockage part written by scripts/write_pin_table.py
@@ -1085,9 +1085,9 @@ height of the core, so they are longer than the one-tap slice's.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02.
+build/views_mt2/kalinite_dpd_mt2.lef of run m04.
 
-.. list-table:: Supply pins, run m02
+.. list-table:: Supply pins, run m04
    :header-rows: 1
    :widths: 8 9 7 8 10 10 24 24
 
@@ -1106,7 +1106,7 @@ build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02.
      - 1.6
      - 16
      - 4.28 to 164.28
-     - 1.071 to 139.329
+     - 1.071 to 137.169
    * - VDD
      - power
      - M9
@@ -1114,7 +1114,7 @@ build/views_mt2_dev/kalinite_dpd_mt2.lef of run m02.
      - 1.6
      - 16
      - 6.28 to 166.28
-     - 1.071 to 139.329
+     - 1.071 to 137.169
 
 .. end of the kalinite_dpd_mt2 supply pin part written by scripts/write_pin_table.py
 
@@ -1128,9 +1128,9 @@ copy.
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run m02 and the limit of 3% per rail at SS in the sign-off limits.
+report of run m04 and the limit of 3% per rail at SS in the sign-off limits.
 
-.. list-table:: Static IR drop at SS inside the slice, run m02
+.. list-table:: Static IR drop at SS inside the slice, run m04
    :header-rows: 1
    :widths: 8 10 8 8 54 12
 
@@ -1155,7 +1155,7 @@ report of run m02 and the limit of 3% per rail at SS in the sign-off limits.
 
 The drop is taken with ideal supplies at the M9 pins, at 0.63 V. The slice
 therefore leaves at least 0.45% of its own 3% unused in this run. In the
-sign-off workload (test=workload, func mode, SS) the slice draws 82.3 mW, of
+sign-off workload (test=workload, func mode, SS) the slice draws 82.4 mW, of
 which 51.5 mW is in the SRAMs (their Liberty power at the workload's activity
 plus the stated draw of the limits' power table), that is about 131 mA per
 rail and 4.2 A for 32 copies.
@@ -1185,15 +1185,15 @@ the table below, not in the one-tap table.
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from
-build/reports_mt2_dev/clock_latency.tsv, which
-scripts/report_clock_latency.tcl measured on the database of run m02 with the
-sign-off parasitics of each corner. Each cell gives the mean and, in
-parentheses, the earliest and latest pin, in ps from the clock port. Every
-register's latency is taken midway between its early and late arrival, which
-takes out the on-chip variation derates. The register means agree with the
-sign-off report's mean clock arrival within 0.1 ps.
+build/reports_mt2/clock_latency.tsv, which scripts/report_clock_latency.tcl
+measured on the database of run m04 with the sign-off parasitics of each
+corner. Each cell gives the mean and, in parentheses, the earliest and latest
+pin, in ps from the clock port. Every register's latency is taken midway
+between its early and late arrival, which takes out the on-chip variation
+derates. The register means agree with the sign-off report's mean clock
+arrival within 0.2 ps.
 
-.. list-table:: Clock insertion delay in ps, run m02
+.. list-table:: Clock insertion delay in ps, run m04
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -1208,58 +1208,58 @@ sign-off report's mean clock arrival within 0.1 ps.
      - clk_dsp
      - registers, clk_dsp tree
      - 6404
-     - 287.6 (262.8 to 301.7)
-     - 211.2 (192.9 to 225.2)
-     - 169.5 (152.3 to 183.7)
+     - 286.0 (263.6 to 301.0)
+     - 211.2 (191.3 to 225.3)
+     - 170.5 (151.6 to 184.5)
    * - func
      - clk_dsp
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 299.6 (294.1 to 303.6)
-     - 223.0 (217.9 to 227.6)
-     - 181.1 (176.3 to 186.2)
+     - 292.0 (258.0 to 301.3)
+     - 217.3 (191.7 to 224.2)
+     - 176.5 (155.3 to 182.1)
    * - func
      - clk_obs
      - registers, clk_obs tree
      - 275
-     - 306.0 (293.8 to 314.3)
-     - 230.0 (220.4 to 236.9)
-     - 187.4 (178.9 to 193.9)
+     - 295.2 (264.4 to 298.0)
+     - 222.6 (199.9 to 226.4)
+     - 181.6 (163.7 to 185.9)
    * - func
      - clk_obs
      - SRAM clock pins, clk_obs tree
      - 4
-     - 316.3 (312.3 to 319.8)
-     - 237.9 (233.8 to 241.5)
-     - 194.0 (189.8 to 197.6)
+     - 274.5 (263.9 to 299.4)
+     - 206.4 (197.6 to 225.0)
+     - 167.6 (159.9 to 182.9)
    * - shift
      - clk_scan
      - registers, clk_dsp tree
      - 6404
-     - 295.8 (270.9 to 309.8)
-     - 219.1 (200.7 to 233.0)
-     - 176.5 (159.3 to 190.7)
+     - 290.4 (268.0 to 305.4)
+     - 216.1 (196.1 to 230.1)
+     - 175.0 (156.1 to 188.9)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 307.7 (302.2 to 311.7)
-     - 230.8 (225.8 to 235.4)
-     - 188.1 (183.3 to 193.1)
+     - 296.3 (262.3 to 305.6)
+     - 222.2 (196.6 to 229.0)
+     - 180.9 (159.7 to 186.6)
    * - shift
      - clk_scan
      - registers, clk_obs tree
      - 275
-     - 304.3 (292.1 to 312.6)
-     - 228.5 (218.9 to 235.5)
-     - 186.0 (177.4 to 192.5)
+     - 289.7 (258.8 to 292.4)
+     - 217.8 (195.1 to 221.5)
+     - 177.3 (159.4 to 181.7)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_obs tree
      - 4
-     - 314.6 (310.6 to 318.0)
-     - 236.4 (232.4 to 240.0)
-     - 192.6 (188.4 to 196.2)
+     - 268.9 (258.3 to 293.8)
+     - 201.5 (192.8 to 220.2)
+     - 163.4 (155.7 to 178.6)
 
 .. end of the kalinite_dpd_mt2 clock latency part written by scripts/write_integration_tables.py
 
@@ -1287,10 +1287,10 @@ top off the hold slack, as in section Timing margins.
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run m02, which times the slice alone with its extracted parasitics
+report of run m04, which times the slice alone with its extracted parasitics
 and the mode constraints.
 
-.. list-table:: Worst slack inside the slice, run m02
+.. list-table:: Worst slack inside the slice, run m04
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -1301,34 +1301,34 @@ and the mode constraints.
      - Hold less 6 ps (ps)
    * - func
      - SS
-     - +30.3
-     - +27.1
-     - +21.1
+     - +30.0
+     - +23.1
+     - +17.1
    * - func
      - TT
-     - +164.2
-     - +20.6
-     - +14.6
+     - +166.0
+     - +19.3
+     - +13.3
    * - func
      - FF
-     - +235.7
-     - +13.8
-     - +7.8
+     - +239.5
+     - +13.1
+     - +7.1
    * - shift
      - SS
-     - +189.8
-     - +27.1
-     - +21.1
+     - +195.6
+     - +23.1
+     - +17.1
    * - shift
      - TT
-     - +389.4
-     - +20.6
-     - +14.6
+     - +397.3
+     - +19.3
+     - +13.3
    * - shift
      - FF
-     - +498.9
-     - +13.8
-     - +7.8
+     - +506.3
+     - +13.1
+     - +7.1
 
 .. end of the kalinite_dpd_mt2 slack part written by scripts/write_integration_tables.py
 
@@ -1344,13 +1344,13 @@ Flops column below.
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from
-build/reports_mt2_dev/scan_chains.tsv, which scripts/report_scan_chains.tcl
-traced from each scan_in port through the database of run m02. A chain shifts
-one bit per flop, from 416 to 417 clk_scan cycles, and the lock-up latch adds
-no cycle. The Output column tells whether the bits leave scan_out inverted
-from the way they entered scan_in.
+build/reports_mt2/scan_chains.tsv, which scripts/report_scan_chains.tcl traced
+from each scan_in port through the database of run m04. A chain shifts one bit
+per flop, from 416 to 417 clk_scan cycles, and the lock-up latch adds no
+cycle. The Output column tells whether the bits leave scan_out inverted from
+the way they entered scan_in.
 
-.. list-table:: Scan chains, run m02
+.. list-table:: Scan chains, run m04
    :header-rows: 1
    :widths: 18 7 8 8 9 28 22
 
@@ -1366,113 +1366,113 @@ from the way they entered scan_in.
      - 266
      - 1
      - inverted
-     - u_capture.obs_q[47], then u_capture.dac_prev_q[6] on clk_dsp
-     - u_predistorter.tributary[1].gain_carry14[55]
+     - u_capture.obs_q[25], then u_capture.dac_prev_q[10] on clk_dsp
+     - u_predistorter.dac_code[15]
    * - scan_in[1] to scan_out[1]
      - 417
      - 0
      - 0
      - inverted
-     - u_predistorter.tributary[1].gain_carry14[54]
-     - u_predistorter.tributary[1].p12[62]
+     - u_predistorter.dac_code[26]
+     - u_learner.u_multiply_add.stage1_q[2][24]
    * - scan_in[2] to scan_out[2]
      - 417
      - 0
      - 0
      - inverted
-     - u_predistorter.tributary[1].p12[60]
-     - u_capture.out_done_q
+     - u_learner.u_multiply_add.stage1_q[4][25]
+     - u_predistorter.tributary[1].shaped10[11]
    * - scan_in[3] to scan_out[3]
      - 417
      - 0
      - 0
      - inverted
-     - u_capture.cap_launch_q
-     - u_learner.fetch_dest[0][2]
+     - u_predistorter.tributary[1].shaped10[1]
+     - u_predistorter.tributary[1].p_sum11[24]
    * - scan_in[4] to scan_out[4]
      - 417
      - 0
      - 0
      - inverted
-     - u_learner.estimate_q[6]
-     - u_packet_filter.queue[0][199]
+     - u_predistorter.tributary[1].p_sum11[14]
+     - u_predistorter.tributary[1].u_sum9[6]
    * - scan_in[5] to scan_out[5]
      - 417
      - 0
      - 0
      - inverted
-     - u_packet_filter.queue[0][230]
-     - u_learner.gain2_q[0][4]
+     - u_predistorter.tributary[1].u_sum9[5]
+     - u_learner.weight[415]
    * - scan_in[6] to scan_out[6]
      - 416
      - 0
      - 0
      - not inverted
-     - u_learner.gain2_q[0][6]
-     - u_learner.u_multiply_add.stage2_q[0][45]
+     - u_learner.update_new_q[5]
+     - u_learner.weight[84]
    * - scan_in[7] to scan_out[7]
      - 416
      - 0
      - 0
      - not inverted
-     - u_learner.u_multiply_add.stage2_q[0][7]
-     - u_packet_filter.queue[1][3]
+     - u_learner.weight[108]
+     - u_predistorter.tributary[1].t8[38]
    * - scan_in[8] to scan_out[8]
      - 416
      - 0
      - 0
      - not inverted
-     - u_packet_filter.reply1_header[6]
-     - u_coef_store.wb_grant
+     - u_predistorter.tributary[1].t8[65]
+     - u_predistorter.tributary[0].p12[1]
    * - scan_in[9] to scan_out[9]
      - 416
      - 0
      - 0
      - not inverted
-     - u_packet_filter.reply1_address[0]
-     - u_predistorter.tributary[1].square6[10]
+     - u_predistorter.tributary[0].p12[3]
+     - u_packet_filter.queue[1][35]
    * - scan_in[10] to scan_out[10]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].square8[26]
-     - u_predistorter.tributary[1].t_sum7[60]
+     - u_packet_filter.queue[0][134]
+     - u_predistorter.bank.fir_taps[64]
    * - scan_in[11] to scan_out[11]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].t_carry7[60]
-     - u_predistorter.tributary[0].u10[52]
+     - u_predistorter.bank.fir_taps[48]
+     - u_predistorter.tributary[0].shaped8[18]
    * - scan_in[12] to scan_out[12]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].u_sum9[93]
-     - u_predistorter.tributary[0].u_sum9[18]
+     - u_predistorter.tributary[0].shaped9[23]
+     - u_predistorter.tributary[0].shaped7[13]
    * - scan_in[13] to scan_out[13]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].u_carry9[19]
-     - u_packet_filter.pf_sample[14]
+     - u_predistorter.tributary[0].shaped7[9]
+     - u_predistorter.tributary[1].t_carry7[90]
    * - scan_in[14] to scan_out[14]
      - 416
      - 0
      - 0
      - not inverted
-     - u_packet_filter.pf_sample[10]
-     - u_predistorter.tributary[0].shaper.sum_rows[28]
+     - u_predistorter.tributary[1].t_sum7[90]
+     - u_predistorter.tributary[0].shaper.sum_rows[43]
    * - scan_in[15] to scan_out[15]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].shaper.sum_rows[3]
-     - u_predistorter.tributary[0].shaper.sum_rows[81]
+     - u_predistorter.tributary[0].shaper.sum_rows[42]
+     - u_predistorter.tributary[0].t_sum7[44]
 
 16 registers are on no chain (12 DFFHQNx1_ASAP7_75t_L, 4
 DFFASRHQNx1_ASAP7_75t_L). They are the stages of u_capture.u_sync_cap_ack,

@@ -1066,37 +1066,36 @@ one-tap slice's.
 
    * - Figure
      - One tap (run r13)
-     - Two taps (run m02)
+     - Two taps (run m04)
    * - Cells after synthesis, macros excluded
      - 54,192
      - 73,438
    * - Placed cells after routing, taps and fill excluded
      - 55,862
-     - 74,379
+     - 74,394
    * - Standard-cell area after routing
      - 7,417 µm²
-     - 9,795 µm²
+     - 9,796 µm²
    * - Die
      - 170 × 115 µm, 19,550 µm²
-     - 170 × 140.4 µm, 23,868 µm²
+     - 170 × 138.24 µm, 23,500.8 µm²
    * - Core
      - 167.8 × 112.9 µm, 418 rows
-     - 167.8 × 138.2 µm, 512 rows, 23,201 µm²
+     - 167.8 × 136.1 µm, 504 rows, 22,839 µm²
    * - Utilization after routing, cells, taps and macros
      - 55.0%
-     - 55.2%
+     - 56.0%
 
 The plan expected about 80,000 placed cells at two taps. The derivative
 synthesizes to 9,147 µm² instead of the 9,566 µm² that the estimate assumed,
-and its repaired routed database holds 74,379 placed cells, which replaces that
-figure. The height follows from run m01's placement (9,448 µm² of cells and
-taps) and the one-tap slice's growth of 5.6% from placement to routing: (9,448
-× 1.056 + 2,919) / 0.56 = 23,030 µm² of core, rounded up to 512 rows of 0.27
-µm. Routed and repaired, the cells, taps and macros fill 55.2% of that core, a
-little under the 56% aimed at. A trial clock tree on this outline gave at most
-341.3 ps of insertion at SS with placement parasitics, against the one-tap
-slice's 345.1 ps at the same stage, so the outline was kept (*Two-tap
-derivative: first full pass*).
+and its repaired routed database holds about 74,400 placed cells, which
+replaces that figure. The first full pass sized the height from run m01's
+placement (9,448 µm² of cells and taps) and the one-tap slice's growth of 5.6%
+from placement to routing, (9,448 × 1.056 + 2,919) / 0.56 = 23,030 µm² of core,
+rounded up to 512 rows of 0.27 µm (170 × 140.4 µm). Routed and repaired there,
+the cells, taps and macros filled 55.2% of the core (*Two-tap derivative:
+first full pass*). The same 12,801 µm² on 504 rows is 56.0%, so the outline
+at freeze is 170 × 138.24 µm, a core of 167.84 × 136.08 µm.
 
 Targets
 -------
@@ -1106,7 +1105,7 @@ in both modes: the clocks and their uncertainty, the port budgets, four codes
 a cycle, a latency of at most 18 cycles, skew within 80 ps per domain,
 insertion of at most 350 ps, SLVT at most 35% of the cells, hold buffers at
 most 8% of the standard-cell area, and static IR drop within 3% per rail. The
-cell ceiling is 160,000, and the outline is 170 × 140.4 µm. The hand-off
+cell ceiling is 160,000, and the outline is 170 × 138.24 µm. The hand-off
 margins of release 1.1 (section Timing ECO targets) apply from the start:
 hold at least +10 ps at TT and at FF in func and in shift, and setup at SS at
 least +20 ps in func. The derivative's flow reaches them with a repair stage
@@ -1116,7 +1115,9 @@ RTL freeze
 ----------
 
 The derivative's RTL is frozen at the RTL of commit 985ce72, which run m02
-built, with the outline above, 170 × 140.4 µm (die area 23,868 µm²). Its RTL
+built, with the outline above, 170 × 138.24 µm (die area 23,500.8 µm²). The
+freeze first gave m02's 170 × 140.4 µm, and the outline was cut to 504 rows
+once that run had measured the area (design review X3). Its RTL
 is the one-tap slice's units, unchanged, and its top,
 rtl/mt2/kalinite_dpd_mt2.sv, which scripts/write_mt2_top.sh writes from the
 one-tap top with MEMORY_TAPS = 2. After freeze, a change to the shared RTL

@@ -22,8 +22,9 @@ the order given in *Hold report* for the one-tap slice. The check and the
 generator are the same for both products.
 
 At two taps each lane carries two tap chains, and the shadow bank and the
-swap strobe fan out to the coefficients of both. In run m02 the coefficient
-swap row held 477 buffers, against 37 in the one-tap slice's run r13.
+swap strobe fan out to the coefficients of both. In release run m04 the
+coefficient swap row holds 413 buffers, against 37 in the one-tap slice's run
+r13.
 
 Figures
 =======
@@ -32,33 +33,33 @@ Figures
 .. Written from the check log and the sign-off folder, so edit the generator instead.
 
 This part is written by scripts/write_hold_report.py. The figures in it are
-from run m02. The hold-buffer figures are taken from the log of
-``make check-hold-buffers`` (build/checks_mt2_dev/hold-buffers.log) on
-build/kalinite_dpd_mt2/results/asap7/kalinite_dpd_mt2/eco/6_final.odb (read
-from a copy with the same SHA-256), and the slack figures from the sign-off
-report of the same database in signoff_eco (SHA-256 2a451d1f242f0ab4). They
-are not timed again here.
+from run m04. The hold-buffer figures are taken from the log of
+``make check-hold-buffers`` (build/checks_mt2/hold-buffers.log) on
+build/kalinite_dpd_mt2/results/asap7/kalinite_dpd_mt2/eco/6_final.odb, and the
+slack figures from the sign-off report of the same database in
+build/signoff/kalinite_dpd_mt2-eco (SHA-256 05e16206eea35228). They are not
+timed again here.
 
-.. list-table:: Hold buffers, run m02
+.. list-table:: Hold buffers, run m04
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
-   * - Hold buffers (instances named hold<N>)
-     - 4,524
+   * - Hold buffers (instances named hold<N> and hold_shift<N>)
+     - 4,548
    * - Insertions reported by the flow logs
-     - 114 (6_0_eco.log)
+     - 523 (4_1_cts.log, 5_1_grt.log, 6_0_eco.log)
    * - Hold-buffer area
-     - 329.8 um2
+     - 331.5 um2
    * - Standard-cell area
-     - 9,794.8 um2
+     - 9,796.1 um2
    * - Share of the standard-cell area
-     - 3.37%, limit 8%
+     - 3.38%, limit 8%
    * - Check verdict
      - PASS
 
-.. list-table:: Hold buffers by contributor, run m02
+.. list-table:: Hold buffers by contributor, run m04
    :header-rows: 1
    :widths: 52 14 14 20
 
@@ -71,54 +72,54 @@ are not timed again here.
      - 0.0
      - 0.0%
    * - Registers into SRAM inputs
-     - 890
-     - 64.9
-     - 19.7%
+     - 838
+     - 61.1
+     - 18.4%
    * - Scan ports (scan_in, scan_en, scan_mode, scan_out)
-     - 12
-     - 0.9
-     - 0.3%
+     - 17
+     - 1.2
+     - 0.4%
    * - Functional ports
-     - 475
-     - 34.6
-     - 10.5%
+     - 525
+     - 38.3
+     - 11.6%
    * - Coefficient swap (shadow bank and swap strobe into the active groups)
-     - 477
-     - 34.8
-     - 10.6%
+     - 413
+     - 30.1
+     - 9.1%
    * - Shift hops between the clk_obs and clk_dsp trees
      - 0
      - 0.0
      - 0.0%
    * - Shift hops within one tree
-     - 2,401
-     - 175.0
-     - 53.1%
+     - 2,513
+     - 183.2
+     - 55.3%
    * - Other register-to-register paths
-     - 269
-     - 19.6
-     - 5.9%
+     - 242
+     - 17.6
+     - 5.3%
    * - Total
-     - 4,524
-     - 329.8
+     - 4,548
+     - 331.5
      - 100%
 
-Chains at SRAM pins, by macro type: fakeram7_128x64 427, fakeregfile_128x64
-318, fakeram7_256x32 145. A chain that reaches two macro types is counted
+Chains at SRAM pins, by macro type: fakeram7_128x64 432, fakeregfile_128x64
+246, fakeram7_256x32 160. A chain that reaches two macro types is counted
 under both.
 
-Chains at ports, by port: obs_data 279, samp_data 190, scan_in 12, samp_type
-5, stat_ready 1.
+Chains at ports, by port: obs_data 302, samp_data 214, scan_in 17, samp_type
+6, stat_ready 3.
 
 Other register-to-register chains, by the unit of their first functional sink:
-u_capture 119, u_predistorter 64, u_coef_store 61, u_packet_filter 17,
-u_learner 6, u_dsp_reset_sync 1, u_obs_reset_sync 1.
+u_capture 77, u_predistorter 75, u_coef_store 69, u_packet_filter 12,
+u_learner 7, u_dsp_reset_sync 1, u_obs_reset_sync 1.
 
-606 chains reach both a scan input and a functional pin and are counted in the
-functional rows. 1,006 traces had to pass a logic gate, and 0 stopped at the
+568 chains reach both a scan input and a functional pin and are counted in the
+functional rows. 841 traces had to pass a logic gate, and 0 stopped at the
 256-net bound of the trace.
 
-.. list-table:: Worst hold slack in ps, sign-off of run m02
+.. list-table:: Worst hold slack in ps, sign-off of run m04
    :header-rows: 1
    :widths: 8 8 12 32 10 30
 
@@ -130,42 +131,42 @@ functional rows. 1,006 traces had to pass a logic gate, and 0 stopped at the
      - Path
    * - func
      - SS
-     - +27.1
-     - u_packet_filter.pf_sample[31]/QN to u_learner.weight[297]/SI
-     - +122.2
-     - u_predistorter.dac_code[5]/QN to dac_code[5]
+     - +23.1
+     - u_predistorter.tributary[1].t_carry7[84]/QN to u_predistorter.bank.shadow_poly[121]/SI
+     - +114.2
+     - u_packet_filter.stat_data[26]/QN to stat_data[26]
    * - func
      - TT
-     - +20.6
-     - u_packet_filter.pf_sample[31]/QN to u_learner.weight[297]/SI
-     - +82.5
-     - u_predistorter.dac_code[5]/QN to dac_code[5]
+     - +19.3
+     - u_predistorter.tributary[1].t_carry7[84]/QN to u_predistorter.bank.shadow_poly[121]/SI
+     - +78.7
+     - u_packet_filter.stat_data[26]/QN to stat_data[26]
    * - func
      - FF
-     - +13.8
-     - u_learner.u_multiply_add.stage2_q[0][1]/QN to u_learner.u_multiply_add.stage1_q[1][4]/SI
-     - +60.3
-     - u_predistorter.dac_code[5]/QN to dac_code[5]
+     - +13.1
+     - u_capture.lb_ren_q[0]/QN to u_capture.g_bank[0].u_loopback_ram.u_ram/ren_in
+     - +57.9
+     - u_packet_filter.stat_data[26]/QN to stat_data[26]
    * - shift
      - SS
-     - +27.1
-     - u_packet_filter.pf_sample[31]/QN to u_learner.weight[297]/SI
-     - +102.4
-     - u_predistorter.tributary[0].shaper.sum_rows[28]/QN to scan_out[14]
+     - +23.1
+     - u_predistorter.tributary[1].t_carry7[84]/QN to u_predistorter.bank.shadow_poly[121]/SI
+     - +106.2
+     - u_predistorter.tributary[0].shaped7[13]/QN to scan_out[12]
    * - shift
      - TT
-     - +20.6
-     - u_packet_filter.pf_sample[31]/QN to u_learner.weight[297]/SI
-     - +68.9
-     - u_predistorter.tributary[0].shaper.sum_rows[28]/QN to scan_out[14]
+     - +19.3
+     - u_predistorter.tributary[1].t_carry7[84]/QN to u_predistorter.bank.shadow_poly[121]/SI
+     - +74.4
+     - u_predistorter.tributary[0].shaped7[13]/QN to scan_out[12]
    * - shift
      - FF
-     - +13.8
-     - u_learner.u_multiply_add.stage2_q[0][1]/QN to u_learner.u_multiply_add.stage1_q[1][4]/SI
-     - +49.6
-     - u_predistorter.tributary[0].shaper.sum_rows[28]/QN to scan_out[14]
+     - +13.1
+     - u_capture.lb_ren_q[0]/QN to u_capture.g_bank[0].u_loopback_ram.u_ram/ren_in
+     - +55.8
+     - u_learner.weight[415]/QN to scan_out[5]
 
-.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run m02
+.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run m04
    :header-rows: 1
    :widths: 14 10 10 28 28 10
 
@@ -177,40 +178,40 @@ functional rows. 1,006 traces had to pass a logic gate, and 0 stopped at the
      - SRAM pin
    * - func TT
      - clk_dsp
-     - +20.6
-     - u_packet_filter.pf_sample[31]
-     - u_learner.weight[297]
+     - +19.3
+     - u_predistorter.tributary[1].t_carry7[84]
+     - u_predistorter.bank.shadow_poly[121]
      - no
    * - func TT
      - clk_obs
-     - +25.0
-     - u_capture.obs_prev_q[8]
-     - u_capture.obs_prev_q[3]
+     - +24.8
+     - u_capture.obs_prev_q[46]
+     - u_capture.obs_prev_q[54]
      - no
    * - func FF
      - clk_dsp
-     - +13.8
-     - u_learner.u_multiply_add.stage2_q[0][1]
-     - u_learner.u_multiply_add.stage1_q[1][4]
-     - no
+     - +13.1
+     - u_capture.lb_ren_q[0]
+     - u_capture.g_bank[0].u_loopback_ram.u_ram
+     - yes
    * - func FF
      - clk_obs
-     - +15.0
-     - u_capture.lb_wdata_q[38]
-     - u_capture.g_bank[1].u_loopback_ram.u_ram
-     - yes
+     - +15.2
+     - u_capture.obs_prev_q[39]
+     - u_capture.lb_wdata_q[47]
+     - no
    * - shift TT
      - clk_scan
-     - +20.6
-     - u_packet_filter.pf_sample[31]
-     - u_learner.weight[297]
+     - +19.3
+     - u_predistorter.tributary[1].t_carry7[84]
+     - u_predistorter.bank.shadow_poly[121]
      - no
    * - shift FF
      - clk_scan
-     - +13.8
-     - u_learner.u_multiply_add.stage2_q[0][1]
-     - u_learner.u_multiply_add.stage1_q[1][4]
-     - no
+     - +13.1
+     - u_capture.lb_ren_q[0]
+     - u_capture.g_bank[0].u_loopback_ram.u_ram
+     - yes
 
 Sign-off times every path from or to a macro pin with the macros' typical
 Liberty at all three corners, and says so in its slack check ("paths that
@@ -220,7 +221,7 @@ SRAM rows of the contributor table, the rows marked yes in the path table
 above, and the following endpoints, whose worst hold path starts or ends at an
 SRAM pin.
 
-.. list-table:: Hold endpoints on SRAM paths, sign-off of run m02
+.. list-table:: Hold endpoints on SRAM paths, sign-off of run m04
    :header-rows: 1
    :widths: 8 8 16 14 54
 
@@ -232,33 +233,33 @@ SRAM pin.
    * - func
      - SS
      - 654 of 13,968
-     - +89.9
-     - u_capture.lb_wen_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wen_in
+     - +80.1
+     - u_capture.lb_wdata_q[46]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wdata_in[46]
    * - func
      - TT
      - 654 of 13,968
-     - +43.3
-     - u_capture.lb_wen_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wen_in
+     - +40.0
+     - u_capture.lb_wdata_q[46]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wdata_in[46]
    * - func
      - FF
      - 654 of 13,968
-     - +15.0
-     - u_capture.lb_wdata_q[38]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[38]
+     - +13.1
+     - u_capture.lb_ren_q[0]/QN to u_capture.g_bank[0].u_loopback_ram.u_ram/ren_in
    * - shift
      - SS
      - 645 of 13,871
-     - +90.2
-     - u_coef_store.ram_wdata[22]/QN to u_coef_store.u_ram.u_ram/wd_in[22]
+     - +80.1
+     - u_capture.lb_wdata_q[46]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wdata_in[46]
    * - shift
      - TT
      - 645 of 13,871
-     - +43.7
-     - u_coef_store.ram_wdata[22]/QN to u_coef_store.u_ram.u_ram/wd_in[22]
+     - +40.0
+     - u_capture.lb_wdata_q[46]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wdata_in[46]
    * - shift
      - FF
      - 645 of 13,871
-     - +15.0
-     - u_capture.lb_wdata_q[38]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[38]
+     - +13.1
+     - u_capture.lb_ren_q[0]/QN to u_capture.g_bank[0].u_loopback_ram.u_ram/ren_in
 
 The verdict of this sign-off report is PASS. Every hold item of its slack
 check passed.
