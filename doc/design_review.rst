@@ -459,11 +459,13 @@ Two-tap derivative
 The derivative ``kalinite_dpd_mt2`` builds the same RTL at MEMORY_TAPS = 2 on
 an outline of its own, beside the released one-tap slice. Its plan was
 reviewed once before design work, by a reviewer who had no part in it, and
-four findings (D1 to D4) came out. Rows X1 to X5 are decisions taken while
+four findings (D1 to D4) came out. Rows X1 to X7 are decisions taken while
 building the derivative that a reviewer would question. Run m01 is its first
-synthesis and placement, run m02 its first full pass
+synthesis and placement, run m02 its first full pass, run m03 its closure
+pass on the outline at freeze and run m04 its release run
 (*Two-tap derivative: first synthesis and placement*, *Two-tap derivative:
-first full pass*).
+first full pass*, *Two-tap derivative: closure on 170 x 138.24 um*,
+*Release 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -492,10 +494,13 @@ first full pass*).
        clean clone rebuilt the one-tap base flow with the changed hooks:
        1_synth.odb, 3_place.odb and 4_cts.odb have release run r13's MD5
        sums, and its route and final stages gave 6_final.odb with
-       release 1.0's MD5 sum 9ce058ffe91c659c3f22ebce7deab9cc. Release 1.1's ECO database was
-       not rebuilt. It starts from that database and sign-off's
-       extraction of it, and the ECO's rules changed only in the
-       Makefile's folder names, whose one-tap values are unchanged.
+       release 1.0's MD5 sum 9ce058ffe91c659c3f22ebce7deab9cc. At release
+       1.2's commit df84262, with the derivative's tree and repair changes
+       in the shared hooks, run r14 rebuilt release 1.1 from a clean
+       checkout beside release run m04: base 6_final.odb
+       9ce058ffe91c659c3f22ebce7deab9cc and ECO 6_final.odb
+       ea5b22193ec5ae18d6ac44ae20a263e1, release 1.0's and 1.1's, with
+       SIGNOFF PASS of both configurations at the release bars.
      - passed
    * - D2
      - The flow's repair reads placement and global-route estimates and
@@ -584,12 +589,15 @@ first full pass*).
        outline. The derivative synthesized to 73,438 cells and 9,147 um2,
        so that outline would end near 53%, not 56%.
      - decision
-     - The outline was set from run m01's placed area and the one-tap
-       slice's growth from placement to routing: 170 x 140.4 um, 512 rows.
-     - Run m02: 55.2% after routing and repair by the project's check
-       (sign-off 55.17%), 0.8 points under the 56% aimed at; the outline
-       was kept rather than spend another full pass on 504 rows.
-     - open
+     - Run m02 sized the outline from run m01's placed area and the one-tap
+       slice's growth: 170 x 140.4 um, 512 rows, which measured 55.2% routed
+       and repaired. The outline at freeze is the same area on 504 rows,
+       170 x 138.24 um, and the locked limits bound the die at 23,501 um2.
+     - Run m03 on 170 x 138.24 um: 56.0% of the core routed and repaired by
+       the project's check (sign-off 56.05%), die 23,500.8 um2, SIGNOFF
+       PASS with every goal. Release run m04 rebuilt the same database
+       and passed at the release bars.
+     - closed
    * - X4
      - The plan expected the tap sum at stage 13 and the doubled
        coefficient fanout to need RTL changes for timing at two taps.
@@ -605,15 +613,66 @@ first full pass*).
    * - X5
      - The one-tap flow gives each register more than 40 um from its leaf
        buffer a clock buffer of its own after the tree. The derivative is
-       to handle such registers at the tree's clustering.
-     - decision
-     - The derivative's tree bounds leaf clusters to 30 um across
-       (-sink_clustering_max_diameter 30) and adds no buffer per register;
-       post_cts.tcl lists the registers that stay far from their leaf.
-     - Run m02: the builder did not cluster the capture clock gate's
-       net (155 sinks, no leaf buffers), and four registers stay more than
-       40 um from their leaf, up to 71.9 um. ``u_capture.lb_ren_q[0]``
-       hangs on a branch buffer and arrives 17 ps early; with the lock-up
-       latch it sets sign-off's clock skew at 76.0 ps against 80, and its
-       clock slew is 56.2 ps at TT against 60. Both pass, thinly.
-     - open
+       to handle such registers at the tree's clustering. In run m02 the
+       builder did not cluster the capture clock gate's net (155 sinks,
+       under the count at which it clusters), four registers stayed more
+       than 40 um from their leaf, up to 71.9 um, and
+       ``u_capture.lb_ren_q[0]`` hung on a branch net. With the lock-up
+       latch, whose falling edge came 33 ps after the latest rising edge,
+       it set sign-off's skew at 76.0 ps, and its clock slew was 56.2 ps at
+       TT against 60.
+     - high
+     - post_cts.tcl, for the derivative: each register on a branch net or
+       over 30 um from its leaf moves to the nearest leaf net of its tree,
+       a register with no leaf within 40 um gets a leaf buffer of its own
+       fed like the nearest leaf, and the lock-up latch is clocked one
+       buffer earlier. Clustering the gate's registers ahead of the tree
+       was tried first and dropped: the builder balanced the whole tree to
+       the deeper branch, and insertion reached 357.7 ps.
+     - Run m03: 17 registers moved and one given its own leaf buffer, none
+       left more than 40 um from its leaf. On 4_cts.odb: skew 45.5 ps per
+       tree, insertion at most 331.1 ps at SS. Repaired and signed off:
+       sign-off's clock skew 37.4 ps (goal at most 60 ps), clock slew 43.0
+       ps at TT (goal at most 54 ps) and 46.6 ps at SS, clock latency 295.4
+       ps; ``make checks``: 43.3 ps per tree, insertion at most 305.6 ps.
+     - closed
+   * - X6
+     - The repair timed func and shift in one session with the flow SDC,
+       which leaves scan_en and scan_mode free. In run m02 it reported a
+       shift hop into ``u_capture.dac_prev_q[6]`` SI at -3.1 ps, through
+       the lock-up latch borrowing from a late input, which sign-off does
+       not time, and its slack figures differed from sign-off's by up to
+       9 ps.
+     - medium
+     - The derivative's repair times func with the func and scan SDCs in its
+       own session and shift with the shift and scan SDCs in separate
+       sessions on a copy of the database (this OpenSTA stops with ORD-2018
+       when two modes with reference-pin input delays share a session), and
+       mends shift hold at the endpoints. The ICG clock arcs' conditions are
+       dropped in a run-time copy of the sequential libraries, as sign-off
+       drops them, so registers behind a clock gate are timed in shift.
+     - Run m03: the repair's slack before its edits was within 1.3 ps of
+       sign-off's in each mode at SS, TT and FF (hold at FF in shift 6.9
+       against 6.2 ps), it timed no hop through the lock-up latch, and it
+       found three setup endpoints under its 30 ps margin, all real shaper
+       paths. The repaired database met every hold goal (+19.3 ps at TT, +13.1
+       ps at FF, both modes).
+     - passed
+   * - X7
+     - The repair's detailed router left 84 markers in run m02 (58 of them
+       spacing between clock nets with the tree's non-default rule and the
+       rails on M1 and M2, 21 shorts and end-of-line rules between new
+       buffers' nets and untouched M2 wires over their pins) and stopped
+       once with DRT-1231 on an untouched pin 12 um from the nearest new
+       cell. Sign-off's DRC judged none of them. The one-tap ECO's 64
+       markers fall into the same classes.
+     - medium
+     - The derivative's repair sets the tree's non-default rules aside while
+       routing, and destroys the wires of every signal net with a pin
+       within four sites and a row of a new or resized cell, or with M1 to
+       M3 wiring there, so the router can move them. The retry on DRT-1231
+       stays. The one-tap ECO is unchanged.
+     - Run m03: 2,485 nets rerouted, of which 1,977 were neighbours;
+       detailed routing ran once with no DRT-1231 stop and left 0 markers,
+       and sign-off's routing, DRC and LVS checks passed.
+     - passed

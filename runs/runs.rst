@@ -182,6 +182,19 @@ Routed rows give sign-off's figures, on parasitics that it extracts.
      - SIGNOFF PASS of both configurations at the release bars; hold
        check and report ran again after two script fixes
        (runs/r13_release.rst)
+   * - r14 (release 1.1 rebuilt)
+     - df84262 (release 1.2)
+     - ``make release`` from a clean checkout beside the derivative's
+       release run m04
+     - +31.5 / met (worst of both modes and all corners)
+     - 0
+     - +12.6 (func and shift, FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 7,417 (55,862 cells)
+     - base and ECO databases equal to releases 1.0 and 1.1 by MD5;
+       SIGNOFF PASS of both configurations at the release bars
+       (runs/r14_release.rst)
 
 Two-tap derivative
 ------------------
@@ -226,3 +239,29 @@ mNN. The columns are those of the table above.
      - 9,795 (74,379 cells, 4,524 hold buffers)
      - routed SIGNOFF FAIL on FF hold goals; repaired SIGNOFF PASS
        (runs/m02_mt2_first_pass.rst)
+   * - m03
+     - 98b262f
+     - full pass on 170 x 138.24 um with the clock-tree and repair fixes:
+       flow to GDS, sign-off's timing group, repair by mode and its
+       sign-off with record, checks
+     - +12.1 / met placed; +30.0 / met repaired (worst of both modes and
+       all corners)
+     - 0
+     - +6.2 routed, +13.1 repaired (FF)
+     - 0
+     - 0 router markers in flow and repair, 0 judged DRC markers
+     - 9,796 (74,394 cells, 4,537 hold buffers)
+     - repaired SIGNOFF PASS with all twelve goals, skew 37.4 ps
+       (runs/m03_mt2_closure.rst)
+   * - m04 (release 1.2)
+     - df84262
+     - ``make PRODUCT=kalinite_dpd_mt2 release`` from a clean checkout, 176
+       minutes
+     - +30.0 / met repaired
+     - 0
+     - +6.2 routed, +13.1 repaired (FF)
+     - 0
+     - 0 router markers in flow and repair, 0 judged DRC markers
+     - 9,796 (74,394 cells, 4,548 hold buffers)
+     - SIGNOFF PASS at ``--release`` with record and twelve goals; both
+       databases equal run m03's (runs/m04_release.rst)

@@ -11,7 +11,7 @@ The picture is the ECO's routed database of release run r13, 170 x 115 um, with 
 | product | top and configuration | MEMORY_TAPS | outline | state |
 |---|---|---|---|---|
 | one-tap slice | `kalinite_dpd`, signoff/kalinite_dpd_eco.toml (release), signoff/kalinite_dpd.toml (base flow) | 1 | 170 x 115 um | release 1.1, signed off |
-| two-tap derivative | `kalinite_dpd_mt2`, signoff/kalinite_dpd_mt2.toml | 2 | 170 x 140.4 um | RTL frozen, first full pass (run m02), not released |
+| two-tap derivative | `kalinite_dpd_mt2`, signoff/kalinite_dpd_mt2.toml with `-D variant=eco` (release) | 2 | 170 x 138.24 um | release 1.2, signed off |
 
 Both products are built from the same RTL units. The derivative's top, rtl/mt2/kalinite_dpd_mt2.sv, is written by scripts/write_mt2_top.sh from the one-tap top with MEMORY_TAPS = 2, and `make PRODUCT=kalinite_dpd_mt2 TARGET` runs any flow or check target for it, with its own flow settings (flow/kalinite_dpd_mt2.mk) and build folder. The default product is the one-tap slice, whose flow, scripts and netlist stay as released: CI compares its synthesized netlist with release 1.1's (`make netlist-check`).
 
@@ -56,43 +56,53 @@ Release 1.0 is commit b6f828c, whose database is the base of release 1.1. Check 
 
 ### Rebuilding release 1.1
 
-Release 1.1 is commit 43a7ee8. Run `make release REPORT_RUN=rNN` with an empty build folder, at that commit or at any later one, since the one-tap slice's defaults did not change with the derivative: it builds release 1.0's base database, signs it off, runs the ECO and signs off release 1.1's database (6_final.odb MD5 ea5b22193ec5ae18d6ac44ae20a263e1 in run r13), in about 140 minutes on eight threads. At commit 3b98c4c, a clean checkout's `make synth floorplan place cts route final` rebuilt the base database with release 1.0's MD5 sum; the ECO was not rerun there.
+Release 1.1 is commit 43a7ee8. Run `make release REPORT_RUN=rNN` with an empty build folder, at that commit or at any later one, since the one-tap slice's defaults did not change with the derivative: it builds release 1.0's base database, signs it off, runs the ECO and signs off release 1.1's database, in about 140 minutes on eight threads. Run r14 did so from a clean checkout of commit df84262, release 1.2's commit, beside the derivative's release run (runs/r14_release.rst): its base 6_final.odb has release 1.0's MD5 sum 9ce058ffe91c659c3f22ebce7deab9cc and its ECO 6_final.odb release 1.1's ea5b22193ec5ae18d6ac44ae20a263e1, and both sign-offs passed at the release bars.
 
-## Two-tap derivative kalinite_dpd_mt2
+## Two-tap derivative kalinite_dpd_mt2, release 1.2
 
-The derivative is the same slice at the two memory taps of the plan, for a modulator whose memory the one-tap slice cannot correct: on the model's Wiener modulator, seven learning passes leave 2.655 codes of residual at two taps and 13.859 at one (`python3 model/closed_loop.py --memory-taps N`). It is not released. Its RTL is frozen at the RTL of commit 985ce72, with the outline 170 x 140.4 um (die area 23,868 um2, core 167.8 x 138.2 um), and run m02 is its first full pass (runs/m02_mt2_first_pass.rst): the flow to GDS, `signoff run signoff/kalinite_dpd_mt2.toml` on the routed database in func and shift at SS, TT and FF, the post-route repair stage on sign-off's extraction (`make PRODUCT=kalinite_dpd_mt2 eco`) and its sign-off with `-D variant=eco`.
+The derivative is the same slice at the two memory taps of the plan, for a modulator whose memory the one-tap slice cannot correct: on the model's Wiener modulator, seven learning passes leave 2.655 codes of residual at two taps and 13.859 at one (`python3 model/closed_loop.py --memory-taps N`). Its RTL is frozen at the RTL of commit 985ce72, and its outline at freeze is 170 x 138.24 um (die area 23,500.8 um2, core 167.84 x 136.08 um, 504 rows), which the locked limits bound at 23,501 um2. Run m02, the first full pass, used 512 rows (170 x 140.4 um) and measured 55.2% utilization; the same area on 504 rows is 56.0% (design review X3).
 
-On the repaired database, `signoff run signoff/kalinite_dpd_mt2.toml -D variant=eco` gave **SIGNOFF PASS** in func and shift at SS, TT and FF: 28 checks passed, among them all ten goals with the hand-off margins of release 1.1. On the routed database before the repair it gave SIGNOFF FAIL, with 27 checks passed and only the goals on hold at FF missed (+8.7 ps in func and +4.2 ps in shift against +10 ps). The derivative is not released: it has not been through a release run from a clean checkout at the release bars (`--release`), and the hand-off views are not made for it.
+Release 1.2 is the derivative at commit df84262, signed off. `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=m04` ran in one piece from a clean checkout of that commit with an empty build folder (release run m04, runs/m04_release.rst): the flow to GDS, sign-off's timing group on the routed database, the post-route repair, `signoff run signoff/kalinite_dpd_mt2.toml -D variant=eco --release` with **SIGNOFF PASS** and nothing open, `make checks`, the setup report by startpoint group, the hand-off views with their read-back and SDC timing, the hold report (runs/hold_report_mt2.rst), the integration tables (doc/integration.rst, section Two-tap derivative) and the picture. It ended after 176 minutes with status 0, and rebuilt run m03's routed and repaired databases exactly (repaired 6_final.odb MD5 a22f596b7b0ba38445f726c21128e228). In the same session and from the same commit, `make release` rebuilt release 1.1 beside it (run r14).
 
-| target | limit or goal | run m02, repaired (eco) | run m02, routed (base) | source |
+The routed database before the repair is judged only by sign-off's timing group (`signoff run signoff/kalinite_dpd_mt2.toml --only timing`), whose extraction the repair reads: it passes its eight checks, and its hold at FF (+6.9 ps in func, +6.2 ps in shift) is under the hand-off goal of +10 ps, which only the repair meets. Every other check, the goals among them, judges the repaired database.
+
+The repair stage (`make PRODUCT=kalinite_dpd_mt2 eco`, flow/eco.tcl and flow/eco_route.tcl under the derivative's variables) times func with the func and scan SDCs and shift with the shift and scan SDCs, each in sessions of its own as sign-off does, adds hold buffers and reroutes the touched nets and their neighbours. After the tree, post_cts.tcl puts each register on a leaf of its tree within 40 um and clocks the lock-up latch a buffer earlier (design review X5 to X7, runs/m03_mt2_closure.rst).
+
+| target | limit or goal | release run m04 | run m02, 170 x 140.4 um | source |
 |---|---|---|---|---|
-| setup at SS, func | at least +20 ps | +30.3 ps | +32.7 ps | sign-off, goals |
-| setup at SS, shift | slack >= 0 | +189.8 ps | +190.2 ps | sign-off |
-| hold at TT, func / shift | at least +10 ps | +20.6 / +20.6 ps | +16.5 / +12.7 ps | sign-off, goals |
-| hold at FF, func / shift | at least +10 ps | +13.8 / +13.8 ps | +8.7 / +4.2 ps | sign-off, goals |
-| hold at SS, both modes | slack >= 0 | +27.1 ps | +24.5 ps | sign-off |
+| setup at SS, func | at least +20 ps | +30.0 ps | +30.3 ps | sign-off, goals |
+| setup at SS, shift | slack >= 0 | +195.6 ps | +189.8 ps | sign-off |
+| hold at TT, func / shift | at least +10 ps | +19.3 / +19.3 ps | +20.6 / +20.6 ps | sign-off, goals, runs/hold_report_mt2.rst |
+| hold at FF, func / shift | at least +10 ps | +13.1 / +13.1 ps | +13.8 / +13.8 ps | sign-off, goals |
+| hold at SS, both modes | slack >= 0 | +23.1 ps | +27.1 ps | sign-off |
 | throughput | 4 codes per cycle | 4.0 | 4.0 | sign-off |
 | latency, sample in to DAC out | at most 18 cycles | 16 | 16 | sign-off |
-| outline | 170 x 140.4 um at RTL freeze | 23,868 um2 | 23,868 um2 | sign-off |
-| utilization, cells, taps and macros over the core | 56% at RTL freeze | 55.2% | 55.1% | `make checks` |
-| placed cells | at most 160,000 | 74,379 (66,417 logic cells) | 74,076 | sign-off |
-| SLVT share of cells | at most 35% | 16.2% | 16.3% | `make checks` |
-| clock skew | within 80 ps | 76.0 ps (40.8 ps per tree by `make checks`) | 75.8 ps | sign-off, goals |
-| insertion delay, SS | at most 350 ps | 306.1 ps (319.8 ps to an SRAM clock pin by `make checks`) | 305.4 ps | sign-off, goals |
-| hold buffers | at most 8% of cell area | 3.37% (4,524 buffers) | 3.15% (4,221) | `make checks` |
+| outline | at most 23,501 um2, 170 x 138.24 um | 23,500.8 um2 | 23,868 um2 | sign-off, goals |
+| utilization, cells, taps and macros over the core | 56% at RTL freeze | 56.0% | 55.2% | `make checks` |
+| placed cells | at most 160,000 | 74,394 (66,417 logic cells) | 74,379 | sign-off |
+| SLVT share of cells | at most 35% | 16.2% | 16.2% | `make checks` |
+| clock skew | at most 60 ps (goal), 80 ps (limit) | 37.4 ps (43.3 ps per tree by `make checks`) | 76.0 ps | sign-off, goals |
+| clock slew, worst clock pin | at most 54 ps at TT (goal) | 43.0 ps at TT, 46.6 ps at SS | 56.3 ps at TT | sign-off |
+| registers more than 40 um from their leaf buffer | none | 0 | 4 | post_cts.tcl |
+| insertion delay, SS | at most 350 ps | 295.4 ps (305.6 ps to an SRAM clock pin by `make checks`) | 306.1 ps | sign-off, goals |
+| hold buffers | at most 8% of cell area | 3.38% (4,548 buffers, 331.5 um2) | 3.37% (4,524) | `make checks`, runs/hold_report_mt2.rst |
 | static IR drop per rail, SS | within 3% | 2.50% VDD, 2.55% VSS | the same | sign-off |
 | DRC, LVS, routing | no marker | 0 judged DRC markers, LVS clean, 0 router markers | the same | sign-off |
+| repair's own router markers and restarts | none | 0, none | 84, one DRT-1231 restart | the repair's log |
 | bench, coverage, mutants | 11 runs, 90% lines and branches | 11 of 11 runs, 99.5% lines, 98.3% branches, mutants 30 of 30 and 20 of 20 | the same | sign-off |
 | scan shift | every chain | 16 chains of 416 to 417 flops | the same | `make checks` |
-| power, workload run, SS | none set | 82.3 mW (51.5 mW in the SRAMs) | 82.2 mW | sign-off |
+| hand-off SDC against sign-off, SS and FF | within 5 ps | at most 2.2 ps apart | not made | `make views-check` |
+| power, workload run, SS | none set | 82.4 mW (51.5 mW in the SRAMs) | 82.3 mW | sign-off |
 
-<img src="doc/images/routed_mt2.png" width="420" alt="routed kalinite_dpd_mt2, 170 x 140.4 um">
+<img src="doc/images/routed_mt2.png" width="420" alt="routed kalinite_dpd_mt2, 170 x 138.24 um">
 
-The picture is the repaired database of run m02, 170 x 140.4 um, with the same floorplan as the one-tap slice (`make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco picture`).
+The picture is the repaired database of release run m04, 170 x 138.24 um, with the same floorplan as the one-tap slice (`make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco picture`).
 
-What is closed for the derivative: its specification section (function at two taps, the learner's fit time, the model residual, size, outline, targets and RTL freeze), cases, generated top and testbench with all eleven runs, coverage and mutants in CI, the floorplan at 170 x 140.4 um with a trial clock tree measured before it was fixed, the full pass with SIGNOFF PASS on the repaired database, the project's checks on it, and design review rows D1 to D4 and X1 to X5 (doc/design_review.rst). What is open: a release run from a clean checkout at the release bars, the hand-off views, and the weaknesses listed below. The figures in this section are from run m02, whose flow settings and RTL are those of commit 985ce72.
+What is closed for the derivative: its specification section, cases, generated top and testbench with all eleven runs, coverage and mutants in CI, the floorplan at 170 x 138.24 um, the clock trees with no register far from its leaf, the repair stage by mode with a clean router, release run m04 with SIGNOFF PASS at the release bars, the project's checks, the hand-off views and standalone SDC files (build/views_mt2), the setup report, the hold report and the integration notes, and design review rows D1 to D4 and X1 to X7. What stays open is listed under Known weaknesses. The figures in this section are from release run m04 at commit df84262; run m03 (runs/m03_mt2_closure.rst) built the same databases stage by stage at commit 98b262f's flow.
 
-`make mt2-pass` runs the whole pass. The derivative's bench, coverage and mutants (`make mt2-function`), its four-state run and its flow through placement with `signoff --early` run in CI beside the one-tap slice's.
+### Rebuilding release 1.2
+
+Check out commit df84262 (or any later one that leaves the derivative's flow as it is) and run `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=mNN` with an empty build folder, on a machine with 8 free threads and about 24 GB of memory: it took 176 minutes in run m04, and its repaired database has the MD5 sum a22f596b7b0ba38445f726c21128e228. At the same commit, `make release REPORT_RUN=rNN` rebuilds release 1.1 (run r14, below).
 
 ## Tools
 
@@ -104,7 +114,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 |---|---|
 | `make ci` | the test command, four halves side by side: for the one-tap slice, model tests, case check, the four-state check, the tap-register proof and `signoff --only lock,design,bench,coverage,mutants`, and its flow through placement with its checks, `signoff --early` and the netlist comparison with release 1.1; for the derivative, the checks of its generated top, testbench and cases, its four-state check and its function sign-off, and its flow through placement with the same checks and `signoff --early` |
 | `make PRODUCT=kalinite_dpd_mt2 TARGET` | any flow, check or report target for the two-tap derivative, in build/kalinite_dpd_mt2 and its own check folders |
-| `make mt2-pass` | the derivative's flow to GDS, `signoff run` on it, the post-route repair, `signoff run -D variant=eco` and `make checks` on the repaired database (run m02 ran these parts one by one, about 3 hours in all) |
+| `make mt2-pass` | run m02's full pass: the derivative's flow to GDS, `signoff run` on it, the post-route repair, `signoff run -D variant=eco` and `make checks` on the repaired database |
 | `make mt2-bench`, `make mt2-function`, `make mt2-bench-selftest` | the derivative's `signoff --only lock,design,bench` and with coverage and mutants, and its swap and learn checks on faults in the testbench's reference |
 | `make mt2-top-check`, `make mt2-bench-check`, `make mt2-cases-check` | the derivative's top, testbench and cases compared with their generators' output |
 | `make netlist-check`, `make netlist-check-selftest` | the one-tap synthesized netlist compared with release 1.1's (flow/kalinite_dpd_release_1v1.netlist), and the same on a copy with one pin rewired |
@@ -117,6 +127,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make cts`, `make clock-tree` | the clock-tree stage, and skew and insertion per tree, mode and corner on its database |
 | `make route final` | routing, fill, the final database and the GDS |
 | `make release REPORT_RUN=rNN` | the flow from the sources to GDS and `signoff run --release` on it, the timing ECO and `signoff run --release` of its configuration, then `make checks`, `make setup-groups`, `make views views-check`, the generated parts of the hold report and the integration notes, and the picture, all on the ECO's database (137 minutes in run r13) |
+| `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=mNN` | release 1.2: the derivative's flow to GDS, `signoff --only timing` on it, the repair and `signoff run -D variant=eco --release`, then checks, setup groups, views and their check, the hold report, the integration tables and the picture on the repaired database, into build/views_mt2, build/checks_mt2, runs/hold_report_mt2.rst and doc/integration.rst |
 | `make eco` | the timing ECO on the base flow's final database, with sign-off's extraction of it (flow/eco.tcl, flow/eco_route.tcl), into the eco variant's folder |
 | `make signoff REPORT_RUN=rNN` | release 1.0's target: the flow from the sources to GDS, then `signoff run --release`, the checks, views and reports on the base database (79 minutes in run r11) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final database (scan shift through every chain, four-state run, utilization, skew and insertion per domain and mode, SLVT share, hold-buffer area and its contributors), and each one on a bad input |
@@ -148,16 +159,17 @@ The project needs the sign-off command `signoff`, installed on the build machine
 ## Known weaknesses
 
 - One mutant of the control draw survives the bench: `packet_filter.sv:137`, a store-write pulse that loses its reset. It differs from the RTL only in the first edge of a clk_dsp reset, where a STORE_WRITE decoded in that cycle still reaches the store sequencer. reset_sync holds the reset for two more edges and the sequencer is in reset as well, so the RAM's chip and write enables stay at 0 and only its address and data pins change, for one cycle. Two tests were tried on the mutant netlist, and neither tells it apart, so neither is in the bench. STORE_WRITEs in each of the eight slots around the fall of rst_dsp_n, read back after the reset, return the same words with and without the mutant, and every output of every run matches the unmutated netlist in every cycle. Sign-off sets the mutant aside on its idle-pins rule in some runs and counts it as a survivor in others. The first draw's former survivor, `coef_store.sv:237` (the write-back grant inverted), ends a write-back one cycle early when the port is free. *Kalinite-DPD specification*, section Coefficient store sequencer, now gives the RTL's write-back timing, and test=learn catches the mutant with a STORE_WRITE to the set in the last cycle of a write-back with the port free.
-- The released slice has MEMORY_TAPS = 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst), so its memory polynomial has no memory term. The two-tap derivative has one but is not released.
-- Derivative: sign-off's clock skew is 76.0 ps against 80, set in shift at SS by the lock-up latch scan_lockup_0 against `u_capture.lb_ren_q[0]`, which lies 49 um from its leaf on a branch buffer. The tree's clustering, which the derivative uses in place of a buffer per far register, did not reach the capture clock gate's net, and four registers stay more than 40 um from their leaf. The clock slew at `lb_ren_q[0]` is 56.2 ps at TT against 60.
-- Derivative: utilization after routing is 55.2%, under the 56% that the outline was sized for. The derivative has no hand-off views, standalone SDC files or setup report by startpoint group yet, and no release run from a clean checkout.
-- Derivative: the post-route repair's detailed router stopped once with DRT-1231 on `u_learner.update_new_q[9]` SE and left 84 markers of its own, not traced one by one; sign-off's router check, DRC and LVS pass.
+- The one-tap slice has MEMORY_TAPS = 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst), so its memory polynomial has no memory term. The two-tap derivative, release 1.2, has one.
+- Derivative: the capture clock gate's own clock pin is 41.3 um from the buffer that drives it on the tree builder's tree for macros and gates. post_cts.tcl keeps registers within 40 um of their leaf, and sign-off's sink table holds no clock gate, so neither measures the gate. The lock-up latch hangs on a branch net 33 um from its buffer by design (design review X5).
+- Derivative: the tree builder clusters only nets with more sinks than a fixed count (155 and 54 sinks were not clustered, 275 and more were), so the registers of the capture gate's and the packet filter's nets sit on the leaves of plain H-trees, placed by post_cts.tcl's nearest-leaf rule rather than by clustering.
+- Derivative: the repair stage reroutes every signal net beside a new cell (1,977 of 2,485 nets in run m03), which its own session does not time; their slack comes from sign-off's extraction of the repaired database. It mends shift hold with one buffer per 8 ps at the endpoint and checks the result only in its shift session. Three shaper endpoints stay at +28.2 to +29.5 ps of setup at SS, under the repair's 30 ps margin and over the +20 ps goal.
+- Derivative: the repair sets the tree's non-default rules aside while it routes, which cleared the 58 clock-net spacing markers of run m02's repair; it is a router setting, not a traced cause. Clock nets keep their wires through the repair.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
 - Setup at SS has 31.5 ps to spare in func mode after the ECO (run r13), on the path from the stat_ready port into `u_packet_filter.stream_words[0]`, with the shaper's sample side at +32.0 ps. The gain register's buffer chain was flattened by the ECO, not by registering copies of the gain, which would change the RTL.
 - Hold has 12.6 ps to spare at FF in both modes after the ECO (run r13), 2.6 ps above its own target. Flat timing of the slice at a chip was not run, so the 4 to 6 ps that flat timing has cost a block elsewhere is taken from that measurement and not from this design.
 - The ECO's hold repair relies on a rule of its own for the endpoints that the resizer passes without a new cell on their path (its estimate of a changed net reads slower than the extraction): one BUFx2 for every 8 ps that the endpoint lacked. In run r12's first round the resizer alone left three SRAM inputs at +7.2 to +8.0 ps while reading them as repaired; the rule added 19 buffers at 18 endpoints in release run r13.
-- The ECO's detailed router stops once on `u_coef_store.ram_address[5]/SI` (DRT-1231, a pin without an access point next to a new cell), and the stage starts it again with that net routed afresh, which adds about 15 minutes. Its own report ends with 64 markers, mostly spacing of clock nets under a non-default rule to the supply rails, and a few on M2 next to new buffers. Sign-off's router check, which holds those nets to the LEF's spacing, finds none, and DRC and LVS pass, but the markers were not traced one by one.
+- The one-tap ECO's detailed router stops once on `u_coef_store.ram_address[5]/SI` (DRT-1231, a pin without an access point next to a new cell), and the stage starts it again with that net routed afresh, which adds about 15 minutes. Its own report ends with 64 markers, of the classes that the derivative's repair cleared (design review X7): 49 spacing markers of clock nets under the tree's non-default rule, 47 of them against the supply rails, 11 between new buffers' nets and untouched M2 wires, one M4 short between a new net and VDD, and 3 not sorted. Sign-off's router check, which holds those nets to the LEF's spacing, finds none, and DRC and LVS pass. The one-tap ECO is left as released.
 - Each standalone SDC refers to one reference register per clock for all three corners, where sign-off picks one per corner; their timing differs from sign-off's by up to 3.9 ps on run r11's database and stays within the 5 ps that views-check allows. OpenSTA skips the clock gates' CLK to GCLK arc in shift mode with the platform's libraries, so a chip timer must be checked for that (doc/integration.rst).
 - Three capture registers that lie far from their leaf buffers get a clock buffer of their own after the tree. They arrive about 17 ps after the rest of the clk_dsp tree and set the skew, 55.2 ps in run r13 (55.4 ps in r11) against 40.4 ps in run r08, and the largest insertion delay.
 - The rtl check pairs the reply queue and the learner's fetch_dest registers with the RTL only through the [[retimed]] entry, because synthesis merges their write ports into wide words and renames their bits; the registers that they feed rest on random cycles where the proof does not reach. In runs r11 and r13, 2 of 17,344 compare points (`u_learner.gain4_q[*][17]`) rest on 64 random runs of 20,000 cycles rather than a proof.
