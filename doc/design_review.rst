@@ -553,7 +553,8 @@ first full pass*, *Two-tap derivative: closure on 170 x 138.24 um*,
        one-tap layout half.
      - ``.ci/run`` in a clean checkout of commit 8e62d5d with an empty HOME
        passed in 19.2 minutes with all four halves, against the 20-minute
-       aim (README).
+       aim, and at commit 8cff2f9, on the 504-row outline, in 12.5 minutes
+       (README).
      - passed
    * - X1
      - The derivative's top could be a wrapper that instantiates

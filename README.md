@@ -136,7 +136,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. It took 19.2 minutes in a clean checkout of commit 8e62d5d with an empty HOME and no other environment than PATH, with the four halves of both products running side by side on the machine's 15 cores (15.0 minutes for the one-tap slice alone at commit 43a7ee8).
+`.ci/run` installs what CI needs and calls `make ci`. It took 12.5 minutes (747 s) in a clean checkout of commit 8cff2f9 with an empty HOME and no other environment than PATH, with the four halves of both products running side by side on the machine's 15 cores; the last five minutes of run r14's checks ran beside its start. At commit 8e62d5d, on the 512-row outline, it had taken 19.2 minutes.
 
 ## Layout of the repository
 
@@ -164,6 +164,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 - Derivative: the tree builder clusters only nets with more sinks than a fixed count (155 and 54 sinks were not clustered, 275 and more were), so the registers of the capture gate's and the packet filter's nets sit on the leaves of plain H-trees, placed by post_cts.tcl's nearest-leaf rule rather than by clustering.
 - Derivative: the repair stage reroutes every signal net beside a new cell (1,977 of 2,485 nets in run m03), which its own session does not time; their slack comes from sign-off's extraction of the repaired database. It mends shift hold with one buffer per 8 ps at the endpoint and checks the result only in its shift session. Three shaper endpoints stay at +28.2 to +29.5 ps of setup at SS, under the repair's 30 ps margin and over the +20 ps goal.
 - Derivative: the repair sets the tree's non-default rules aside while it routes, which cleared the 58 clock-net spacing markers of run m02's repair; it is a router setting, not a traced cause. Clock nets keep their wires through the repair.
+- `make setup-groups` misses the port paths whose input delay counts from a reference register: on release run m04 its input_port group reads +680.5 ps, from the scan ports, while sign-off's worst path runs from stat_ready into `u_packet_filter.stream_words[4]` at +30.0 ps. Sign-off's slack check times those paths; the report by group leaves them out, as it did in run r13.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
 - Setup at SS has 31.5 ps to spare in func mode after the ECO (run r13), on the path from the stat_ready port into `u_packet_filter.stream_words[0]`, with the shaper's sample side at +32.0 ps. The gain register's buffer chain was flattened by the ECO, not by registering copies of the gain, which would change the RTL.
