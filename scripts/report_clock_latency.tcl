@@ -23,8 +23,12 @@ if {[info exists ::env(LATENCY_PASS)]} {
     # Read the mode's constraints from the project's root, with the tree built
     cd $project_dir
     set ::clock_tree_built 1
-    read_sdc constraints/kalinite_dpd_$mode.sdc
-    read_sdc constraints/kalinite_dpd_scan.sdc
+    set sdc_prefix constraints/kalinite_dpd
+    if {[info exists ::env(KALINITE_SDC_PREFIX)]} {
+        set sdc_prefix $::env(KALINITE_SDC_PREFIX)
+    }
+    read_sdc ${sdc_prefix}_$mode.sdc
+    read_sdc ${sdc_prefix}_scan.sdc
     set_propagated_clock [all_clocks]
 
     # Free the shift enable, which OpenSTA lets through no clock gate as a clock, so that the

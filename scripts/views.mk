@@ -7,9 +7,9 @@ VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_DESIGN ?= kalinite_dpd
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
-VIEWS_SDC_func := constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc
-VIEWS_SDC_shift := constraints/kalinite_dpd_shift.sdc constraints/kalinite_dpd_scan.sdc
-VIEWS_MODEL_SDC ?= constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc
+VIEWS_SDC_func := $(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_scan.sdc
+VIEWS_SDC_shift := $(SDC_PREFIX)_shift.sdc $(SDC_PREFIX)_scan.sdc
+VIEWS_MODEL_SDC ?= $(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_scan.sdc
 VIEWS_THREADS ?= 2
 VIEWS_OPENROAD = openroad -exit -no_splash -threads $(VIEWS_THREADS)
 VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DESIGN=$(VIEWS_DESIGN) \
