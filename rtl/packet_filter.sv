@@ -1,7 +1,9 @@
 // Packet filter, registers and reply port
 
 module packet_filter #(
-  parameter int MEMORY_TAPS = 2
+  parameter int MEMORY_TAPS = 2,
+  // Set to let stat_ready only select between next states worked out for both of its values
+  parameter bit READY_SELECT_LAST = 0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -56,6 +58,22 @@ module packet_filter #(
   output logic        wt_hi,
   input  logic [15:0] wt_rdata
 );
+
+  // port registers that stat_ready reaches, at READY_SELECT_LAST = 1
+  typedef struct packed {
+    logic        stat_valid;
+    logic        stat_counted;
+    logic        stat_last;
+    logic [15:0] queue_read;
+    logic        stream;
+    logic [9:0]  stream_words;
+    logic        ro_half;
+    logic [2:0]  ro_buffer_read;
+    logic        ro_busy;
+    logic [4:0]  queue_filled;
+    logic [4:0]  queue_words;
+  } port_state_t;
+  port_state_t next_selected;
 
   localparam logic [3:0] OP_REG_WRITE   = 4'h1;
   localparam logic [3:0] OP_REG_READ    = 4'h2;
@@ -449,7 +467,9 @@ module packet_filter #(
   assign queue_pushed = queue_filled + {3'd0, reply2_valid && reply2_data_word, reply2_valid && !reply2_data_word};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (READY_SELECT_LAST) begin
+      queue_filled <= next_selected.queue_filled;
+    end else if (rst) begin
       queue_filled <= 5'd0;
     end else if (queue_pop) begin
       queue_filled <= queue_pushed - 5'd1;
@@ -558,7 +578,9 @@ module packet_filter #(
   assign queue_pop = take && !stream;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (READY_SELECT_LAST) begin
+      stat_valid <= next_selected.stat_valid;
+    end else if (rst) begin
       stat_valid <= 1'b0;
     end else if (!stat_valid || stat_ready) begin
       stat_valid <= next_available;
@@ -570,14 +592,29 @@ module packet_filter #(
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (READY_SELECT_LAST) begin
+      stat_counted <= next_selected.stat_counted;
+      stat_last <= next_selected.stat_last;
+    end else if (take) begin
       stat_counted <= !stream;
       stat_last <= stream && ro_half && stream_final;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (READY_SELECT_LAST) begin
+      queue_read <= next_selected.queue_read;
+      stream <= next_selected.stream;
+      stream_words <= next_selected.stream_words;
+      ro_half <= next_selected.ro_half;
+      ro_buffer_read <= next_selected.ro_buffer_read;
+      ro_busy <= next_selected.ro_busy;
+      if (rst) begin
+        ro_buffer_write <= 3'd0;
+      end else if (ro_pipe3) begin
+        ro_buffer_write <= ro_buffer_write + 3'd1;
+      end
+    end else if (rst) begin
       queue_read <= 16'd1;
       stream <= 1'b0;
       stream_words <= 10'd0;
@@ -623,13 +660,110 @@ module packet_filter #(
   assign queue_words_added = accept ? (two_words ? 5'd2 : 5'd1) : 5'd0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (READY_SELECT_LAST) begin
+      queue_words <= next_selected.queue_words;
+    end else if (rst) begin
       queue_words <= 5'd0;
     end else if (transfer && stat_counted) begin
       queue_words <= queue_words + queue_words_added - 5'd1;
     end else begin
       queue_words <= queue_words + queue_words_added;
     end
+  end
+
+  // Work out the port registers' next state for one value of stat_ready
+  // The reset is folded in, so that at READY_SELECT_LAST = 1 the select on stat_ready is the last
+  // logic in front of each register. Every line repeats the released logic above with take,
+  // transfer and queue_pop taken at that value.
+
+  function automatic port_state_t port_next(input logic ready);
+    logic taken;
+    logic transferred;
+    logic popped;
+    port_state_t next;
+
+    taken = next_available && (!stat_valid || ready);
+    transferred = stat_valid && ready;
+    popped = taken && !stream;
+
+    next.stat_valid = (!stat_valid || ready) ? next_available : stat_valid;
+    next.stat_counted = taken ? !stream : stat_counted;
+    next.stat_last = taken ? stream && ro_half && stream_final : stat_last;
+
+    // step the queue and the readout stream
+    next.queue_read = queue_read;
+    next.stream = stream;
+    next.stream_words = stream_words;
+    next.ro_half = ro_half;
+    next.ro_buffer_read = ro_buffer_read;
+    if (popped) begin
+      next.queue_read = {queue_read[14:0], queue_read[15]};
+      if (queue_head[32]) begin
+        next.stream = 1'b1;
+        next.stream_words = ro_count;
+      end
+    end
+    if (taken && stream) begin
+      next.ro_half = !ro_half;
+      if (ro_half) begin
+        next.ro_buffer_read = ro_buffer_read + 3'd1;
+        next.stream_words = stream_words - 10'd1;
+        if (stream_final) begin
+          next.stream = 1'b0;
+        end
+      end
+    end
+
+    next.ro_busy = ro_busy;
+    if (readout_start) begin
+      next.ro_busy = 1'b1;
+    end else if (transferred && stat_last) begin
+      next.ro_busy = 1'b0;
+    end
+
+    // count the queue
+    next.queue_filled = popped ? queue_pushed - 5'd1 : queue_pushed;
+    next.queue_words = (transferred && stat_counted) ? queue_words + queue_words_added - 5'd1
+                                                     : queue_words + queue_words_added;
+
+    // apply the reset
+    if (rst) begin
+      next.stat_valid = 1'b0;
+      next.queue_read = 16'd1;
+      next.stream = 1'b0;
+      next.stream_words = 10'd0;
+      next.ro_half = 1'b0;
+      next.ro_buffer_read = 3'd0;
+      next.ro_busy = 1'b0;
+      next.queue_filled = 5'd0;
+      next.queue_words = 5'd0;
+    end
+    return next;
+  endfunction
+
+  // Select the port registers' next state with stat_ready
+  // One AO22 kit cell per bit makes the select the last logic in front of each register. In RTL
+  // form, synthesis folded stat_ready back into the enables and put up to seven cells after it.
+  if (READY_SELECT_LAST) begin : g_ready_select
+    port_state_t if_ready;
+    port_state_t if_stalled;
+    logic        stat_ready_n;
+
+    assign if_ready = port_next(1'b1);
+    assign if_stalled = port_next(1'b0);
+    assign stat_ready_n = !stat_ready;
+
+    for (genvar i = 0; i < $bits(port_state_t); i++) begin : g_bit
+      AO22x1_ASAP7_75t_R u_select (
+        .A1(stat_ready),
+        .A2(if_ready[i]),
+        .B1(stat_ready_n),
+        .B2(if_stalled[i]),
+        .Y(next_selected[i])
+      );
+    end
+  end else begin : g_no_select
+    assign next_selected = '0;
   end
 
 endmodule
