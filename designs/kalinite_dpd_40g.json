@@ -16,7 +16,7 @@
     "rtl/capture.sv",
     "rtl/learner_multiply_add.sv",
     "rtl/learner.sv",
-    "rtl/kalinite_dpd.sv"
+    "rtl/g40/kalinite_dpd.sv"
   ],
   "inc": [],
   "clocks": [

@@ -5,8 +5,10 @@
 G40_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 G40_CLOCKS := $(G40_PROJECT_DIR)/constraints/kalinite_dpd_40g.clocks
 
-# Sources: the one-tap slice's units and top
-export VERILOG_FILES = $(sort $(wildcard $(G40_PROJECT_DIR)/rtl/*.sv))
+# Sources: the one-tap slice's units and the grade's generated top, which builds the packet
+# filter with the late stat_ready select
+export VERILOG_FILES = $(filter-out $(G40_PROJECT_DIR)/rtl/kalinite_dpd.sv,$(sort $(wildcard $(G40_PROJECT_DIR)/rtl/*.sv))) \
+	$(G40_PROJECT_DIR)/rtl/g40/kalinite_dpd.sv
 
 include $(G40_PROJECT_DIR)/flow/config.mk
 
