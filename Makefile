@@ -1,9 +1,12 @@
 # Kalinite-DPD build
 
 FLOW_HOME ?= /opt/orfs/flow
-# PRODUCT selects the released one-tap slice (the default) or the two-tap derivative,
-# kalinite_dpd_mt2, whose own flow configuration sets what differs
+# PRODUCT selects the released one-tap slice (the default), the two-tap derivative
+# kalinite_dpd_mt2 or the 40 GS/s speed grade kalinite_dpd_40g, whose own flow configurations
+# set what differs
 PRODUCT ?= kalinite_dpd
+# Constraint files: PREFIX_func.sdc, PREFIX_shift.sdc, PREFIX_scan.sdc and PREFIX_flow.sdc
+SDC_PREFIX := constraints/kalinite_dpd
 ifeq ($(PRODUCT),kalinite_dpd)
 DESIGN_CONFIG := $(CURDIR)/flow/config.mk
 else ifeq ($(PRODUCT),kalinite_dpd_mt2)
@@ -21,12 +24,30 @@ REPORT_SIGNOFF ?= build/signoff/kalinite_dpd_mt2-$(FLOW_VARIANT)
 SETUP_GROUPS_SPEF ?= build/signoff/kalinite_dpd_mt2-$(FLOW_VARIANT)/parasitics/SS.spef
 SETUP_GROUPS_DIR ?= build/setup_groups_mt2
 HOLD_REPORT ?= runs/hold_report_mt2.rst
+else ifeq ($(PRODUCT),kalinite_dpd_40g)
+DESIGN_CONFIG := $(CURDIR)/flow/kalinite_dpd_40g.mk
+DESIGN_JSON := designs/kalinite_dpd_40g.json
+SDC_PREFIX := constraints/kalinite_dpd_40g
+CHECKS_DIR ?= build/checks_40g
+REPORTS_DIR ?= build/reports_40g
+ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/kalinite_dpd_40g-base
+PICTURE_PNG ?= doc/images/routed_40g.png
+VIEWS_DESIGN := kalinite_dpd_40g
+VIEWS_DIR ?= build/views_40g
+VIEWS_CHECK_DIR ?= build/views_check_40g
+VIEWS_SIGNOFF_DIR ?= build/signoff/kalinite_dpd_40g-$(FLOW_VARIANT)
+REPORT_SIGNOFF ?= build/signoff/kalinite_dpd_40g-$(FLOW_VARIANT)
+SETUP_GROUPS_SPEF ?= build/signoff/kalinite_dpd_40g-$(FLOW_VARIANT)/parasitics/SS.spef
+SETUP_GROUPS_DIR ?= build/setup_groups_40g
+HOLD_REPORT ?= runs/hold_report_40g.rst
 else
-$(error PRODUCT is kalinite_dpd or kalinite_dpd_mt2, not $(PRODUCT))
+$(error PRODUCT is kalinite_dpd, kalinite_dpd_mt2 or kalinite_dpd_40g, not $(PRODUCT))
 endif
 WORK_HOME ?= $(CURDIR)/build/$(PRODUCT)
 FLOW_VARIANT ?= base
 NUM_CORES := 8
+# The scripts that read the mode constraints take their file names from here
+export KALINITE_SDC_PREFIX := $(SDC_PREFIX)
 
 # The platform resets DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -69,13 +90,46 @@ check-floorplan-selftest:
 			echo "selftest: the rotated macro was caught"; \
 		else echo "selftest: the rotated macro was not caught"; exit 1; fi
 
+# Outline, pin shapes and macro places against release 1.1's, which the speed grade keeps so that
+# the chip takes either grade in the same site. The figure is written once from the one-tap base
+# database, whose MD5 sum is release 1.0's; release 1.1's ECO moves no pin and no macro.
+SITE_FIGURE := flow/kalinite_dpd_release_1v1.site
+SITE_ODB ?= $(RESULTS)/3_place.odb
+SITE_BASE_ODB ?= build/kalinite_dpd/results/asap7/kalinite_dpd/base/6_final.odb
+SITE_BASE_MD5 := 9ce058ffe91c659c3f22ebce7deab9cc
+.PHONY: site-figure site-check site-check-selftest
+site-figure:
+	@test "$$(md5sum < $(SITE_BASE_ODB) | cut -d' ' -f1)" = $(SITE_BASE_MD5) || \
+		{ echo "FAIL site-figure: $(SITE_BASE_ODB) is not release 1.0's base database"; exit 1; }
+	DESIGN_ODB=$(SITE_BASE_ODB) SITE_FIGURE=$(SITE_FIGURE) SITE_WRITE=1 \
+		SITE_SOURCE="the one-tap base 6_final.odb with MD5 sum $(SITE_BASE_MD5), release 1.0's database" \
+		openroad -exit -no_splash -threads 1 scripts/check_site.tcl
+
+site-check:
+	@mkdir -p $(LOGS)
+	DESIGN_ODB=$(SITE_ODB) SITE_FIGURE=$(SITE_FIGURE) openroad -exit -no_splash -threads 1 \
+		scripts/check_site.tcl > $(LOGS)/check_site.log 2>&1; status=$$?; \
+		grep -E "^(Read|  FAIL|PASS|FAIL)" $(LOGS)/check_site.log | head -20; exit $$status
+
+# The same check with one pin moved by a track and with one macro moved by 1 um, which must fail
+site-check-selftest:
+	@mkdir -p $(LOGS)
+	@for fault in pin macro; do \
+		DESIGN_ODB=$(SITE_ODB) SITE_FIGURE=$(SITE_FIGURE) SITE_FAULT=$$fault openroad -exit -no_splash -threads 1 \
+			scripts/check_site.tcl > $(LOGS)/check_site_$$fault.log 2>&1; status=$$?; \
+		grep -E "^(Perturbed|  FAIL|FAIL)" $(LOGS)/check_site_$$fault.log | head -4; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL site: 2 lines differ" $(LOGS)/check_site_$$fault.log; then \
+			echo "site-check-selftest: the moved $$fault was caught"; \
+		else echo "site-check-selftest: the moved $$fault was not caught"; exit 1; fi; \
+	done
+
 # Timing constraints, macros and supplies on the placed database, in each mode and in the flow's
 check-place:
 	@for mode in func shift flow; do \
 		case $$mode in \
-			func) sdc="constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc" ;; \
-			shift) sdc="constraints/kalinite_dpd_shift.sdc constraints/kalinite_dpd_scan.sdc" ;; \
-			flow) sdc="constraints/kalinite_dpd_flow.sdc" ;; \
+			func) sdc="$(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_scan.sdc" ;; \
+			shift) sdc="$(SDC_PREFIX)_shift.sdc $(SDC_PREFIX)_scan.sdc" ;; \
+			flow) sdc="$(SDC_PREFIX)_flow.sdc" ;; \
 		esac; \
 		log=$(LOGS)/check_place_$$mode.log; \
 		FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/3_place.odb CHECK_MODE=$$mode CHECK_SDC="$$sdc" \
@@ -90,7 +144,7 @@ check-place:
 # Worst slack of each clock at SS on the placed database, in func mode
 timing-place:
 	FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/3_place.odb TIMING_CORNER=SS CHECK_MODE=func \
-		CHECK_SDC="constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc" \
+		CHECK_SDC="$(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_scan.sdc" \
 		$(OPENROAD) -log $(LOGS)/timing_place_func_ss.log scripts/report_place_timing.tcl
 
 # CI placement run
@@ -101,7 +155,8 @@ clean:
 	rm -rf $(WORK_HOME)/*/asap7/$(PRODUCT)/$(FLOW_VARIANT)
 
 # Model, cases and bench
-.PHONY: model cases-check bench mutants function early ci ci-function ci-layout ci-mt2-function ci-mt2-layout
+.PHONY: model cases-check bench mutants function early ci ci-function ci-layout ci-mt2-function ci-mt2-layout \
+	ci-g40-function ci-g40-layout
 
 model:
 	python3 -m pytest -q model/test_model.py
@@ -159,6 +214,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) ci-place
+	$(MAKE) site-check
 	$(MAKE) early
 	$(MAKE) netlist-check netlist-check-selftest
 
@@ -174,8 +230,58 @@ ci-mt2-layout:
 	$(MAKE) PRODUCT=kalinite_dpd_mt2 ci-place
 	$(MAKE) PRODUCT=kalinite_dpd_mt2 early
 
+# The speed grade's halves: its constraints, generated top and proof of the late stat_ready
+# select, four-state run and function sign-off, and its flow through placement with the same
+# checks, the site check against release 1.1 and `signoff --early`
+ci-g40-function:
+	$(MAKE) g40-sdc-check g40-sdc-check-selftest
+	$(MAKE) g40-top-check g40-top-check-selftest
+	$(MAKE) g40-equiv g40-equiv-selftest
+	$(MAKE) PRODUCT=kalinite_dpd_40g check-four-state
+	$(MAKE) g40-function
+
+ci-g40-layout:
+	$(MAKE) PRODUCT=kalinite_dpd_40g ci-place
+	$(MAKE) PRODUCT=kalinite_dpd_40g site-check site-check-selftest
+	$(MAKE) PRODUCT=kalinite_dpd_40g early
+
 ci:
-	$(MAKE) -j4 ci-function ci-layout ci-mt2-function ci-mt2-layout
+	$(MAKE) -j6 ci-function ci-layout ci-mt2-function ci-mt2-layout ci-g40-function ci-g40-layout
+
+# The speed grade's SDCs, written from the one-tap slice's with the clocks of its clocks file
+G40_SDC := python3 scripts/write_grade_sdc.py --clocks constraints/kalinite_dpd_40g.clocks --grade kalinite_dpd_40g \
+	--design designs/kalinite_dpd_40g.json
+.PHONY: g40-sdc g40-sdc-check g40-sdc-check-selftest
+g40-sdc:
+	$(G40_SDC)
+
+# Compare the committed SDCs and the design file's periods with the clocks file
+g40-sdc-check:
+	$(G40_SDC) --check
+
+# The same comparison on a copy with the old clk_dsp uncertainty, and the generator on one-tap
+# SDCs whose reset bound is not one clk_dsp period, both of which must fail
+G40_SDC_SELFTEST := build/g40_sdc_selftest
+g40-sdc-check-selftest:
+	rm -rf $(G40_SDC_SELFTEST) && mkdir -p $(G40_SDC_SELFTEST)/committed $(G40_SDC_SELFTEST)/base/constraints
+	cp constraints/kalinite_dpd_40g_*.sdc $(G40_SDC_SELFTEST)/committed/
+	sed -i 's/-setup 24 \[get_clocks clk_dsp\]/-setup 26.67 [get_clocks clk_dsp]/' $(G40_SDC_SELFTEST)/committed/kalinite_dpd_40g_func.sdc
+	@if cmp -s constraints/kalinite_dpd_40g_func.sdc $(G40_SDC_SELFTEST)/committed/kalinite_dpd_40g_func.sdc; then \
+		echo "g40-sdc-check-selftest: the copy was not changed"; exit 1; fi
+	@$(G40_SDC) --check --out $(G40_SDC_SELFTEST)/committed > $(G40_SDC_SELFTEST)/committed.log 2>&1; status=$$?; \
+		cat $(G40_SDC_SELFTEST)/committed.log; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL .*kalinite_dpd_40g_func.sdc differs" $(G40_SDC_SELFTEST)/committed.log; then \
+			echo "g40-sdc-check-selftest: the changed uncertainty was caught"; \
+		else echo "g40-sdc-check-selftest: the changed uncertainty was not caught"; exit 1; fi
+	cp constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_shift.sdc constraints/kalinite_dpd_scan.sdc \
+		constraints/kalinite_dpd_flow.sdc $(G40_SDC_SELFTEST)/base/constraints/
+	sed -i 's/^set_max_delay 888.9 -ignore_clock_latency -from \[get_ports rst_dsp_n\]/set_max_delay 900 -ignore_clock_latency -from [get_ports rst_dsp_n]/' \
+		$(G40_SDC_SELFTEST)/base/constraints/kalinite_dpd_func.sdc
+	@$(G40_SDC) --base-dir $(G40_SDC_SELFTEST)/base --out $(G40_SDC_SELFTEST) > $(G40_SDC_SELFTEST)/base.log 2>&1; status=$$?; \
+		cat $(G40_SDC_SELFTEST)/base.log; \
+		if [ $$status -ne 0 ] && grep -q "set_max_delay 900 is not one clk_dsp period" $(G40_SDC_SELFTEST)/base.log; then \
+			echo "g40-sdc-check-selftest: the bound of another length was caught"; \
+		else echo "g40-sdc-check-selftest: the bound of another length was not caught"; exit 1; fi
 
 # The derivative's top, written from the one-tap top by its generator, must equal the committed one
 .PHONY: mt2-top-check mt2-top-check-selftest
@@ -217,19 +323,44 @@ picture:
 	DESIGN_ODB=$(RESULTS)/6_final.odb PICTURE=$(CURDIR)/$(PICTURE_PNG) PICTURE_ROUTING=1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# Setup slack at SS in func by startpoint group, on the final database with sign-off's SS parasitics
+# Setup slack at SS in func by startpoint group, on the final database with sign-off's SS parasitics.
+# With SETUP_GROUPS_SPEF empty, the parasitics are estimated from placement instead.
 SETUP_GROUPS_SPEF ?= build/signoff/$(PRODUCT)/parasitics/SS.spef
 SETUP_GROUPS_ODB ?= $(RESULTS)/6_final.odb
 SETUP_GROUPS_DIR ?= build/setup_groups
-.PHONY: setup-groups
+.PHONY: setup-groups setup-groups-selftest
 setup-groups:
 	@mkdir -p $(SETUP_GROUPS_DIR)
 	@cells="$$($(VIEWS_PRINT) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')"; \
 	macros="$$($(VIEWS_PRINT) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
-	REPORT_ODB=$(SETUP_GROUPS_ODB) REPORT_SPEF=$(SETUP_GROUPS_SPEF) REPORT_LIBERTY="$$cells $$macros" \
-		REPORT_SDC="constraints/kalinite_dpd_func.sdc constraints/kalinite_dpd_scan.sdc" \
+	REPORT_ODB=$(SETUP_GROUPS_ODB) REPORT_SPEF="$(SETUP_GROUPS_SPEF)" REPORT_LIBERTY="$$cells $$macros" \
+		REPORT_SDC="$(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_scan.sdc $(SETUP_GROUPS_EXTRA_SDC)" FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_splash -threads 4 scripts/report_setup_groups.tcl > $(SETUP_GROUPS_DIR)/report.log 2>&1; \
 		status=$$?; grep -v '^\[WARNING' $(SETUP_GROUPS_DIR)/report.log; exit $$status
+
+# The setup report on two bad inputs, each of which must fail for its own reason: the input ports
+# without a setup path, and a worst path from an inner pin, which starts in no group. The inner
+# pin's input delay is 100 clk_dsp periods, so that its path is the worst whatever the clock latency.
+SETUP_GROUPS_SELFTEST := $(SETUP_GROUPS_DIR)_selftest
+setup-groups-selftest:
+	@mkdir -p $(SETUP_GROUPS_SELFTEST)
+	@echo 'set_false_path -setup -from [all_inputs -no_clocks]' > $(SETUP_GROUPS_SELFTEST)/no_port_paths.sdc
+	@$(MAKE) --no-print-directory setup-groups SETUP_GROUPS_DIR=$(SETUP_GROUPS_SELFTEST)/no_port_paths \
+		SETUP_GROUPS_EXTRA_SDC=$(SETUP_GROUPS_SELFTEST)/no_port_paths.sdc > $(SETUP_GROUPS_SELFTEST)/no_port_paths.log 2>&1; \
+		status=$$?; grep '^FAIL' $(SETUP_GROUPS_SELFTEST)/no_port_paths.log; \
+		if [ $$status -ne 0 ] && grep -Eq "^FAIL setup-groups: group (stat_ready|sample_ports|other_ports) has no constrained setup path" $(SETUP_GROUPS_SELFTEST)/no_port_paths.log; then \
+			echo "setup-groups-selftest: the input ports without a setup path were caught"; \
+		else echo "setup-groups-selftest: the input ports without a setup path were not caught"; exit 1; fi
+	@echo 'set first [lindex [get_pins -of_objects [get_nets stat_ready] -filter "direction == input"] 0]' \
+		> $(SETUP_GROUPS_SELFTEST)/inner_start.sdc
+	@echo 'set_input_delay -max [expr {100 * [get_property [get_clocks clk_dsp] period]}] -clock clk_dsp [get_pins -of_objects [get_cells -of_objects $$first] -filter "direction == output"]' \
+		>> $(SETUP_GROUPS_SELFTEST)/inner_start.sdc
+	@$(MAKE) --no-print-directory setup-groups SETUP_GROUPS_DIR=$(SETUP_GROUPS_SELFTEST)/inner_start \
+		SETUP_GROUPS_EXTRA_SDC=$(SETUP_GROUPS_SELFTEST)/inner_start.sdc > $(SETUP_GROUPS_SELFTEST)/inner_start.log 2>&1; \
+		status=$$?; grep '^FAIL' $(SETUP_GROUPS_SELFTEST)/inner_start.log; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL setup-groups: the design's worst setup path starts at .*, which is in no group" $(SETUP_GROUPS_SELFTEST)/inner_start.log; then \
+			echo "setup-groups-selftest: the worst path outside every group was caught"; \
+		else echo "setup-groups-selftest: the worst path outside every group was not caught"; exit 1; fi
 
 # Timing ECO on the routed database. It reads sign-off's extraction of the base database, so the
 # base sign-off runs first, and writes the eco variant's filled database, which the flow's final
@@ -339,3 +470,4 @@ include scripts/views.mk
 include scripts/checks.mk
 include scripts/netlist.mk
 include scripts/mt2_function.mk
+include scripts/g40_function.mk
