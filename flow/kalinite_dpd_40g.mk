@@ -21,6 +21,11 @@ export DESIGN_NICKNAME = kalinite_dpd_40g
 export SDC_FILE = $(G40_PROJECT_DIR)/constraints/kalinite_dpd_40g_flow.sdc
 export KALINITE_FLOW_SDC = $(SDC_FILE)
 
+# Pins at release 1.1's places, so that the chip takes either grade in the same site. The IO
+# placer puts a bus's bits in the order that the placement asks for, which differs from grade to
+# grade (run g01b placed 187 of the 210 signal pins elsewhere).
+export KALINITE_PIN_SITE = $(G40_PROJECT_DIR)/flow/kalinite_dpd_release_1v1.site
+
 # Synthesis at the grade's clk_dsp period, from the same clocks file
 export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 $(G40_PROJECT_DIR)/scripts/write_grade_sdc.py \
 	--clocks $(G40_CLOCKS) --print-period clk_dsp)

@@ -4,6 +4,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Place every signal pin where the site figure has it, for a product that must fit release 1.1's
+# site. The pins are then fixed and the IO placer has none left, so no constraint is set for it:
+# with every pin fixed, place_pins stops on an assertion when pin regions are given.
+if {[env_var_exists_and_non_empty KALINITE_PIN_SITE]} {
+    set site [open $::env(KALINITE_PIN_SITE)]
+    set placed 0
+    foreach line [split [read $site] \n] {
+        if {[lindex $line 0] ne "pin" || [lindex $line 2] eq "M9"} {
+            continue
+        }
+        lassign $line _ name layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    close $site
+    if {$placed != [llength [$block getBTerms]] - 2} {
+        error "placed $placed pins from $::env(KALINITE_PIN_SITE), not every signal pin of [llength [$block getBTerms]] ports"
+    }
+    puts "Placed $placed pins from $::env(KALINITE_PIN_SITE)"
+    return
+}
+
 # Keep pins off the die edge where a macro stands flush with the core, so that each pin has a
 # free route inward. Spans are in microns along the edge, widened by the halo.
 set halo 2.0
@@ -63,3 +86,4 @@ foreach span $excluded {
 }
 puts "Pin exclusions: $excluded"
 set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $place_pins_args]
+
