@@ -468,7 +468,8 @@ mt2-pass:
 # The speed grade's first full pass: its flow to GDS, sign-off's timing group on the routed
 # database (whose extraction the repair reads) and every check on it in a folder of its own, the
 # post-route repair by mode, every check on the repaired database, and the project's checks on it.
-# Each part after the flow runs even when one before it fails.
+# Both full sign-offs write their figures to runs/signoff.csv, which the record check of a later
+# run compares. Each part after the flow runs even when one before it fails.
 G40_MAKE = $(MAKE) PRODUCT=kalinite_dpd_40g
 G40_ECO_MAKE = $(G40_MAKE) FLOW_VARIANT=eco \
 	CHECK_LOGS="$(CURDIR)/build/kalinite_dpd_40g/logs/asap7/kalinite_dpd_40g/base $(CURDIR)/build/kalinite_dpd_40g/logs/asap7/kalinite_dpd_40g/eco" \
@@ -478,9 +479,9 @@ g40-pass:
 	$(G40_MAKE) synth floorplan place cts route final
 	signoff run signoff/kalinite_dpd_40g.toml --only timing --out build/signoff/kalinite_dpd_40g-base
 	@status=0; \
-	signoff run signoff/kalinite_dpd_40g.toml --out build/signoff/kalinite_dpd_40g-base-full || status=1; \
+	signoff run signoff/kalinite_dpd_40g.toml --record --out build/signoff/kalinite_dpd_40g-base-full || status=1; \
 	$(G40_MAKE) eco || exit 1; \
-	signoff run signoff/kalinite_dpd_40g.toml -D variant=eco || status=1; \
+	signoff run signoff/kalinite_dpd_40g.toml -D variant=eco --record || status=1; \
 	$(G40_ECO_MAKE) checks || status=1; \
 	exit $$status
 
