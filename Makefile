@@ -156,7 +156,7 @@ clean:
 
 # Model, cases and bench
 .PHONY: model cases-check bench mutants function early ci ci-function ci-layout ci-mt2-function ci-mt2-layout \
-	ci-g40-function ci-g40-layout
+	ci-g40-function ci-g40-layout ci-functions
 
 model:
 	python3 -m pytest -q model/test_model.py
@@ -245,8 +245,13 @@ ci-g40-layout:
 	$(MAKE) PRODUCT=kalinite_dpd_40g site-check site-check-selftest
 	$(MAKE) PRODUCT=kalinite_dpd_40g early
 
+# The three layout halves set CI's time, and the function halves finish well before them, so the
+# function halves run at a lower priority to leave the cores to synthesis and placement first
 ci:
-	$(MAKE) -j6 ci-function ci-layout ci-mt2-function ci-mt2-layout ci-g40-function ci-g40-layout
+	$(MAKE) -j4 ci-layout ci-mt2-layout ci-g40-layout ci-functions
+
+ci-functions:
+	nice -n 10 $(MAKE) -j3 ci-function ci-mt2-function ci-g40-function
 
 # The speed grade's SDCs, written from the one-tap slice's with the clocks of its clocks file
 G40_SDC := python3 scripts/write_grade_sdc.py --clocks constraints/kalinite_dpd_40g.clocks --grade kalinite_dpd_40g \
