@@ -1123,3 +1123,245 @@ rtl/mt2/kalinite_dpd_mt2.sv, which scripts/write_mt2_top.sh writes from the
 one-tap top with MEMORY_TAPS = 2. After freeze, a change to the shared RTL
 files changes both products and needs a failing test at one tap as well as
 at two.
+
+
+Speed grade at 40 GS/s
+======================
+
+The speed grade ``kalinite_dpd_40g`` is the one-tap slice, top ``kalinite_dpd``
+at MEMORY_TAPS = 1, closed at clk_dsp 1.25 GHz and clk_obs 625 MHz for a
+transmit path of 40 GS/s per tributary. It is to be release 1.3. The chip sees
+the one-tap slice: the same function cycle for cycle, a latency of 16 cycles,
+four codes a cycle, the same ports and pin positions, the same macro places and
+the 170 × 115 µm outline. Its floorplan and framer therefore take either grade
+in the same site. The one-tap testbench, its SRAM models and its cases are
+locked and run unchanged on the grade at its clock periods. Every rule of this
+specification holds for the grade, with the clocks, budgets and estimates of
+this section in place of the one-tap slice's.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Frequency
+     - Period
+     - Uncertainty setup / hold
+   * - clk_dsp
+     - 1.25 GHz
+     - 800 ps
+     - 24 / 10 ps
+   * - clk_obs
+     - 625 MHz
+     - 1,600 ps
+     - 48 / 10 ps
+   * - clk_scan
+     - 100 MHz
+     - 10 ns
+     - 300 / 10 ps
+
+The port delays stay at the one-tap slice's values (section Floorplan). The
+grade sits in the same site with the same routes to its neighbours, and those
+wires do not get faster with the clock, so the slice takes the whole cut in the
+period. A budget counts from the mean clock arrival at the port registers, so
+the insertion delay of the tree is not taken out of it. At SS each port path
+keeps the period less the setup uncertainty and the outside delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Ports
+     - Outside delay
+     - Left inside the slice
+   * - samp_* in
+     - 360 ps
+     - 416 ps to the input registers
+   * - dac_* out
+     - 440 ps
+     - 800 − 24 − 440 = 336 ps for clock-to-output and the wire to each pin
+   * - stat_valid, stat_data out
+     - 400 ps
+     - 376 ps
+   * - stat_ready in
+     - 400 ps
+     - 376 ps to its registers, where run r13 used about 431 ps of 462 ps
+   * - obs_* in, on clk_obs
+     - 900 ps
+     - 652 ps
+
+The scan ports keep their 400 ps in shift. Crossings between clk_dsp and
+clk_obs, the asynchronous resets and the idle scan ports in func are bounded by
+one clk_dsp period, 800 ps.
+
+The grade's mode and flow SDCs, constraints/kalinite_dpd_40g_*.sdc, are
+generated. scripts/write_grade_sdc.py writes them from the one-tap slice's SDCs
+with the periods and uncertainties of constraints/kalinite_dpd_40g.clocks, and
+every other line, port delays and derates included, stays as it is. Run
+``make g40-sdc`` after you change the clocks file or a one-tap SDC.
+``make g40-sdc-check`` compares the committed files and the clock periods of
+designs/kalinite_dpd_40g.json with the clocks file. The SDCs of the released
+products are unchanged.
+
+Stage budget
+------------
+
+Section Pipeline and latency plans a stage with 680 ps of logic at 888.9 ps,
+which leaves 888.9 − 26.7 − 1.05 × 680 = 148 ps for clock-to-output, setup and
+the OCV of the clock paths. That part does not shrink with the period, so the
+grade's stage is derived from it and not scaled from 680 ps. With 24 ps of
+uncertainty, the +20 ps setup margin of the hand-off and 5% OCV on the logic, a
+stage holds (800 − 24 − 20 − 148) / 1.05, about 580 ps of logic at SS.
+
+Run r13's worst stages hold about 650 ps, so they must get at least 11% faster.
+That is the minimum, with no margin in it. Use the means in this order:
+
+#. Synthesis at the grade's period, which flow/kalinite_dpd_40g.mk takes from
+   the clocks file.
+#. SLVT on setup-critical cells, within 35% of the cells. The one-tap slice
+   uses 12.7%.
+#. Sizing and placement of the critical stages.
+#. Retiming inside a stage.
+
+A stage that still does not fit is reported with its placed path before any
+RTL change is made. No latency cycle is spent. The two spare cycles of section
+Pipeline and latency stay unused, because the locked testbench and the framer
+hold the latency at 16 cycles.
+
+The stat_ready path must get about 13% faster, from 431 to 376 ps. The reply
+queue therefore computes its next state for both values of stat_ready ahead,
+and stat_ready selects between the two in the last logic level before the
+registers, which keeps the port cycle-exact. packet_filter builds this select
+when its parameter READY_SELECT_LAST is 1. The default of 0 keeps the released
+structure and netlist, and only the grade's generated top,
+rtl/g40/kalinite_dpd.sv, sets it. scripts/write_40g_top.sh writes that top from
+the one-tap top with the same module name, so the locked testbench
+instantiates it unchanged.
+
+Size, hold and power
+--------------------
+
+The outline is fixed, so utilization is a result of the grade and is reported
+at every stage. Run r13 placed 55,862 cells, and its cells, taps and macros
+took 10,410 µm² of the 18,942 µm² core (55.0%). SLVT swaps keep a cell's
+footprint, so the grade grows mainly by hold buffers and sizing. About 2,000
+more buffers and 150 µm² of sizing bring it to about 58,000 cells and 56.5%.
+Above 57.5% before RTL freeze, the cause is found and the area recovered. Look
+first for sizing that no path needs and for hold buffers on paths that SLVT
+made fast. The cell ceiling is 120,000.
+
+More SLVT makes the short paths at FF faster, so hold repair grows. Hold
+buffers stay within 8% of the standard-cell area. The hand-off margins of
+releases 1.1 and 1.2 (section Timing ECO targets) apply from the start, as
+goals in the grade's sign-off configuration: hold at least +10 ps at TT and FF
+in both modes, and setup at least +20 ps at SS in func.
+
+The clock trees keep the one-tap slice's structure and targets. Skew stays
+within 80 ps per domain, insertion at most 350 ps at SS in both modes, and no
+register is more than 40 µm from its leaf buffer.
+
+Logic power rises with the clock to about 26 mW at the one-tap slice's
+activity, before the leakage of the added SLVT cells. The IR analysis scales
+the stated macro power the same way, to 2.22 mW per 128x64 and 1.11 mW for the
+256x32. Run r13's drop of 2.55% on VSS is then expected near 2.85% against 3%
+per rail, so the first routed run checks the strap pitch of section Power grid
+and IR drop.
+
+Targets
+-------
+
+Limits are locked in signoff/kalinite_dpd_40g.limits.toml, goals are set in
+signoff/kalinite_dpd_40g.toml, and checks are the project's own
+(``make checks``). The figures marked this section are read from the reports
+of sign-off and of the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 20 26
+
+   * - Figure
+     - Limit or goal
+     - Source
+     - First full pass (run g02)
+   * - Codes a cycle, latency
+     - 4, 16 cycles (at most 18)
+     - limits
+     - 4, 16 cycles
+   * - Setup at SS in func, port paths included
+     - at least +20 ps
+     - goal
+     - +33.3 ps repaired (+26.0 ps routed)
+   * - Hold at TT and FF, func and shift
+     - at least +10 ps
+     - goal
+     - +22.5 / +14.3 ps at TT, +14.6 / +13.8 ps at FF, repaired
+   * - Crossings and resets, maximum delay
+     - 800 ps
+     - limits
+     - 800 ps bounds, sign-off's constraint checks pass
+   * - Clock skew / insertion at SS
+     - within 80 / at most 350 ps
+     - checks, goal
+     - 56.8 ps / 305.2 ps by sign-off, repaired
+   * - Register to its leaf buffer
+     - at most 40 µm
+     - this section
+     - none over 40 µm: three capture registers 63 µm away got their own buffer
+   * - SLVT of the cells / hold buffers of the standard-cell area
+     - at most 35% / 8%
+     - checks
+     - 23.3% / 3.90% (4,008 hold buffers), repaired
+   * - Utilization, cells, taps and macros
+     - at most 57.5% before freeze
+     - this section
+     - 53.0% placed, 55.1% after the tree, 55.3% routed
+   * - Placed cells
+     - ceiling 120,000
+     - limits
+     - 56,556
+   * - Die area
+     - at most 19,550 µm²
+     - limits
+     - 19,550 µm²
+   * - Static IR drop, each rail
+     - within 3%
+     - limits
+     - 2.77% VDD, 2.83% VSS
+
+RTL freeze
+----------
+
+The grade's RTL is frozen at the RTL of commit bbf34eb, in the one-tap
+slice's outline. It is the one-tap slice's units, with packet_filter's late
+select of stat_ready, and the generated top rtl/g40/kalinite_dpd.sv in place of
+rtl/kalinite_dpd.sv. After freeze, an RTL change needs a reason from a report,
+a review or a failing test, and a change to a shared unit must keep the
+released products' netlists.
+
+How the grade is built
+----------------------
+
+You build the grade with ``make PRODUCT=kalinite_dpd_40g TARGET``, which runs
+any flow or check target with flow/kalinite_dpd_40g.mk in its own build folder,
+build/kalinite_dpd_40g. That file includes the one-tap slice's flow settings
+and sets what differs: the grade's flow SDC, the synthesis period, a 30 ps
+setup margin for the repair after the tree and at global route, every signal
+pin at release 1.1's place (flow/kalinite_dpd_release_1v1.site, compared by
+``make site-check``) and the post-route repair by mode with the grade's
+sign-off SDCs. ``make g40-pass`` runs the first full pass. Every difference is
+keyed on variables that only the grade sets, and each default is the one-tap
+slice's. The repair, ``make PRODUCT=kalinite_dpd_40g eco``, writes the eco
+variant's database, and you sign it off with:
+
+.. code-block:: text
+
+   signoff run signoff/kalinite_dpd_40g.toml -D variant=eco --out build/signoff/kalinite_dpd_40g-eco
+
+While you work, ``-D stage=3_place`` judges the placed database instead.
+
+Releases 1.1 and 1.2 stay buildable bit for bit from every later commit. CI's
+netlist comparison (``make netlist-check``) checks the one-tap slice's
+synthesized netlist against release 1.1's.

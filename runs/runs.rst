@@ -265,3 +265,49 @@ mNN. The columns are those of the table above.
      - 9,796 (74,394 cells, 4,548 hold buffers)
      - SIGNOFF PASS at ``--release`` with record and twelve goals; both
        databases equal run m03's (runs/m04_release.rst)
+   * - g01a (speed grade, RTL as released)
+     - 6bd8d60
+     - floorplan and placement at 800 ps on four threads, from the grade's
+       synthesis at READY_SELECT_LAST = 0 (release 1.1's netlist)
+     - −33.6 / +587.7
+     - −548.4
+     - +9.9
+     -
+     -
+     - 9,612 Yosys chip area (54,201 cells synthesized), 53.1% utilization
+     - inside the −40 ps bar; stat_ready −29.5 ps
+       (runs/g01_40g_synth_place.rst)
+   * - g01b (speed grade)
+     - 6bd8d60
+     - synthesis and placement with the late stat_ready select
+     - +12.2 / +583.9
+     - 0
+     - +9.9
+     -
+     -
+     - 9,638 Yosys chip area (54,456 cells synthesized), 53.0% utilization
+     - stat_ready +53.8 to +59.2 ps; 187 of 210 signal pins away from
+       release 1.1's places
+   * - g01c (speed grade)
+     - f45097b
+     - placement of g01b's netlist with release 1.1's pins
+     - +8.8 / +595.5
+     - 0
+     - +10.0
+     -
+     -
+     - as g01b, 53.0% utilization
+     - site check passes; run g02 continues from it
+   * - g02 (speed grade)
+     - f45097b
+     - first full pass from g01c: trees, routing, GDS, sign-off of the
+       routed database, repair by mode and its sign-off, checks
+     - +26.0 / met routed; +33.3 / met repaired
+     - 0
+     - +4.2 routed, +13.8 repaired (FF, shift)
+     - 0
+     - 0 router markers in the flow, 98 in the repair's own report, 0
+       judged DRC markers
+     - 7,486 (56,556 cells), 55.3% utilization routed
+     - routed SIGNOFF FAIL on hold goals and FF slew (signoff/pending);
+       repaired SIGNOFF PASS with nine goals (runs/g02_40g_first_pass.rst)

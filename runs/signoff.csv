@@ -31,6 +31,38 @@ kalinite_dpd-eco,setup_slack_ns,0.031456
 kalinite_dpd-eco,synth_cells,54192
 kalinite_dpd-eco,timed_endpoints,22883
 kalinite_dpd-eco,wire_length_um,255489
+kalinite_dpd_40g-base,bench_cycles,6176
+kalinite_dpd_40g-base,bench_latency_cycles,16
+kalinite_dpd_40g-base,bench_samples_per_cycle,4
+kalinite_dpd_40g-base,cell_area_um2,7474.45
+kalinite_dpd_40g-base,core_area_um2,18941.5
+kalinite_dpd_40g-base,die_area_um2,19550
+kalinite_dpd_40g-base,excepted_endpoints,650
+kalinite_dpd_40g-base,exceptions,24
+kalinite_dpd_40g-base,hold_slack_ns,0.004155
+kalinite_dpd_40g-base,max_delays_ns,0.8
+kalinite_dpd_40g-base,period_ns,0.8
+kalinite_dpd_40g-base,power_mw,83.9761
+kalinite_dpd_40g-base,setup_slack_ns,0.025975
+kalinite_dpd_40g-base,synth_cells,54447
+kalinite_dpd_40g-base,timed_endpoints,22875
+kalinite_dpd_40g-base,wire_length_um,260595
+kalinite_dpd_40g-eco,bench_cycles,6176
+kalinite_dpd_40g-eco,bench_latency_cycles,16
+kalinite_dpd_40g-eco,bench_samples_per_cycle,4
+kalinite_dpd_40g-eco,cell_area_um2,7486.14
+kalinite_dpd_40g-eco,core_area_um2,18941.5
+kalinite_dpd_40g-eco,die_area_um2,19550
+kalinite_dpd_40g-eco,excepted_endpoints,650
+kalinite_dpd_40g-eco,exceptions,24
+kalinite_dpd_40g-eco,hold_slack_ns,0.013806
+kalinite_dpd_40g-eco,max_delays_ns,0.8
+kalinite_dpd_40g-eco,period_ns,0.8
+kalinite_dpd_40g-eco,power_mw,83.9938
+kalinite_dpd_40g-eco,setup_slack_ns,0.033258
+kalinite_dpd_40g-eco,synth_cells,54447
+kalinite_dpd_40g-eco,timed_endpoints,22875
+kalinite_dpd_40g-eco,wire_length_um,260689
 kalinite_dpd_mt2-base,bench_cycles,6176
 kalinite_dpd_mt2-base,bench_latency_cycles,16
 kalinite_dpd_mt2-base,bench_samples_per_cycle,4
