@@ -677,3 +677,99 @@ first full pass*, *Two-tap derivative: closure on 170 x 138.24 um*,
        detailed routing ran once with no DRT-1231 stop and left 0 markers,
        and sign-off's routing, DRC and LVS checks passed.
      - passed
+
+Speed grade at 40 GS/s
+======================
+
+The speed grade ``kalinite_dpd_40g`` builds the one-tap slice at clk_dsp
+1.25 GHz and clk_obs 625 MHz in the released outline, beside releases 1.1 and
+1.2. Its plan was reviewed once before design work, by a reviewer who had no
+part in it, and four findings (G1 to G4) came out. The reviewer recomputed the
+budgets and worked the limits and the mode changes through it. Run g01 is the
+grade's first synthesis and placement and run g02 its first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 10 24 26 10
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - G1
+     - The first plan cut every port delay by 0.9 (dac_* 396 ps), which
+       leaves the slice 380 ps. The grade's routes to the DAC interface are
+       the one-tap slice's, and their delay does not shrink with the clock,
+       so the chip still needs 440 ps and the path comes to 380 + 440 + 24
+       = 844 ps against 800 ps. The deficit would only move into the chip. A further step of the
+       finding, that 350 ps of insertion leaves no room for a 336 ps
+       output path, does not hold, because the port budgets count from the
+       mean clock arrival at the port registers.
+     - high
+     - The grade keeps the one-tap slice's port delays (360, 440, 400 and
+       900 ps, scan 400 ps), and the slice takes the whole cut. stat_ready
+       now has 376 ps to its registers, where run r13 used about 431 ps,
+       so the reply queue computes both next states ahead and stat_ready
+       selects between them in the last logic level (packet_filter's
+       READY_SELECT_LAST, set only in the grade's generated top).
+     - Sign-off's port budgets and setup slack in func at SS on the grade's
+       routed database, and test=replies of the locked testbench, whose
+       reads run with random stat_ready. ``make g40-equiv`` proves the late
+       select cycle-exact against READY_SELECT_LAST = 0. Run g01: stat_ready
+       to stream_words[1] at −29.5 ps placed with the RTL as released, and
+       the worst stat_ready path at +53.8 ps (into stat_data, whose select
+       stays in RTL form) with the late select; the locked bench passed all
+       eleven runs on the grade's top. Run g02: sign-off's port budgets and the setup goal pass on the routed and the repaired database, and stat_ready's worst path has +152.0 ps at TT and is not the worst at SS.
+     - passed
+   * - G2
+     - The first plan gave a stage 610 ps of logic, 0.9 of the released
+       680 ps. Clock-to-output, setup and the OCV of the clock paths (about
+       148 ps) do not shrink with the period, so such a stage takes
+       640.5 + 148 + 24 = 812.5 ps, a slack of −12.5 ps and 32.5 ps short
+       of the +20 ps margin.
+     - medium
+     - The stage budget is (800 − 24 − 20 − 148) / 1.05, about 580 ps
+       (specification, section Speed grade at 40 GS/s). Run r13's worst
+       stages, about 650 ps, must get at least 11% faster, and that figure
+       is the minimum with no margin in it.
+     - Placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty on the grade's first placement, by startpoint group
+       (``make setup-groups`` on the placed database), and sign-off's setup
+       goal at SS in func. Run g01: −33.6 ps in the shaper with the RTL as
+       released, +8.8 ps with the late select (every group in
+       runs/g01_40g_synth_place.rst). Run g02: setup at SS in func +26.0 ps routed and +33.3 ps repaired, against +20 ps.
+     - passed
+   * - G3
+     - The core is 18,942 µm², and run r13 uses 10,410 µm² of it (55.0%).
+       The first plan read its estimate of 60,000 cells against 50,000,
+       which adds 10,000 cells and lands at 57.3% to 58.8% by cell type,
+       above its own cap of 57%. Hold buffers grown to the allowed 8% would
+       alone reach 56.8%.
+     - medium
+     - The estimate starts from run r13's 55,862 placed cells. About 2,000
+       more buffers and 150 µm² of sizing give about 58,000 cells and
+       56.5%, since SLVT swaps keep the footprint. Utilization is a result
+       in the fixed outline and is reported at every stage. Above 57.5%
+       the cause is found and recovered before freeze.
+     - The project's utilization check at placement, after the clock tree
+       and on the grade's routed database: 53.0% placed and 55.1% after the
+       tree in runs g01 and g02., 55.3% routed.
+     - passed
+   * - G4
+     - The plan added the grade's function and layout halves to the four
+       CI streams that already share the cores. At the one-tap slice's
+       15 minutes alone, six streams take 22.5 to 30 minutes against the
+       20-minute aim.
+     - low
+     - CI runs the grade's two halves like the other products'. If three
+       products take more than 20 minutes, the streams are arranged by
+       their measured times, and no check is dropped for time. Two products
+       measured 12.5 minutes at commit 8cff2f9.
+     - CI's measured time at the grade's first landing, stated in the
+       README. The grade's first landing measured 32.4 minutes with three
+       products at commit ba0979f, over the aim, with the function halves
+       already run at a lower priority than the layout halves; the layout
+       halves' checks after placement run one after another.
+     - open

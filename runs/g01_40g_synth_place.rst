@@ -21,7 +21,8 @@ is the placement stages of commit f45097b's flow, which places and fixes every
 signal pin from release 1.1's site figure, on the same synthesis and
 floorplan, on eight threads; its 3_place.odb (MD5
 25149504d2e9cebd799b3a072f482bb3) passes the site check, and run g02
-continues from it. A first placement of the session read an intermediate
+continues from it. CI's ``make PRODUCT=kalinite_dpd_40g ci-place`` in a clean
+checkout of commit ba0979f built the same 3_place.odb from the sources. A first placement of the session read an intermediate
 draft of packet_filter.sv whose default netlist differed from release 1.1's,
 and it was discarded.
 
@@ -224,7 +225,5 @@ What was not done
 
 SLVT was not assigned by hand, and no cell was sized or placed by hand: the
 only RTL change is the late select, and the only flow change the fixed pins.
-g01a was placed on four threads, so it is not the project's pinned run, and
-g01c's placement stages ran by ``do-place`` on g01b's synthesis and floorplan,
-which the pin change does not touch. Hold is read at SS only here; the hold repair
+g01a was placed on four threads, so it is not the project's pinned run. Hold is read at SS only here; the hold repair
 runs after the tree.

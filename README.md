@@ -12,8 +12,9 @@ The picture is the ECO's routed database of release run r13, 170 x 115 um, with 
 |---|---|---|---|---|
 | one-tap slice | `kalinite_dpd`, signoff/kalinite_dpd_eco.toml (release), signoff/kalinite_dpd.toml (base flow) | 1 | 170 x 115 um | release 1.1, signed off |
 | two-tap derivative | `kalinite_dpd_mt2`, signoff/kalinite_dpd_mt2.toml with `-D variant=eco` (release) | 2 | 170 x 138.24 um | release 1.2, signed off |
+| 40 GS/s speed grade | `kalinite_dpd` from rtl/g40/, signoff/kalinite_dpd_40g.toml with `-D variant=eco` | 1 | 170 x 115 um | RTL frozen, first full pass (run g02), not signed off |
 
-Both products are built from the same RTL units. The derivative's top, rtl/mt2/kalinite_dpd_mt2.sv, is written by scripts/write_mt2_top.sh from the one-tap top with MEMORY_TAPS = 2, and `make PRODUCT=kalinite_dpd_mt2 TARGET` runs any flow or check target for it, with its own flow settings (flow/kalinite_dpd_mt2.mk) and build folder. The default product is the one-tap slice, whose flow, scripts and netlist stay as released: CI compares its synthesized netlist with release 1.1's (`make netlist-check`).
+All three products are built from the same RTL units. The derivative's top, rtl/mt2/kalinite_dpd_mt2.sv, is written by scripts/write_mt2_top.sh from the one-tap top with MEMORY_TAPS = 2, and `make PRODUCT=kalinite_dpd_mt2 TARGET` runs any flow or check target for it, with its own flow settings (flow/kalinite_dpd_mt2.mk) and build folder. The default product is the one-tap slice, whose flow, scripts and netlist stay as released: CI compares its synthesized netlist with release 1.1's (`make netlist-check`).
 
 ## Release 1.1
 
@@ -48,7 +49,7 @@ The outline is the 170 x 115 um fixed at RTL freeze (die 19,550 um2, core 167.8 
 | hand-off SDC against sign-off, SS and FF | within 5 ps | | at most 3.6 ps apart | not checked | `make views-check` |
 | power, workload run | none set | | 74.3 mW (51.5 mW in the SRAMs) | 74.3 mW | sign-off |
 
-What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs), coverage, mutants and the tap-register proof in CI, constraints for both modes, the floorplan, power grid, pin placement, scan with 16 balanced chains, the clock trees, routing, GDS, the timing ECO and its frozen check, every sign-off check at the release bars on both the base and the ECO's database, the project's own checks (each seen to fail on a bad input), the hand-off views with standalone SDC files, the hold report (runs/hold_report.rst) and the integration notes (doc/integration.rst). Nothing is pending in signoff/. What stays open is listed under Known weaknesses.
+What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs), coverage, mutants and the tap-register proof in CI, constraints for both modes, the floorplan, power grid, pin placement, scan with 16 balanced chains, the clock trees, routing, GDS, the timing ECO and its frozen check, every sign-off check at the release bars on both the base and the ECO's database, the project's own checks (each seen to fail on a bad input), the hand-off views with standalone SDC files, the hold report (runs/hold_report.rst) and the integration notes (doc/integration.rst). Nothing of the one-tap slice is pending in signoff/. What stays open is listed under Known weaknesses.
 
 ### Rebuilding release 1.0
 
@@ -104,6 +105,42 @@ What is closed for the derivative: its specification section, cases, generated t
 
 Check out commit df84262 (or any later one that leaves the derivative's flow as it is) and run `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=mNN` with an empty build folder, on a machine with 8 free threads and about 24 GB of memory: it took 176 minutes in run m04, and its repaired database has the MD5 sum a22f596b7b0ba38445f726c21128e228. At the same commit, `make release REPORT_RUN=rNN` rebuilds release 1.1 (run r14, below).
 
+## Speed grade kalinite_dpd_40g at 1.25 GHz
+
+The speed grade is the one-tap slice at clk_dsp 1.25 GHz and clk_obs 625 MHz, for a transmit path of 40 GS/s per tributary. It keeps the one-tap slice's function cycle for cycle, its ports, pin positions, macro places and 170 x 115 um outline, so that the chip takes either grade in the same site, and it runs the locked one-tap testbench unchanged at its clock periods. Its top is rtl/g40/kalinite_dpd.sv, written by scripts/write_40g_top.sh from the one-tap top with the same module name, which sets packet_filter's READY_SELECT_LAST so that stat_ready selects between precomputed next states with one AO22 cell per bit (design review G1). `make PRODUCT=kalinite_dpd_40g TARGET` builds it with flow/kalinite_dpd_40g.mk in build/kalinite_dpd_40g, and signoff/kalinite_dpd_40g.toml signs it off, with `-D variant=eco` for the repaired database. Its SDCs are written by scripts/write_grade_sdc.py from the one-tap slice's with the clocks of constraints/kalinite_dpd_40g.clocks; the released products' SDCs are unchanged.
+
+**RTL freeze.** The grade's RTL is frozen at the RTL of commit bbf34eb (*Kalinite-DPD specification*, section Speed grade at 40 GS/s). A later RTL change needs a reason from a report, a review or a failing test, and must keep releases 1.1 and 1.2 as they are.
+
+The grade is not released. Run g01 (runs/g01_40g_synth_place.rst) synthesized and placed it: with the RTL as released, placed setup at SS was −33.6 ps (shaper) with stat_ready at −29.5 ps, inside the −40 ps bar; with the late select it was +8.8 ps with stat_ready at +53.8 ps, at 53.0% utilization. Run g02 (runs/g02_40g_first_pass.rst) is the first full pass, from g01's placement with release 1.1's pins through the trees, routing, GDS and the post-route repair by mode, on eight threads at commit f45097b's flow (`make g40-pass`). `signoff run signoff/kalinite_dpd_40g.toml -D variant=eco` gave **SIGNOFF PASS** on the repaired database, with all nine goals. The routed database before the repair failed the hold goals at FF in func and at TT and FF in shift, and the slew limit at FF on 7 pins; those misses stand in signoff/pending. Closure, hand-off views and release 1.3 follow.
+
+| target | limit or goal | run g02, repaired | run g02, routed | source |
+|---|---|---|---|---|
+| setup at SS, func | at least +20 ps | +33.3 ps (shaper) | +26.0 ps (gain fanout) | sign-off, goals |
+| setup at SS, shift | slack >= 0 | +233.3 ps | +229.8 ps | sign-off |
+| hold at TT, func / shift | at least +10 ps | +22.5 / +14.3 ps | +16.2 / +4.7 ps | sign-off, goals |
+| hold at FF, func / shift | at least +10 ps | +14.6 / +13.8 ps | +9.5 / +4.2 ps | sign-off, goals |
+| slew, worst pin at FF | at most 320 ps | 256.3 ps | 321.6 ps (7 pins over) | sign-off |
+| stat_ready, worst path | inside 376 ps | +74.4 ps at SS into stat_data, +152.0 ps at TT | +148.4 ps at TT | `make setup-groups` at SS, sign-off at TT |
+| throughput, latency | 4 codes per cycle, at most 18 cycles | 4.0, 16 | 4.0, 16 | sign-off |
+| outline, pins and macros | 19,550 um2, release 1.1's places | 19,550 um2, site check passes | the same | sign-off, `make site-check` |
+| utilization | about 56.5%, at most 57.5% | 55.3% | 55.3% (53.0% placed, 55.1% after the tree) | `make checks` |
+| placed cells | at most 120,000 | 56,556 | | sign-off |
+| SLVT share of cells | at most 35% | 23.3% (13,156 of 56,556) | 23.3% | `make checks` |
+| clock skew, latency | within 80 ps, at most 350 ps | 56.8 ps, 305.2 ps | 57.1 ps, 305.1 ps | sign-off, goals |
+| insertion, port through the mux, SS | at most 350 ps | 328.5 ps (skew 56.8 ps), extracted | 349.8 ps after the tree, placement parasitics | `make checks` |
+| hold buffers | at most 8% of cell area | 3.90% (4,008 buffers, 292.2 um2) | | `make checks` |
+| static IR drop per rail, SS | within 3% | 2.77% VDD, 2.83% VSS | the same | sign-off |
+| DRC, LVS, routing | no marker | 0 judged DRC markers, LVS clean, 0 router markers | the same | sign-off |
+| repair's own router markers and restarts | none | 98 markers, one DRT-1231 restart | | the repair's log |
+| bench, coverage, mutants | 11 runs, 90% lines and branches | 11 of 11 runs, 99.5% lines, 98.3% branches, mutants 29 of 30 and 19 of 20 | the same | sign-off |
+| power, workload run, SS | none set | 84.0 mW | 84.0 mW | sign-off |
+
+<img src="doc/images/routed_40g.png" width="420" alt="routed kalinite_dpd_40g, 170 x 115 um">
+
+The picture is the repaired database of run g02, 170 x 115 um, on the one-tap slice's floorplan and pins (`make PRODUCT=kalinite_dpd_40g FLOW_VARIANT=eco picture`).
+
+What is closed for the grade: its specification section and design review rows G1 to G4, its limits, SDCs from one clocks file, design file and sign-off configuration, the late stat_ready select with its proof, the generated top, the locked bench with coverage and mutants on it, the site check against release 1.1, the RTL freeze, and run g02's repaired database with SIGNOFF PASS. What stays open: the routed database's misses in signoff/pending, which the repair clears, CI's time with three products (32.4 minutes against the 20-minute aim, design review G4), the items under Known weaknesses, and closure, views and release 1.3. The figures in this section are from runs g01 and g02 at the commits they name.
+
 ## Tools
 
 The project needs the sign-off command `signoff`, installed on the build machine, and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, SymbiYosys with Yices, Verilator, Icarus Verilog and Python 3 with pytest. `signoff run signoff/kalinite_dpd_eco.toml` is the sign-off of the released database and `signoff run signoff/kalinite_dpd.toml` that of the base flow's; `signoff run signoff/kalinite_dpd_mt2.toml` signs off the derivative's routed database, and with `-D variant=eco` its repaired one. Only SIGNOFF PASS signs a database off. The committed mode constraints source the sign-off tool's SDC procedures. The chip reads the standalone SDC files that `make views` writes from them instead (doc/integration.rst, section Constraints for the chip).
@@ -112,8 +149,14 @@ The project needs the sign-off command `signoff`, installed on the build machine
 
 | command | does |
 |---|---|
-| `make ci` | the test command, four halves side by side: for the one-tap slice, model tests, case check, the four-state check, the tap-register proof and `signoff --only lock,design,bench,coverage,mutants`, and its flow through placement with its checks, `signoff --early` and the netlist comparison with release 1.1; for the derivative, the checks of its generated top, testbench and cases, its four-state check and its function sign-off, and its flow through placement with the same checks and `signoff --early` |
+| `make ci` | the test command, six halves side by side: for the one-tap slice, model tests, case check, the four-state check, the tap-register proof and `signoff --only lock,design,bench,coverage,mutants`, and its flow through placement with its checks, the site check, `signoff --early` and the netlist comparison with release 1.1; for the derivative, the checks of its generated top, testbench and cases, its four-state check and its function sign-off, and its flow through placement with the same checks and `signoff --early`; for the speed grade, its SDC and top comparisons, the proof of the late select, its four-state check and its function sign-off, and its flow through placement with the same checks, the site check and `signoff --early`. The three function halves run at a lower priority than the three layout halves |
 | `make PRODUCT=kalinite_dpd_mt2 TARGET` | any flow, check or report target for the two-tap derivative, in build/kalinite_dpd_mt2 and its own check folders |
+| `make PRODUCT=kalinite_dpd_40g TARGET` | any flow, check or report target for the 40 GS/s speed grade, in build/kalinite_dpd_40g and its own check folders |
+| `make g40-pass` | run g02's first full pass of the speed grade: its flow to GDS, `signoff --only timing` and every check on the routed database, the post-route repair by mode, `signoff run -D variant=eco` and `make checks` on the repaired database |
+| `make g40-bench`, `make g40-function` | the speed grade's `signoff --only lock,design,bench`, and the same with coverage and mutants |
+| `make g40-sdc`, `make g40-sdc-check`, `make g40-sdc-check-selftest` | the speed grade's SDCs written from the one-tap slice's with constraints/kalinite_dpd_40g.clocks, compared with the committed ones, and the comparison on a changed copy and the generator on a one-tap SDC with a bound of another length, both of which must fail |
+| `make g40-top-check`, `make g40-equiv` and their selftests | the grade's generated top against its generator, and the proof that the packet filter with the late stat_ready select is register for register equivalent to the released one, each also on a bad input |
+| `make site-check`, `make site-check-selftest` | the outline, pin shapes and macro places of a placed database against release 1.1's (flow/kalinite_dpd_release_1v1.site), and the same with a pin or a macro moved, which must fail |
 | `make mt2-pass` | run m02's full pass: the derivative's flow to GDS, `signoff run` on it, the post-route repair, `signoff run -D variant=eco` and `make checks` on the repaired database |
 | `make mt2-bench`, `make mt2-function`, `make mt2-bench-selftest` | the derivative's `signoff --only lock,design,bench` and with coverage and mutants, and its swap and learn checks on faults in the testbench's reference |
 | `make mt2-top-check`, `make mt2-bench-check`, `make mt2-cases-check` | the derivative's top, testbench and cases compared with their generators' output |
@@ -131,40 +174,46 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make eco` | the timing ECO on the base flow's final database, with sign-off's extraction of it (flow/eco.tcl, flow/eco_route.tcl), into the eco variant's folder |
 | `make signoff REPORT_RUN=rNN` | release 1.0's target: the flow from the sources to GDS, then `signoff run --release`, the checks, views and reports on the base database (79 minutes in run r11) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final database (scan shift through every chain, four-state run, utilization, skew and insertion per domain and mode, SLVT share, hold-buffer area and its contributors), and each one on a bad input |
-| `make setup-groups` | setup slack at SS by startpoint group, the reset's fanout and the worst paths into the shaper, on sign-off's parasitics |
+| `make setup-groups`, `make setup-groups-selftest` | setup slack at SS by startpoint group (ports, shaper, polynomial, gain, coefficient bank and store, swap strobe, packet filter, learner, capture, SRAM outputs, reset synchronizers), the reset's fanout and the worst paths into the shaper, on sign-off's parasitics, or with an empty SETUP_GROUPS_SPEF on a placed database with ideal clocks; the selftest runs it with the ports' setup paths removed and with a worst path that starts outside every group, both of which must fail |
 | `make views`, `make views-check`, `make views-check-sdc-selftest` | the hand-off views in build/views (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, each in a session of its own, and one standalone SDC per mode), read back and compared, each SDC timed at SS and FF against sign-off within 5 ps, and that timing on an SDC with a shortened clk_dsp period, which must fail |
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. It took 12.5 minutes (747 s) in a clean checkout of commit 8cff2f9 with an empty HOME and no other environment than PATH, with the four halves of both products running side by side on the machine's 15 cores; the last five minutes of run r14's checks ran beside its start. At commit 8e62d5d, on the 512-row outline, it had taken 19.2 minutes.
+`.ci/run` installs what CI needs and calls `make ci`. With three products it took 32.4 minutes (1,943 s) in a clean checkout of commit ba0979f with an empty HOME and no other environment than PATH, on this machine's 15 cores, with the speed grade's checks and setup report running beside its first six minutes; that is over the 20-minute aim (design review G4, open). The three layout halves set the time: their syntheses ended after 6 to 8 minutes, their placements after 20 to 24 and their checks and `signoff --early` after 26 to 32, while the three function halves, at a lower priority, ended after 9 to 11 minutes. Two earlier runs of the same halves passed in 32.4 and 38.5 minutes with the speed grade's routing running beside them. With two products, CI took 12.5 minutes (747 s) at commit 8cff2f9 on the machine of that session.
 
 ## Layout of the repository
 
 | folder | holds |
 |---|---|
-| rtl/ | the SystemVerilog, one module per file; rtl/mt2/ holds the derivative's generated top |
+| rtl/ | the SystemVerilog, one module per file; rtl/mt2/ and rtl/g40/ hold the derivative's and the speed grade's generated tops |
 | tb/ | the testbench and the SRAM models; tb/mt2/ holds the derivative's generated testbench |
 | model/ | the reference model, case generator, PA model and closed-loop run |
 | formal/ | the SymbiYosys proof of the tap register's rule, with a store memory of free read data |
 | tests/cases/, tests/cases_mt2/ | vector cases at one and at two taps written by model/gen_cases.py (generated, do not edit) |
-| designs/ | the derivative's design file for sign-off |
-| constraints/ | SDC for func, shift, the scan ports and the flow |
+| designs/ | the derivative's and the speed grade's design files for sign-off |
+| constraints/ | SDC for func, shift, the scan ports and the flow, and the speed grade's clocks file and SDCs written from it |
 | flow/ | ORFS settings, the project's Tcl hooks and the ECO stage |
 | scripts/ | the project's own checks, the hand-off views and the layout picture |
 | tests/scan_shift/, tests/four_state/ | the benches of the scan-shift and four-state checks, with kit-cell models |
-| signoff/ | the base, ECO and derivative sign-off configurations, the one-tap slice's shared settings and both products' locked limits |
+| signoff/ | the base, ECO, derivative and speed grade sign-off configurations, the one-tap slice's shared settings and the locked limits of all three |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs, the record of each run that decided something, the release run's hold report and runs/signoff.csv |
 
 ## Known weaknesses
 
-- One mutant of the control draw survives the bench: `packet_filter.sv:137`, a store-write pulse that loses its reset. It differs from the RTL only in the first edge of a clk_dsp reset, where a STORE_WRITE decoded in that cycle still reaches the store sequencer. reset_sync holds the reset for two more edges and the sequencer is in reset as well, so the RAM's chip and write enables stay at 0 and only its address and data pins change, for one cycle. Two tests were tried on the mutant netlist, and neither tells it apart, so neither is in the bench. STORE_WRITEs in each of the eight slots around the fall of rst_dsp_n, read back after the reset, return the same words with and without the mutant, and every output of every run matches the unmutated netlist in every cycle. Sign-off sets the mutant aside on its idle-pins rule in some runs and counts it as a survivor in others. The first draw's former survivor, `coef_store.sv:237` (the write-back grant inverted), ends a write-back one cycle early when the port is free. *Kalinite-DPD specification*, section Coefficient store sequencer, now gives the RTL's write-back timing, and test=learn catches the mutant with a STORE_WRITE to the set in the last cycle of a write-back with the port free.
+- One mutant of the control draw survives the bench: `packet_filter.sv:155` (line 137 before the speed grade's select was added above it), a store-write pulse that loses its reset. It differs from the RTL only in the first edge of a clk_dsp reset, where a STORE_WRITE decoded in that cycle still reaches the store sequencer. reset_sync holds the reset for two more edges and the sequencer is in reset as well, so the RAM's chip and write enables stay at 0 and only its address and data pins change, for one cycle. Two tests were tried on the mutant netlist, and neither tells it apart, so neither is in the bench. STORE_WRITEs in each of the eight slots around the fall of rst_dsp_n, read back after the reset, return the same words with and without the mutant, and every output of every run matches the unmutated netlist in every cycle. Sign-off sets the mutant aside on its idle-pins rule in some runs and counts it as a survivor in others. The first draw's former survivor, `coef_store.sv:237` (the write-back grant inverted), ends a write-back one cycle early when the port is free. *Kalinite-DPD specification*, section Coefficient store sequencer, now gives the RTL's write-back timing, and test=learn catches the mutant with a STORE_WRITE to the set in the last cycle of a write-back with the port free.
 - The one-tap slice has MEMORY_TAPS = 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst), so its memory polynomial has no memory term. The two-tap derivative, release 1.2, has one.
 - Derivative: the capture clock gate's own clock pin is 41.3 um from the buffer that drives it on the tree builder's tree for macros and gates. post_cts.tcl keeps registers within 40 um of their leaf, and sign-off's sink table holds no clock gate, so neither measures the gate. The lock-up latch hangs on a branch net 33 um from its buffer by design (design review X5).
 - Derivative: the tree builder clusters only nets with more sinks than a fixed count (155 and 54 sinks were not clustered, 275 and more were), so the registers of the capture gate's and the packet filter's nets sit on the leaves of plain H-trees, placed by post_cts.tcl's nearest-leaf rule rather than by clustering.
 - Derivative: the repair stage reroutes every signal net beside a new cell (1,977 of 2,485 nets in run m03), which its own session does not time; their slack comes from sign-off's extraction of the repaired database. It mends shift hold with one buffer per 8 ps at the endpoint and checks the result only in its shift session. Three shaper endpoints stay at +28.2 to +29.5 ps of setup at SS, under the repair's 30 ps margin and over the +20 ps goal.
 - Derivative: the repair sets the tree's non-default rules aside while it routes, which cleared the 58 clock-net spacing markers of run m02's repair; it is a router setting, not a traced cause. Clock nets keep their wires through the repair.
-- `make setup-groups` misses the port paths whose input delay counts from a reference register: on release run m04 its input_port group reads +680.5 ps, from the scan ports, while sign-off's worst path runs from stat_ready into `u_packet_filter.stream_words[4]` at +30.0 ps. Sign-off's slack check times those paths; the report by group leaves them out, as it did in run r13.
+- Until commit 6bd8d60, `make setup-groups` took the first path that OpenSTA listed for each group, which was the set_max_delay group's, so on release runs r13 and m04 its input-port group read +680.5 ps from the scan ports while sign-off's worst path ran from stat_ready at +30.0 ps. The report now sorts by slack and fails when the groups miss the design's worst path; it has been run on the speed grade's placements and on its repaired database, where its worst group equals sign-off's +33.3 ps, and not again on the released products' databases, so runs/r13_release.rst and runs/m04_release.rst keep the old report.
+- Speed grade: stat_data keeps release 1.0's select of stat_ready in RTL form, and synthesis puts three cells after stat_ready there; it is the worst stat_ready path (+53.8 ps placed, +152.0 ps at TT repaired). Moving stat_data onto the kit-cell select changed the one-tap default netlist in both forms tried, so it was left as released.
+- Speed grade: the late select changed ABC's mapping of the whole netlist, whose SLVT share rose from 20.6% to 31.6% of the synthesized cells without a setting changing; the share after routing is 23.3%, under the 35% limit. ABC's speed script gives the same netlist at 800 ps as at 888.9 ps, so the synthesis period is no lever in this flow.
+- Speed grade: the clock-tree check read 349.8 ps of insertion at SS after the tree, 0.2 ps under the limit, at a capture register that gets a clock buffer of its own; sign-off's extracted latency is 305.2 ps. The derivative's nearest-leaf rules were not tried on the grade.
+- Speed grade: the repair's detailed router stopped once on DRT-1231 (`u_learner.weight[362]` D) and ended its second run with 98 markers of its own, which sign-off's router check, DRC and LVS do not find; they were not traced one by one.
+- Speed grade: its mutant draw leaves `learner.sv:537` (a result bit of the learner's multiply-add stuck at 0 in the saturation test) and `packet_filter.sv:155` surviving. The one-tap testbench is locked for the grade, so no test was added; neither survivor was analysed further.
+- Speed grade: placement g01a, which shows the need for the late select, ran on four threads, so it is not the project's pinned run.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
 - Setup at SS has 31.5 ps to spare in func mode after the ECO (run r13), on the path from the stat_ready port into `u_packet_filter.stream_words[0]`, with the shaper's sample side at +32.0 ps. The gain register's buffer chain was flattened by the ECO, not by registering copies of the gain, which would change the RTL.
