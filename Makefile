@@ -46,6 +46,8 @@ endif
 WORK_HOME ?= $(CURDIR)/build/$(PRODUCT)
 FLOW_VARIANT ?= base
 NUM_CORES := 8
+# Jobs of each function sign-off (signoff run -j)
+SIGNOFF_JOBS ?= 6
 # The scripts that read the mode constraints take their file names from here
 export KALINITE_SDC_PREFIX := $(SDC_PREFIX)
 
@@ -123,9 +125,14 @@ site-check-selftest:
 		else echo "site-check-selftest: the moved $$fault was not caught"; exit 1; fi; \
 	done
 
-# Timing constraints, macros and supplies on the placed database, in each mode and in the flow's
-check-place:
-	@for mode in func shift flow; do \
+# Timing constraints, macros and supplies on the placed database, in each mode and in the flow's.
+# Each mode is a target of its own, so that CI can run the three side by side.
+CHECK_PLACE_MODES := check-place-func check-place-shift check-place-flow
+.PHONY: $(CHECK_PLACE_MODES)
+check-place: $(CHECK_PLACE_MODES)
+
+$(CHECK_PLACE_MODES): check-place-%:
+	@mode=$*; \
 		case $$mode in \
 			func) sdc="$(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_scan.sdc" ;; \
 			shift) sdc="$(SDC_PREFIX)_shift.sdc $(SDC_PREFIX)_scan.sdc" ;; \
@@ -138,8 +145,7 @@ check-place:
 		grep -E "^(Check|  ok|  FAIL|PASS|FAIL|Warning)" $$log; \
 		if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $$log; then \
 			echo "FAIL: a constraint matches nothing in $$mode"; exit 1; fi; \
-		if [ $$status -ne 0 ]; then exit 1; fi; \
-	done
+		if [ $$status -ne 0 ]; then exit 1; fi
 
 # Worst slack of each clock at SS on the placed database, in func mode
 timing-place:
@@ -147,16 +153,17 @@ timing-place:
 		CHECK_SDC="$(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_scan.sdc" \
 		$(OPENROAD) -log $(LOGS)/timing_place_func_ss.log scripts/report_place_timing.tcl
 
-# CI placement run
+# CI placement run: the flow through placement, then the placement checks side by side
+PLACE_CHECKS := $(CHECK_PLACE_MODES) check-floorplan check-floorplan-selftest
 ci-place: place
-	$(MAKE) check-place check-floorplan check-floorplan-selftest
+	$(MAKE) -O -j5 $(PLACE_CHECKS)
 
 clean:
 	rm -rf $(WORK_HOME)/*/asap7/$(PRODUCT)/$(FLOW_VARIANT)
 
 # Model, cases and bench
 .PHONY: model cases-check bench mutants function early ci ci-function ci-layout ci-mt2-function ci-mt2-layout \
-	ci-g40-function ci-g40-layout ci-functions
+	ci-g40-function ci-g40-layout ci-functions ci-layout-netlist ci-layout-place
 
 model:
 	python3 -m pytest -q model/test_model.py
@@ -173,7 +180,7 @@ bench:
 	signoff run signoff/kalinite_dpd.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/kalinite_dpd.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+	signoff run signoff/kalinite_dpd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Proof that no shadow FIR word is written on the edge after a swap issue, which lets the bank
 # register its taps one cycle ahead of the strobe
@@ -203,8 +210,9 @@ formal-selftest:
 early:
 	signoff run signoff/$(PRODUCT).toml --early $(RESULTS)/3_place.odb
 
-# Continuous integration: the function checks, with the four-state run, beside the flow through placement
-# Each half runs its steps in order; the two halves run side by side
+# Continuous integration: the function checks, with the four-state run, beside the flow through
+# placement. Each half runs its steps in order, and the checks on one result side by side; the
+# halves run side by side.
 ci-function:
 	$(MAKE) model
 	$(MAKE) cases-check
@@ -212,11 +220,18 @@ ci-function:
 	$(MAKE) formal formal-selftest
 	$(MAKE) function
 
+# The one-tap netlist is compared with release 1.1's beside placement, and the placed database's
+# checks run side by side
 ci-layout:
-	$(MAKE) ci-place
-	$(MAKE) site-check
-	$(MAKE) early
-	$(MAKE) netlist-check netlist-check-selftest
+	$(MAKE) synth
+	$(MAKE) -j2 ci-layout-place ci-layout-netlist
+
+ci-layout-netlist:
+	$(MAKE) -O -j2 netlist-check netlist-check-selftest
+
+ci-layout-place:
+	$(MAKE) place
+	$(MAKE) -O -j7 $(PLACE_CHECKS) site-check early
 
 # The two-tap derivative's halves: its generated top, cases, four-state run and function sign-off,
 # and its flow through placement with the same checks
@@ -227,8 +242,8 @@ ci-mt2-function:
 	$(MAKE) mt2-function
 
 ci-mt2-layout:
-	$(MAKE) PRODUCT=kalinite_dpd_mt2 ci-place
-	$(MAKE) PRODUCT=kalinite_dpd_mt2 early
+	$(MAKE) PRODUCT=kalinite_dpd_mt2 place
+	$(MAKE) PRODUCT=kalinite_dpd_mt2 -O -j6 $(PLACE_CHECKS) early
 
 # The speed grade's halves: its constraints, generated top and proof of the late stat_ready
 # select, four-state run and function sign-off, and its flow through placement with the same
@@ -241,17 +256,19 @@ ci-g40-function:
 	$(MAKE) g40-function
 
 ci-g40-layout:
-	$(MAKE) PRODUCT=kalinite_dpd_40g ci-place
-	$(MAKE) PRODUCT=kalinite_dpd_40g site-check site-check-selftest
-	$(MAKE) PRODUCT=kalinite_dpd_40g early
+	$(MAKE) PRODUCT=kalinite_dpd_40g place
+	$(MAKE) PRODUCT=kalinite_dpd_40g -O -j8 $(PLACE_CHECKS) site-check site-check-selftest early
 
-# The three layout halves set CI's time, and the function halves finish well before them, so the
-# function halves run at a lower priority to leave the cores to synthesis and placement first
+# The three layout halves set CI's time, the derivative's the longest, so it is named first. Their
+# syntheses are single-threaded and slow down when the machine is oversubscribed, so the function
+# halves run at a lower priority and with CI_SIGNOFF_JOBS jobs each, which keeps CI's jobs within
+# the machine's cores while the syntheses run.
+CI_SIGNOFF_JOBS ?= 3
 ci:
-	$(MAKE) -j4 ci-layout ci-mt2-layout ci-g40-layout ci-functions
+	$(MAKE) -j4 ci-mt2-layout ci-layout ci-g40-layout ci-functions
 
 ci-functions:
-	nice -n 10 $(MAKE) -j3 ci-function ci-mt2-function ci-g40-function
+	nice -n 10 $(MAKE) -j3 ci-function ci-mt2-function ci-g40-function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
 # The speed grade's SDCs, written from the one-tap slice's with the clocks of its clocks file
 G40_SDC := python3 scripts/write_grade_sdc.py --clocks constraints/kalinite_dpd_40g.clocks --grade kalinite_dpd_40g \

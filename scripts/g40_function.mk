@@ -98,4 +98,4 @@ g40-bench:
 	signoff run $(G40_CONFIG) --only lock,design,bench --out build/signoff/g40_bench
 
 g40-function:
-	signoff run $(G40_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/g40_function
+	signoff run $(G40_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/g40_function

@@ -22,7 +22,7 @@ mt2-bench:
 	signoff run $(MT2_CONFIG) --only lock,design,bench --out build/signoff/mt2_bench
 
 mt2-function:
-	signoff run $(MT2_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/mt2_function
+	signoff run $(MT2_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mt2_function
 
 # The swap and learn runs of the bench that mt2-bench built, each with a fault in the bench's own
 # reference, must fail on the check that the fault targets
