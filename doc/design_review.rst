@@ -767,9 +767,15 @@ grade's first synthesis and placement and run g02 its first full pass.
        products take more than 20 minutes, the streams are arranged by
        their measured times, and no check is dropped for time. Two products
        measured 12.5 minutes at commit 8cff2f9.
-     - CI's measured time at the grade's first landing, stated in the
-       README. The grade's first landing measured 32.4 minutes with three
-       products at commit ba0979f, over the aim, with the function halves
-       already run at a lower priority than the layout halves; the layout
-       halves' checks after placement run one after another.
+     - CI's measured time, stated in the README. The grade's first
+       landing measured 32.4 minutes with three products at commit
+       ba0979f, with the layout halves' checks after placement run one
+       after another. Those checks now run side by side and the one-tap
+       netlist comparison beside placement, and the function halves get
+       three jobs each: 23.8 minutes at commit 1a3087d on an idle machine,
+       against 32.3 minutes at a2f24af on the same machine, with the same
+       databases. No check was dropped. The derivative's layout half sets
+       the time: its flow through placement as released is one chain of
+       steps that ended after 21.3 minutes (ABC's mapping 4.9 minutes,
+       global placement 8.0), so the aim is not met on this machine.
      - open
