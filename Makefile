@@ -32,7 +32,9 @@ CHECKS_DIR ?= build/checks_40g
 REPORTS_DIR ?= build/reports_40g
 ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/kalinite_dpd_40g-base
 PICTURE_PNG ?= doc/images/routed_40g.png
-VIEWS_DESIGN := kalinite_dpd_40g
+# The grade's top module is kalinite_dpd, so that the chip takes either grade, and its views
+# carry that name; they are kept apart from the one-tap slice's by their folder
+VIEWS_DESIGN := kalinite_dpd
 VIEWS_DIR ?= build/views_40g
 VIEWS_CHECK_DIR ?= build/views_check_40g
 VIEWS_SIGNOFF_DIR ?= build/signoff/kalinite_dpd_40g-$(FLOW_VARIANT)
