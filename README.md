@@ -181,7 +181,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. With three products it took 23.8 minutes (1,430 s) in a clean checkout of commit 1a3087d with an empty HOME and no other environment than PATH, on this machine's 15 cores with nothing else running; that is over the 20-minute aim (design review G4, open). The derivative's layout half sets the time: its synthesis ended after 6.3 minutes, its placement after 21.3 and its checks with `signoff --early` after 23.8. The one-tap and speed grade layout halves ended after 19.1 and 19.9 minutes, the three function halves after 8.0 to 10.8. Each layout half runs its checks on the placed database side by side (`make -O -j`), and the one-tap netlist comparison runs beside its placement; at commit a2f24af, where they ran one after another, CI took 32.3 minutes (1,936 s) on the same idle machine, and both runs wrote the same netlists, floorplans and placements for all three products (MD5). The derivative's flow through placement, which stays as released, is one chain of steps that ended after 21.3 minutes in that run: ABC's single-threaded mapping took 4.9 of its 6.1 minutes of synthesis and global placement 8.0 minutes, on one core and about two, so CI can't come under 20 minutes on this machine without changing that flow. The syntheses vary by about a minute from run to run (the derivative's took 6.1 and 7.2 minutes in two runs of the same steps). With two products, CI took 12.5 minutes (747 s) at commit 8cff2f9 on the machine of that session. The placements of that run equal placements built from clean checkouts of the release commits with `make place` and `make PRODUCT=kalinite_dpd_mt2 place` (one-tap slice at 43a7ee8, release 1.1: 3_place.odb MD5 4797b8a2802b08a2ff705a545bdcc8c0; derivative at df84262, release 1.2: 2f1be40e00d282ae297c7a0de98c1a81), as do the floorplans, so the speed grade's changes to shared RTL, scripts and hooks leave both released products' flows through placement as they were.
+`.ci/run` installs what CI needs and calls `make ci`. With three products it took 23.8 minutes (1,430 s) in a clean checkout of commit 1a3087d with an empty HOME and no other environment than PATH, on this machine's 15 cores with nothing else running, and 23.2 minutes (1,391 s) in the same way at commit 02a0c36; that is over the 20-minute aim (design review G4, open). The stream figures below are from the run at 1a3087d. The derivative's layout half sets the time: its synthesis ended after 6.3 minutes, its placement after 21.3 and its checks with `signoff --early` after 23.8. The one-tap and speed grade layout halves ended after 19.1 and 19.9 minutes, the three function halves after 8.0 to 10.8. Each layout half runs its checks on the placed database side by side (`make -O -j`), and the one-tap netlist comparison runs beside its placement; at commit a2f24af, where they ran one after another, CI took 32.3 minutes (1,936 s) on the same idle machine, and both runs wrote the same netlists, floorplans and placements for all three products (MD5). The derivative's flow through placement, which stays as released, is one chain of steps that ended after 21.3 minutes in that run: ABC's single-threaded mapping took 4.9 of its 6.1 minutes of synthesis and global placement 8.0 minutes, on one core and about two, so CI can't come under 20 minutes on this machine without changing that flow. The syntheses vary by about a minute from run to run (the derivative's took 6.1 and 7.2 minutes in two runs of the same steps). With two products, CI took 12.5 minutes (747 s) at commit 8cff2f9 on the machine of that session. The placements of that run equal placements built from clean checkouts of the release commits with `make place` and `make PRODUCT=kalinite_dpd_mt2 place` (one-tap slice at 43a7ee8, release 1.1: 3_place.odb MD5 4797b8a2802b08a2ff705a545bdcc8c0; derivative at df84262, release 1.2: 2f1be40e00d282ae297c7a0de98c1a81), as do the floorplans, so the speed grade's changes to shared RTL, scripts and hooks leave both released products' flows through placement as they were.
 
 ## Layout of the repository
 
