@@ -433,8 +433,12 @@ ECO_MAKE = $(MAKE) FLOW_VARIANT=eco CHECK_LOGS="$(LOGS) $(WORK_HOME)/logs/asap7/
 .PHONY: release release-one-tap release-mt2
 ifeq ($(PRODUCT),kalinite_dpd)
 release: release-one-tap
-else
+else ifeq ($(PRODUCT),kalinite_dpd_mt2)
 release: release-mt2
+else
+# The speed grade has no release target until its closure; its full pass is g40-pass
+release:
+	@echo "release: $(PRODUCT) has no release yet; make g40-pass runs its full pass"; exit 1
 endif
 
 release-one-tap:
