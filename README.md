@@ -139,6 +139,8 @@ The grade is not released. Run g01 (runs/g01_40g_synth_place.rst) synthesized an
 
 The picture is the repaired database of run g02, 170 x 115 um, on the one-tap slice's floorplan and pins (`make PRODUCT=kalinite_dpd_40g FLOW_VARIANT=eco picture`).
 
+Release bars as a trial: `signoff run signoff/kalinite_dpd_40g.toml -D variant=eco --release --out build/signoff/g40_release_probe` on run g02's repaired database, with commit 6aaf079's configuration, gave **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), setup +33.3 ps and hold +13.8 ps as in the full run. It is not a release: release 1.3 rebuilds the database from a clean checkout and adds the project's checks, views and reports.
+
 Hand-off views as a trial: `make PRODUCT=kalinite_dpd_40g FLOW_VARIANT=eco views views-check views-check-sdc-selftest` ran on run g02's repaired database at commit 0688222. The views carry the top module's name, kalinite_dpd, so that the chip takes either grade, and lie in build/views_40g. Every view was read back, with 210 signal and 2 supply pins agreeing across LEF, Liberty at SS, TT and FF and the netlists; the standalone func and shift SDCs timed within 1.61 ps of sign-off's worst setup and hold slack at SS and FF, and the selftest's clk_dsp shortened to 780 ps was caught. They are not release views: that database is not released, and release 1.3 writes its own.
 
 What is closed for the grade: its specification section and design review rows G1 to G4, its limits, SDCs from one clocks file, design file and sign-off configuration, the late stat_ready select with its proof, the generated top, the locked bench with coverage and mutants on it, the site check against release 1.1, the RTL freeze, and run g02's repaired database with SIGNOFF PASS. What stays open: the routed database's misses in signoff/pending, which the repair clears, CI's time with three products (23.8 minutes against the 20-minute aim, design review G4), the items under Known weaknesses, and closure, release views and release 1.3. The figures in this section are from runs g01 and g02 at the commits they name.
@@ -214,7 +216,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 - Speed grade: the late select changed ABC's mapping of the whole netlist, whose SLVT share rose from 20.6% to 31.6% of the synthesized cells without a setting changing; the share after routing is 23.3%, under the 35% limit. ABC's speed script gives the same netlist at 800 ps as at 888.9 ps, so the synthesis period is no lever in this flow.
 - Speed grade: the clock-tree check read 349.8 ps of insertion at SS after the tree, 0.2 ps under the limit, at a capture register that gets a clock buffer of its own; sign-off's extracted latency is 305.2 ps. The derivative's nearest-leaf rules were not tried on the grade.
 - Speed grade: the repair's detailed router stopped once on DRT-1231 (`u_learner.weight[362]` D) and ended its second run with 98 markers of its own, which sign-off's router check, DRC and LVS do not find; they were not traced one by one.
-- Speed grade: its mutant draw leaves `learner.sv:537` (a result bit of the learner's multiply-add stuck at 0 in the saturation test) and `packet_filter.sv:155` surviving. The one-tap testbench is locked for the grade, so no test was added; neither survivor was analysed further.
+- Speed grade: its mutant draw leaves `learner.sv:537` (a result bit of the learner's multiply-add stuck at 0 in the saturation test) and `packet_filter.sv:155` surviving. The one-tap testbench is locked for the grade, so no test was added. `packet_filter.sv:155` is the one-tap draw's survivor above. For `learner.sv:537`, reading the RTL and the mutant's description: it holds the sign at 0 in one bit of saturate16's range test on the coefficient product (DEST_COEF), so a negative coefficient in range would be written back as 0x8000. A copy of the bench with one print added to its reference write-back (outside the repository; the locked bench is unchanged) ran test=learn on the grade's RTL: all 54 coefficients of its three write-backs lie between 0 and 8,365, so no bench run writes back a negative coefficient and the mutant can't be seen. A learn run towards negative coefficients would catch it, once the bench may change.
 - Speed grade: placement g01a, which shows the need for the late select, ran on four threads, so it is not the project's pinned run.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
