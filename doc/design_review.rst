@@ -772,10 +772,11 @@ grade's first synthesis and placement and run g02 its first full pass.
        ba0979f, with the layout halves' checks after placement run one
        after another. Those checks now run side by side and the one-tap
        netlist comparison beside placement, and the function halves get
-       three jobs each: 23.8 minutes at commit 1a3087d (23.2 at 02a0c36)
-       on an idle machine, against 32.3 minutes at a2f24af on the same
-       machine, with the same databases. No check was dropped. The derivative's layout half sets
-       the time: its flow through placement as released is one chain of
+       three jobs each: 23.8 minutes at commit 1a3087d (23.2 at 02a0c36,
+       26.2 at 29b8c21) on an idle machine, against 32.3 minutes at
+       a2f24af on the same machine, with the same databases. No check was
+       dropped. The derivative's layout half sets the time: its flow
+       through placement as released is one chain of
        steps that ended after 21.3 minutes (ABC's mapping 4.9 minutes,
        global placement 8.0), so the aim is not met on this machine.
      - open

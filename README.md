@@ -143,7 +143,7 @@ Release bars as a trial: `signoff run signoff/kalinite_dpd_40g.toml -D variant=e
 
 Hand-off views as a trial: `make PRODUCT=kalinite_dpd_40g FLOW_VARIANT=eco views views-check views-check-sdc-selftest` ran on run g02's repaired database at commit 0688222. The views carry the top module's name, kalinite_dpd, so that the chip takes either grade, and lie in build/views_40g. Every view was read back, with 210 signal and 2 supply pins agreeing across LEF, Liberty at SS, TT and FF and the netlists; the standalone func and shift SDCs timed within 1.61 ps of sign-off's worst setup and hold slack at SS and FF, and the selftest's clk_dsp shortened to 780 ps was caught. They are not release views: that database is not released, and release 1.3 writes its own.
 
-What is closed for the grade: its specification section and design review rows G1 to G4, its limits, SDCs from one clocks file, design file and sign-off configuration, the late stat_ready select with its proof, the generated top, the locked bench with coverage and mutants on it, the site check against release 1.1, the RTL freeze, and run g02's repaired database with SIGNOFF PASS. What stays open: the routed database's misses in signoff/pending, which the repair clears, CI's time with three products (23.8 minutes against the 20-minute aim, design review G4), the items under Known weaknesses, and closure, release views and release 1.3. The figures in this section are from runs g01 and g02 at the commits they name.
+What is closed for the grade: its specification section and design review rows G1 to G4, its limits, SDCs from one clocks file, design file and sign-off configuration, the late stat_ready select with its proof, the generated top, the locked bench with coverage and mutants on it, the site check against release 1.1, the RTL freeze, and run g02's repaired database with SIGNOFF PASS. What stays open: the routed database's misses in signoff/pending, which the repair clears, CI's time with three products (23.2 to 26.2 minutes against the 20-minute aim, design review G4), the items under Known weaknesses, and closure, release views and release 1.3. The figures in this section are from runs g01 and g02 at the commits they name.
 
 ## Tools
 
@@ -183,7 +183,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. With three products it took 23.8 minutes (1,430 s) in a clean checkout of commit 1a3087d with an empty HOME and no other environment than PATH, on this machine's 15 cores with nothing else running, and 23.2 minutes (1,391 s) in the same way at commit 02a0c36; that is over the 20-minute aim (design review G4, open). The stream figures below are from the run at 1a3087d. The derivative's layout half sets the time: its synthesis ended after 6.3 minutes, its placement after 21.3 and its checks with `signoff --early` after 23.8. The one-tap and speed grade layout halves ended after 19.1 and 19.9 minutes, the three function halves after 8.0 to 10.8. Each layout half runs its checks on the placed database side by side (`make -O -j`), and the one-tap netlist comparison runs beside its placement; at commit a2f24af, where they ran one after another, CI took 32.3 minutes (1,936 s) on the same idle machine, and both runs wrote the same netlists, floorplans and placements for all three products (MD5). The derivative's flow through placement, which stays as released, is one chain of steps that ended after 21.3 minutes in that run: ABC's single-threaded mapping took 4.9 of its 6.1 minutes of synthesis and global placement 8.0 minutes, on one core and about two, so CI can't come under 20 minutes on this machine without changing that flow. The syntheses vary by about a minute from run to run (the derivative's took 6.1 and 7.2 minutes in two runs of the same steps). With two products, CI took 12.5 minutes (747 s) at commit 8cff2f9 on the machine of that session. The placements of that run equal placements built from clean checkouts of the release commits with `make place` and `make PRODUCT=kalinite_dpd_mt2 place` (one-tap slice at 43a7ee8, release 1.1: 3_place.odb MD5 4797b8a2802b08a2ff705a545bdcc8c0; derivative at df84262, release 1.2: 2f1be40e00d282ae297c7a0de98c1a81), as do the floorplans, so the speed grade's changes to shared RTL, scripts and hooks leave both released products' flows through placement as they were.
+`.ci/run` installs what CI needs and calls `make ci`. With three products it took 23.8 minutes (1,430 s) in a clean checkout of commit 1a3087d with an empty HOME and no other environment than PATH, on this machine's 15 cores with nothing else running, 23.2 minutes (1,391 s) in the same way at commit 02a0c36 and 26.2 minutes (1,569 s) at 29b8c21, whose derivative's ABC mapping took 5.4 minutes against 4.9; that is over the 20-minute aim (design review G4, open). The stream figures below are from the run at 1a3087d. The derivative's layout half sets the time: its synthesis ended after 6.3 minutes, its placement after 21.3 and its checks with `signoff --early` after 23.8. The one-tap and speed grade layout halves ended after 19.1 and 19.9 minutes, the three function halves after 8.0 to 10.8. Each layout half runs its checks on the placed database side by side (`make -O -j`), and the one-tap netlist comparison runs beside its placement; at commit a2f24af, where they ran one after another, CI took 32.3 minutes (1,936 s) on the same idle machine, and both runs wrote the same netlists, floorplans and placements for all three products (MD5). The derivative's flow through placement, which stays as released, is one chain of steps that ended after 21.3 minutes in that run: ABC's single-threaded mapping took 4.9 of its 6.1 minutes of synthesis and global placement 8.0 minutes, on one core and about two, so CI can't come under 20 minutes on this machine without changing that flow. The syntheses vary by about a minute from run to run (the derivative's took 6.0 to 7.4 minutes in five runs of the same steps). With two products, CI took 12.5 minutes (747 s) at commit 8cff2f9 on the machine of that session. The placements of the run at 1a3087d equal placements built from clean checkouts of the release commits with `make place` and `make PRODUCT=kalinite_dpd_mt2 place` (one-tap slice at 43a7ee8, release 1.1: 3_place.odb MD5 4797b8a2802b08a2ff705a545bdcc8c0; derivative at df84262, release 1.2: 2f1be40e00d282ae297c7a0de98c1a81), as do the floorplans, so the speed grade's changes to shared RTL, scripts and hooks leave both released products' flows through placement as they were.
 
 ## Layout of the repository
 
