@@ -430,15 +430,16 @@ signoff:
 # ECO runs even when one before it fails, and the target fails when any did.
 ECO_MAKE = $(MAKE) FLOW_VARIANT=eco CHECK_LOGS="$(LOGS) $(WORK_HOME)/logs/asap7/kalinite_dpd/eco" \
 	REPORT_SIGNOFF=build/signoff/kalinite_dpd-eco VIEWS_SIGNOFF_DIR=build/signoff/kalinite_dpd-eco
-.PHONY: release release-one-tap release-mt2
+.PHONY: release release-one-tap release-mt2 release-g40
 ifeq ($(PRODUCT),kalinite_dpd)
 release: release-one-tap
 else ifeq ($(PRODUCT),kalinite_dpd_mt2)
 release: release-mt2
+else ifeq ($(PRODUCT),kalinite_dpd_40g)
+release: release-g40
 else
-# The speed grade has no release target until its closure; its full pass is g40-pass
 release:
-	@echo "release: $(PRODUCT) has no release yet; make g40-pass runs its full pass"; exit 1
+	@echo "release: no release target for $(PRODUCT)"; exit 1
 endif
 
 release-one-tap:
@@ -474,6 +475,25 @@ release-mt2:
 	$(MT2_RELEASE_MAKE) views views-check || status=1; \
 	$(MT2_RELEASE_MAKE) hold-report integration-tables || status=1; \
 	$(MT2_RELEASE_MAKE) picture || status=1; \
+	exit $$status
+
+# The speed grade's release, in the derivative's order: its flow to GDS, sign-off's timing group on
+# the routed database for the repair's extraction, the repair by mode and its sign-off at the
+# release bars, then the project's checks, the setup report, the hand-off views and the picture on
+# the repaired database. Each part after the repair runs even when one before it fails.
+G40_RELEASE_MAKE = $(MAKE) PRODUCT=kalinite_dpd_40g FLOW_VARIANT=eco \
+	CHECK_LOGS="$(CURDIR)/build/kalinite_dpd_40g/logs/asap7/kalinite_dpd_40g/base $(CURDIR)/build/kalinite_dpd_40g/logs/asap7/kalinite_dpd_40g/eco" \
+	REPORT_SIGNOFF=build/signoff/kalinite_dpd_40g-eco VIEWS_SIGNOFF_DIR=build/signoff/kalinite_dpd_40g-eco
+release-g40:
+	$(MAKE) PRODUCT=kalinite_dpd_40g synth floorplan place cts route final
+	signoff run signoff/kalinite_dpd_40g.toml --only timing --out build/signoff/kalinite_dpd_40g-base
+	$(MAKE) PRODUCT=kalinite_dpd_40g eco
+	@status=0; \
+	signoff run signoff/kalinite_dpd_40g.toml -D variant=eco --release || status=1; \
+	$(G40_RELEASE_MAKE) checks || status=1; \
+	$(G40_RELEASE_MAKE) setup-groups SETUP_GROUPS_SPEF=build/signoff/kalinite_dpd_40g-eco/parasitics/SS.spef || status=1; \
+	$(G40_RELEASE_MAKE) views views-check || status=1; \
+	$(G40_RELEASE_MAKE) picture || status=1; \
 	exit $$status
 
 # The two-tap derivative's full pass: its flow to GDS and sign-off in both modes at every corner,

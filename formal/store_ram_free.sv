@@ -7,6 +7,7 @@ module store_ram_256x32 (
   input  logic [7:0]  address,
   input  logic [31:0] write_data,
   output logic [31:0] read_data,
+  input  logic        rst,
   input  logic        scan_en
 );
 

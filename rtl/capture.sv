@@ -222,18 +222,8 @@ module capture (
   assign cap_valid = cap_valid_q;
   assign cap_abort = cap_abort_q;
 
-  // Capture ready
-  logic cap_ready_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cap_ready_q <= 1'b0;
-    end else begin
-      cap_ready_q <= cnt_synced_q && !obs_in_reset && !cap_req_q && !cap_ack_dsp && !cap_busy_q && !cap_start;
-    end
-  end
-
-  assign cap_ready = cap_ready_q;
+  // Judge a CAPTURE on the state that a STATUS read of the same cycle shows
+  assign cap_ready = cnt_synced_q && !obs_in_reset && !cap_req_q && !cap_ack_dsp && !cap_busy_q && !cap_start;
 
   // Loopback side synchronizers
   logic sync_req_obs;
@@ -441,6 +431,7 @@ module capture (
       .address(oc_addr_q),
       .write_data(out_data_q),
       .read_data(oc_rdata[i]),
+      .rst(rst),
       .scan_en(scan_en)
     );
 
@@ -453,6 +444,7 @@ module capture (
       .read_enable(lb_ren_q[i]),
       .read_address(lb_raddr_q),
       .read_data(lb_rdata[i]),
+      .write_rst(obs_rst),
       .scan_en(scan_en)
     );
   end

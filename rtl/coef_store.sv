@@ -127,9 +127,7 @@ module coef_store (
 
   assign load_read = !port_write && !port_read && load_act_3 && load_rd_3 != 4'd14;
 
-  // Give the write-back the port only without any store command, so that wb_op_ready skips the set
-  // compare. A refused STORE_WRITE then costs the write-back one cycle, which is not cycle-exact anyway.
-  assign wb_access = !cmd_store_write && !cmd_store_read && !(load_act_3 && load_rd_3 != 4'd14) && wb_act && wb_op_valid;
+  assign wb_access = !port_write && !port_read && !(load_act_3 && load_rd_3 != 4'd14) && wb_act && wb_op_valid;
   assign wb_op_ready = wb_access;
 
   // end the load at word 13 (step 5)
@@ -228,6 +226,7 @@ module coef_store (
     .address      (ram_address),
     .write_data   (ram_wdata),
     .read_data    (ram_rdata),
+    .rst          (rst),
     .scan_en      (scan_en)
   );
 

@@ -9,13 +9,15 @@ module loopback_ram_128x64 (
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
+  input  logic        write_rst,
   input  logic        scan_en
 );
 
   logic write_allowed;
 
-  // Hold writes off during scan shift
-  assign write_allowed = write_enable & ~scan_en;
+  // Hold writes off in shift and in the write domain's reset. The enable register keeps chain data
+  // until the first edge after shift resets it, and the memory samples that same edge.
+  assign write_allowed = write_enable & ~scan_en & ~write_rst;
 
   fakeregfile_128x64 u_ram (
     .wclk(write_clk),

@@ -218,11 +218,12 @@ module packet_filter #(
     if (op_readout && memory_owned) begin
       status = ST_BUSY;
     end
+    // Capture valid clears one cycle after cap_start, so a capture just accepted counts as none
     if (op_learn) begin
-      if (memory_owned) begin
-        status = ST_BUSY;
-      end else if (!cap_valid) begin
+      if (!cap_valid || cap_start) begin
         status = ST_NOT_READY;
+      end else if (memory_owned) begin
+        status = ST_BUSY;
       end
     end
     if (op_learn_clear && learn_owned) begin
