@@ -55,14 +55,14 @@ within 20 ps of each other at SS and FF.
 
 This part is written by scripts/write_integration_tables.py from
 build/reports/clock_latency.tsv, which scripts/report_clock_latency.tcl
-measured on the database of run r13 with the sign-off parasitics of each
+measured on the database of run r15 with the sign-off parasitics of each
 corner. Each cell gives the mean and, in parentheses, the earliest and latest
 pin, in ps from the clock port. Every register's latency is taken midway
 between its early and late arrival, which takes out the on-chip variation
 derates. The register means agree with the sign-off report's mean clock
 arrival within 0.1 ps.
 
-.. list-table:: Clock insertion delay in ps, run r13
+.. list-table:: Clock insertion delay in ps, run r15
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -76,59 +76,59 @@ arrival within 0.1 ps.
    * - func
      - clk_dsp
      - registers, clk_dsp tree
-     - 5092
-     - 276.3 (261.3 to 316.4)
-     - 201.9 (191.1 to 233.1)
-     - 161.3 (151.3 to 187.9)
+     - 5091
+     - 271.0 (251.4 to 312.7)
+     - 198.2 (183.7 to 231.8)
+     - 158.5 (146.2 to 187.1)
    * - func
      - clk_dsp
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 287.2 (278.7 to 296.3)
-     - 212.0 (205.0 to 219.7)
-     - 171.0 (164.7 to 178.4)
+     - 282.6 (277.8 to 289.6)
+     - 209.1 (204.9 to 213.8)
+     - 168.9 (165.0 to 174.0)
    * - func
      - clk_obs
      - registers, clk_obs tree
      - 275
-     - 280.3 (272.9 to 286.2)
-     - 209.9 (203.8 to 214.9)
-     - 170.5 (165.0 to 175.2)
+     - 277.1 (272.0 to 282.3)
+     - 207.7 (203.2 to 212.1)
+     - 168.9 (164.5 to 172.8)
    * - func
      - clk_obs
      - SRAM clock pins, clk_obs tree
      - 4
-     - 293.0 (290.1 to 295.0)
-     - 219.9 (216.8 to 222.0)
-     - 179.0 (175.8 to 181.3)
+     - 288.2 (285.7 to 290.2)
+     - 215.9 (213.6 to 217.9)
+     - 175.6 (173.2 to 177.5)
    * - shift
      - clk_scan
      - registers, clk_dsp tree
-     - 5092
-     - 275.8 (260.8 to 316.0)
-     - 202.2 (191.3 to 233.4)
-     - 161.8 (151.8 to 188.3)
+     - 5091
+     - 271.6 (251.9 to 313.2)
+     - 199.3 (184.7 to 232.8)
+     - 159.6 (147.4 to 188.3)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 286.7 (278.2 to 295.8)
-     - 212.2 (205.3 to 220.0)
-     - 171.4 (165.2 to 178.9)
+     - 283.1 (278.3 to 290.1)
+     - 210.2 (206.0 to 214.8)
+     - 170.1 (166.2 to 175.2)
    * - shift
      - clk_scan
      - registers, clk_obs tree
      - 275
-     - 273.5 (266.1 to 279.4)
-     - 204.0 (197.9 to 209.0)
-     - 165.3 (159.7 to 170.0)
+     - 270.2 (265.1 to 275.4)
+     - 201.8 (197.2 to 206.1)
+     - 163.5 (159.1 to 167.5)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_obs tree
      - 4
-     - 286.3 (283.3 to 288.3)
-     - 214.0 (210.9 to 216.1)
-     - 173.8 (170.6 to 176.0)
+     - 281.2 (278.8 to 283.2)
+     - 210.0 (207.6 to 211.9)
+     - 170.2 (167.9 to 172.2)
 
 .. end of the clock latency part written by scripts/write_integration_tables.py
 
@@ -217,10 +217,10 @@ section Hold budget).
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run r13, which times the slice alone with its extracted parasitics
+report of run r15, which times the slice alone with its extracted parasitics
 and the mode constraints.
 
-.. list-table:: Worst slack inside the slice, run r13
+.. list-table:: Worst slack inside the slice, run r15
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -231,34 +231,34 @@ and the mode constraints.
      - Hold less 6 ps (ps)
    * - func
      - SS
-     - +31.5
-     - +30.2
-     - +24.2
+     - +30.9
+     - +30.9
+     - +24.9
    * - func
      - TT
-     - +168.1
-     - +22.6
-     - +16.6
+     - +173.8
+     - +21.1
+     - +15.1
    * - func
      - FF
-     - +241.5
-     - +12.6
-     - +6.6
+     - +244.8
+     - +12.9
+     - +6.9
    * - shift
      - SS
-     - +207.7
-     - +24.5
-     - +18.5
+     - +225.1
+     - +27.9
+     - +21.9
    * - shift
      - TT
-     - +409.4
-     - +22.6
-     - +16.6
+     - +425.7
+     - +19.7
+     - +13.7
    * - shift
      - FF
-     - +520.0
-     - +12.6
-     - +6.6
+     - +530.4
+     - +12.9
+     - +6.9
 
 .. end of the slack part written by scripts/write_integration_tables.py
 
@@ -273,13 +273,13 @@ near the middle of the north edge, close to the clock muxes.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r13. The outline of kalinite_dpd is 170 x
+build/views/kalinite_dpd.lef of run r15. The outline of kalinite_dpd is 170 x
 115 um, with its origin at the south-west corner. Spans run along the edge, x
 on the north and south edges and y on the west and east edges. The bits of a
 bus are spread over its span in no fixed order, so take each bit's place from
 the abstract.
 
-.. list-table:: Signal pins, run r13
+.. list-table:: Signal pins, run r15
    :header-rows: 1
    :widths: 9 7 30 10 8 20 16
 
@@ -292,31 +292,31 @@ the abstract.
      - Shape (um)
    * - West
      - M4
-     - clk_dsp
-     - input
-     - 1
-     - 54.528 to 54.552
-     - 0.084 x 0.024
-   * - West
-     - M4
      - rst_dsp_n
      - input
      - 1
-     - 58.656 to 58.68
+     - 43.008 to 43.032
      - 0.084 x 0.024
    * - West
      - M4
      - samp_data[39:0]
      - input
      - 40
-     - 65.28 to 69.816
+     - 50.4 to 69.816
      - 0.084 x 0.024
    * - West
      - M4
      - samp_type
      - input
      - 1
-     - 67.776 to 67.8
+     - 54.24 to 54.264
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - clk_dsp
+     - input
+     - 1
+     - 54.528 to 54.552
      - 0.084 x 0.024
    * - East
      - M4
@@ -330,7 +330,7 @@ the abstract.
      - clk_obs
      - input
      - 1
-     - 15.072 to 15.096
+     - 15.648 to 15.672
      - 0.024 x 0.084
    * - South
      - M5
@@ -351,35 +351,35 @@ the abstract.
      - scan_mode
      - input
      - 1
-     - 15.168 to 15.192
+     - 15.552 to 15.576
      - 0.024 x 0.084
    * - North
      - M5
      - scan_out[15:0]
      - output
      - 16
-     - 46.464 to 54.072
+     - 48.192 to 53.88
      - 0.024 x 0.084
    * - North
      - M5
      - stat_valid
      - output
      - 1
-     - 65.376 to 65.4
+     - 63.36 to 63.384
      - 0.024 x 0.084
    * - North
      - M5
      - stat_ready
      - input
      - 1
-     - 65.664 to 65.688
+     - 63.648 to 63.672
      - 0.024 x 0.084
    * - North
      - M5
      - stat_data[31:0]
      - output
      - 32
-     - 73.056 to 97.944
+     - 74.688 to 95.544
      - 0.024 x 0.084
    * - North
      - M5
@@ -420,9 +420,9 @@ whole outline:
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r13.
+build/views/kalinite_dpd.lef of run r15.
 
-.. list-table:: Blockages of the abstract, run r13
+.. list-table:: Blockages of the abstract, run r15
    :header-rows: 1
    :widths: 50 30 20
 
@@ -450,9 +450,9 @@ The supply pins are the M9 straps of VDD and VSS:
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r13.
+build/views/kalinite_dpd.lef of run r15.
 
-.. list-table:: Supply pins, run r13
+.. list-table:: Supply pins, run r15
    :header-rows: 1
    :widths: 8 9 7 8 10 10 24 24
 
@@ -496,9 +496,9 @@ static budget less the slice's 3%. The sign-off figures of the run are:
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run r13 and the limit of 3% per rail at SS in the sign-off limits.
+report of run r15 and the limit of 3% per rail at SS in the sign-off limits.
 
-.. list-table:: Static IR drop at SS inside the slice, run r13
+.. list-table:: Static IR drop at SS inside the slice, run r15
    :header-rows: 1
    :widths: 8 10 8 8 54 12
 
@@ -523,9 +523,9 @@ report of run r13 and the limit of 3% per rail at SS in the sign-off limits.
 
 The drop is taken with ideal supplies at the M9 pins, at 0.63 V. The slice
 therefore leaves at least 0.45% of its own 3% unused in this run. In the
-sign-off workload (test=workload, func mode, SS) the slice draws 74.3 mW, of
+sign-off workload (test=workload, func mode, SS) the slice draws 74.8 mW, of
 which 51.5 mW is in the SRAMs (their Liberty power at the workload's activity
-plus the stated draw of the limits' power table), that is about 118 mA per
+plus the stated draw of the limits' power table), that is about 119 mA per
 rail and 3.8 A for 32 copies.
 
 Sign-off notes on these figures:
@@ -687,12 +687,12 @@ the two trees is safe for hold.
 
 This part is written by scripts/write_integration_tables.py from
 build/reports/scan_chains.tsv, which scripts/report_scan_chains.tcl traced
-from each scan_in port through the database of run r13. A chain shifts one bit
+from each scan_in port through the database of run r15. A chain shifts one bit
 per flop, from 334 to 335 clk_scan cycles, and the lock-up latch adds no
 cycle. The Output column tells whether the bits leave scan_out inverted from
 the way they entered scan_in.
 
-.. list-table:: Scan chains, run r13
+.. list-table:: Scan chains, run r15
    :header-rows: 1
    :widths: 18 7 8 8 9 28 22
 
@@ -708,113 +708,113 @@ the way they entered scan_in.
      - 266
      - 1
      - inverted
-     - u_capture.obs_q[32], then u_capture.dac_prev_q[8] on clk_dsp
-     - u_capture.out_data_q[55]
+     - u_capture.obs_q[29], then u_capture.dac_prev_q[3] on clk_dsp
+     - u_capture.out_data_q[54]
    * - scan_in[1] to scan_out[1]
      - 335
      - 0
      - 0
      - inverted
-     - u_capture.out_data_q[24]
-     - u_packet_filter.ro_buffer[1][11]
+     - u_capture.dac_prev_q[20]
+     - u_predistorter.tributary[1].p_sum11[34]
    * - scan_in[2] to scan_out[2]
      - 335
      - 0
      - 0
      - inverted
-     - u_packet_filter.ro_buffer[2][43]
-     - u_learner.u_multiply_add.result[22]
+     - u_predistorter.tributary[1].p_sum11[33]
+     - u_capture.sync_value_q[10]
    * - scan_in[3] to scan_out[3]
      - 335
      - 0
      - 0
      - inverted
-     - u_learner.sum_high_q[13]
-     - u_learner.u_multiply_add.stage1_q[4][32]
+     - u_predistorter.tributary[1].square_sum5[4]
+     - u_capture.sync_value_q[4]
    * - scan_in[4] to scan_out[4]
      - 335
      - 0
      - 0
      - inverted
-     - u_learner.u_multiply_add.stage1_q[5][33]
-     - u_learner.gain2_q[1][6]
+     - u_capture.cnt_dsp[4]
+     - u_predistorter.tributary[1].square_sum5[19]
    * - scan_in[5] to scan_out[5]
-     - 335
+     - 334
      - 0
      - 0
-     - inverted
-     - u_learner.gain4_q[0][9]
-     - u_packet_filter.queue[0][254]
+     - not inverted
+     - u_predistorter.tributary[1].square_carry5[20]
+     - u_learner.dshift_q[2]
    * - scan_in[6] to scan_out[6]
      - 334
      - 0
      - 0
      - not inverted
-     - u_packet_filter.queue[0][189]
-     - u_packet_filter.queue[1][22]
+     - u_learner.dshift_q[0]
+     - u_predistorter.bank.coef_a5[25]
    * - scan_in[7] to scan_out[7]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].p_sum11[26]
-     - u_learner.u_multiply_add.stage2_q[0][41]
+     - u_predistorter.bank.coef_a5[26]
+     - u_predistorter.tributary[1].t8[21]
    * - scan_in[8] to scan_out[8]
      - 334
      - 0
      - 0
      - not inverted
-     - u_learner.u_multiply_add.stage2_q[0][4]
-     - u_packet_filter.queue[0][136]
+     - u_predistorter.tributary[1].t_carry7[54]
+     - u_predistorter.tributary[0].p_carry11[23]
    * - scan_in[9] to scan_out[9]
      - 334
      - 0
      - 0
      - not inverted
-     - u_packet_filter.queue[0][134]
-     - u_predistorter.tributary[1].p_sum11[38]
+     - u_predistorter.tributary[0].p_sum11[23]
+     - u_packet_filter.reply1_header[4]
    * - scan_in[10] to scan_out[10]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].p_carry11[38]
-     - u_predistorter.tributary[1].shaped10[17]
+     - u_packet_filter.op_reg_read
+     - u_predistorter.tributary[1].shaper.sum_rows[38]
    * - scan_in[11] to scan_out[11]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].shaped10[22]
-     - u_predistorter.tributary[1].square_sum5[27]
+     - u_predistorter.tributary[1].shaper.sum_rows[13]
+     - u_packet_filter.queue[1][100]
    * - scan_in[12] to scan_out[12]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].square_carry5[27]
-     - u_predistorter.tributary[0].square8[8]
+     - u_predistorter.tributary[1].shaper.sum_rows[9]
+     - u_packet_filter.queue[1][31]
    * - scan_in[13] to scan_out[13]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].square8[10]
-     - u_predistorter.tributary[1].square_carry5[35]
+     - u_packet_filter.queue[1][130]
+     - u_predistorter.bank.shadow_fir[44]
    * - scan_in[14] to scan_out[14]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].square_sum5[34]
-     - u_predistorter.bank.coef_a5[2]
+     - u_predistorter.bank.shadow_fir[46]
+     - u_predistorter.tributary[0].square7[16]
    * - scan_in[15] to scan_out[15]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.bank.shadow_poly[40]
-     - u_predistorter.tributary[0].shaper.shaped[3]
+     - u_predistorter.tributary[0].t_sum7[60]
+     - u_predistorter.tributary[0].shaper.sum_rows[37]
 
 16 registers are on no chain (12 DFFHQNx1_ASAP7_75t_L, 4
 DFFASRHQNx1_ASAP7_75t_L). They are the stages of u_capture.u_sync_cap_ack,
@@ -916,13 +916,13 @@ slice's.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views_mt2/kalinite_dpd_mt2.lef of run m04. The outline of
+build/views_mt2/kalinite_dpd_mt2.lef of run m05. The outline of
 kalinite_dpd_mt2 is 170 x 138.24 um, with its origin at the south-west corner.
 Spans run along the edge, x on the north and south edges and y on the west and
 east edges. The bits of a bus are spread over its span in no fixed order, so
 take each bit's place from the abstract.
 
-.. list-table:: Signal pins, run m04
+.. list-table:: Signal pins, run m05
    :header-rows: 1
    :widths: 9 7 30 10 8 20 16
 
@@ -942,24 +942,24 @@ take each bit's place from the abstract.
      - 0.084 x 0.024
    * - West
      - M4
-     - rst_dsp_n
-     - input
-     - 1
-     - 68.352 to 68.376
-     - 0.084 x 0.024
-   * - West
-     - M4
      - samp_data[39:0]
      - input
      - 40
-     - 71.712 to 93.048
+     - 74.112 to 93.048
+     - 0.084 x 0.024
+   * - West
+     - M4
+     - rst_dsp_n
+     - input
+     - 1
+     - 74.4 to 74.424
      - 0.084 x 0.024
    * - West
      - M4
      - samp_type
      - input
      - 1
-     - 82.272 to 82.296
+     - 91.584 to 91.608
      - 0.084 x 0.024
    * - East
      - M4
@@ -970,59 +970,59 @@ take each bit's place from the abstract.
      - 0.084 x 0.024
    * - South
      - M5
-     - clk_obs
+     - rst_obs_n
      - input
      - 1
-     - 16.704 to 16.728
+     - 46.08 to 46.104
      - 0.024 x 0.084
    * - South
      - M5
      - obs_data[63:0]
      - input
      - 64
-     - 46.08 to 52.92
+     - 46.176 to 54.744
      - 0.024 x 0.084
    * - South
      - M5
-     - rst_obs_n
+     - clk_obs
      - input
      - 1
-     - 52.992 to 53.016
+     - 51.84 to 51.864
      - 0.024 x 0.084
    * - North
      - M5
      - scan_out[15:0]
      - output
      - 16
-     - 12.096 to 107.928
-     - 0.024 x 0.084
-   * - North
-     - M5
-     - scan_mode
-     - input
-     - 1
-     - 16.896 to 16.92
+     - 12.192 to 98.136
      - 0.024 x 0.084
    * - North
      - M5
      - stat_valid
      - output
      - 1
-     - 58.272 to 58.296
+     - 51.168 to 51.192
      - 0.024 x 0.084
    * - North
      - M5
      - stat_ready
      - input
      - 1
-     - 58.368 to 58.392
+     - 51.36 to 51.384
+     - 0.024 x 0.084
+   * - North
+     - M5
+     - scan_mode
+     - input
+     - 1
+     - 51.936 to 51.96
      - 0.024 x 0.084
    * - North
      - M5
      - stat_data[31:0]
      - output
      - 32
-     - 61.824 to 80.28
+     - 53.856 to 76.536
      - 0.024 x 0.084
    * - North
      - M5
@@ -1043,7 +1043,7 @@ take each bit's place from the abstract.
      - scan_en
      - input
      - 1
-     - 168.096 to 168.12
+     - 168.192 to 168.216
      - 0.024 x 0.084
 
 .. end of the kalinite_dpd_mt2 signal pin part written by scripts/write_pin_table.py
@@ -1059,9 +1059,9 @@ route around each copy and join the supplies at the M9 pins.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views_mt2/kalinite_dpd_mt2.lef of run m04.
+build/views_mt2/kalinite_dpd_mt2.lef of run m05.
 
-.. list-table:: Blockages of the abstract, run m04
+.. list-table:: Blockages of the abstract, run m05
    :header-rows: 1
    :widths: 50 30 20
 
@@ -1085,9 +1085,9 @@ height of the core, so they are longer than the one-tap slice's.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views_mt2/kalinite_dpd_mt2.lef of run m04.
+build/views_mt2/kalinite_dpd_mt2.lef of run m05.
 
-.. list-table:: Supply pins, run m04
+.. list-table:: Supply pins, run m05
    :header-rows: 1
    :widths: 8 9 7 8 10 10 24 24
 
@@ -1128,9 +1128,9 @@ copy.
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run m04 and the limit of 3% per rail at SS in the sign-off limits.
+report of run m05 and the limit of 3% per rail at SS in the sign-off limits.
 
-.. list-table:: Static IR drop at SS inside the slice, run m04
+.. list-table:: Static IR drop at SS inside the slice, run m05
    :header-rows: 1
    :widths: 8 10 8 8 54 12
 
@@ -1141,21 +1141,21 @@ report of run m04 and the limit of 3% per rail at SS in the sign-off limits.
      - Worst instance (x, y in um)
      - Sign-off
    * - VDD
-     - 2.50%
+     - 2.51%
      - 3%
      - 15.8
      - u_capture.g_bank[1].u_loopback_ram.u_ram (27.508, 18.048)
      - pass
    * - VSS
-     - 2.55%
+     - 2.56%
      - 3%
      - 16.1
      - u_capture.g_bank[1].u_loopback_ram.u_ram (27.508, 17.664)
      - pass
 
 The drop is taken with ideal supplies at the M9 pins, at 0.63 V. The slice
-therefore leaves at least 0.45% of its own 3% unused in this run. In the
-sign-off workload (test=workload, func mode, SS) the slice draws 82.4 mW, of
+therefore leaves at least 0.44% of its own 3% unused in this run. In the
+sign-off workload (test=workload, func mode, SS) the slice draws 82.7 mW, of
 which 51.5 mW is in the SRAMs (their Liberty power at the workload's activity
 plus the stated draw of the limits' power table), that is about 131 mA per
 rail and 4.2 A for 32 copies.
@@ -1186,14 +1186,14 @@ the table below, not in the one-tap table.
 
 This part is written by scripts/write_integration_tables.py from
 build/reports_mt2/clock_latency.tsv, which scripts/report_clock_latency.tcl
-measured on the database of run m04 with the sign-off parasitics of each
+measured on the database of run m05 with the sign-off parasitics of each
 corner. Each cell gives the mean and, in parentheses, the earliest and latest
 pin, in ps from the clock port. Every register's latency is taken midway
 between its early and late arrival, which takes out the on-chip variation
 derates. The register means agree with the sign-off report's mean clock
 arrival within 0.2 ps.
 
-.. list-table:: Clock insertion delay in ps, run m04
+.. list-table:: Clock insertion delay in ps, run m05
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -1207,59 +1207,59 @@ arrival within 0.2 ps.
    * - func
      - clk_dsp
      - registers, clk_dsp tree
-     - 6404
-     - 286.0 (263.6 to 301.0)
-     - 211.2 (191.3 to 225.3)
-     - 170.5 (151.6 to 184.5)
+     - 6403
+     - 289.0 (272.6 to 305.5)
+     - 212.1 (195.3 to 221.7)
+     - 170.1 (153.2 to 179.3)
    * - func
      - clk_dsp
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 292.0 (258.0 to 301.3)
-     - 217.3 (191.7 to 224.2)
-     - 176.5 (155.3 to 182.1)
+     - 294.9 (288.0 to 298.0)
+     - 218.0 (212.9 to 220.9)
+     - 175.8 (171.6 to 178.7)
    * - func
      - clk_obs
      - registers, clk_obs tree
      - 275
-     - 295.2 (264.4 to 298.0)
-     - 222.6 (199.9 to 226.4)
-     - 181.6 (163.7 to 185.9)
+     - 302.3 (265.9 to 309.6)
+     - 227.3 (198.5 to 234.4)
+     - 186.1 (161.2 to 193.2)
    * - func
      - clk_obs
      - SRAM clock pins, clk_obs tree
      - 4
-     - 274.5 (263.9 to 299.4)
-     - 206.4 (197.6 to 225.0)
-     - 167.6 (159.9 to 182.9)
+     - 300.5 (300.0 to 300.8)
+     - 224.0 (223.0 to 224.7)
+     - 181.7 (180.6 to 182.6)
    * - shift
      - clk_scan
      - registers, clk_dsp tree
-     - 6404
-     - 290.4 (268.0 to 305.4)
-     - 216.1 (196.1 to 230.1)
-     - 175.0 (156.1 to 188.9)
+     - 6403
+     - 297.1 (280.7 to 313.6)
+     - 219.9 (203.1 to 229.5)
+     - 177.1 (160.2 to 186.3)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 296.3 (262.3 to 305.6)
-     - 222.2 (196.6 to 229.0)
-     - 180.9 (159.7 to 186.6)
+     - 303.0 (296.1 to 306.1)
+     - 225.8 (220.6 to 228.6)
+     - 182.8 (178.6 to 185.7)
    * - shift
      - clk_scan
      - registers, clk_obs tree
      - 275
-     - 289.7 (258.8 to 292.4)
-     - 217.8 (195.1 to 221.5)
-     - 177.3 (159.4 to 181.7)
+     - 304.8 (268.4 to 312.1)
+     - 229.9 (201.1 to 237.0)
+     - 188.2 (163.4 to 195.4)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_obs tree
      - 4
-     - 268.9 (258.3 to 293.8)
-     - 201.5 (192.8 to 220.2)
-     - 163.4 (155.7 to 178.6)
+     - 303.0 (302.4 to 303.2)
+     - 226.6 (225.6 to 227.3)
+     - 183.9 (182.7 to 184.7)
 
 .. end of the kalinite_dpd_mt2 clock latency part written by scripts/write_integration_tables.py
 
@@ -1287,10 +1287,10 @@ top off the hold slack, as in section Timing margins.
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run m04, which times the slice alone with its extracted parasitics
+report of run m05, which times the slice alone with its extracted parasitics
 and the mode constraints.
 
-.. list-table:: Worst slack inside the slice, run m04
+.. list-table:: Worst slack inside the slice, run m05
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -1301,34 +1301,34 @@ and the mode constraints.
      - Hold less 6 ps (ps)
    * - func
      - SS
-     - +30.0
-     - +23.1
-     - +17.1
+     - +44.2
+     - +30.4
+     - +24.4
    * - func
      - TT
-     - +166.0
-     - +19.3
-     - +13.3
+     - +170.2
+     - +20.7
+     - +14.7
    * - func
      - FF
-     - +239.5
-     - +13.1
-     - +7.1
+     - +234.1
+     - +14.9
+     - +8.9
    * - shift
      - SS
-     - +195.6
-     - +23.1
-     - +17.1
+     - +192.9
+     - +30.4
+     - +24.4
    * - shift
      - TT
-     - +397.3
-     - +19.3
-     - +13.3
+     - +395.5
+     - +20.7
+     - +14.7
    * - shift
      - FF
-     - +506.3
-     - +13.1
-     - +7.1
+     - +497.3
+     - +14.9
+     - +8.9
 
 .. end of the kalinite_dpd_mt2 slack part written by scripts/write_integration_tables.py
 
@@ -1345,12 +1345,12 @@ Flops column below.
 
 This part is written by scripts/write_integration_tables.py from
 build/reports_mt2/scan_chains.tsv, which scripts/report_scan_chains.tcl traced
-from each scan_in port through the database of run m04. A chain shifts one bit
+from each scan_in port through the database of run m05. A chain shifts one bit
 per flop, from 416 to 417 clk_scan cycles, and the lock-up latch adds no
 cycle. The Output column tells whether the bits leave scan_out inverted from
 the way they entered scan_in.
 
-.. list-table:: Scan chains, run m04
+.. list-table:: Scan chains, run m05
    :header-rows: 1
    :widths: 18 7 8 8 9 28 22
 
@@ -1366,113 +1366,113 @@ the way they entered scan_in.
      - 266
      - 1
      - inverted
-     - u_capture.obs_q[25], then u_capture.dac_prev_q[10] on clk_dsp
-     - u_predistorter.dac_code[15]
+     - u_capture.obs_q[14], then u_capture.dac_prev_q[5] on clk_dsp
+     - u_capture.dac_prev_q[23]
    * - scan_in[1] to scan_out[1]
      - 417
      - 0
      - 0
      - inverted
-     - u_predistorter.dac_code[26]
-     - u_learner.u_multiply_add.stage1_q[2][24]
+     - u_capture.out_data_q[55]
+     - u_capture.lm_rd_data[63]
    * - scan_in[2] to scan_out[2]
      - 417
      - 0
      - 0
      - inverted
-     - u_learner.u_multiply_add.stage1_q[4][25]
-     - u_predistorter.tributary[1].shaped10[11]
+     - u_packet_filter.ro_buffer[1][63]
+     - u_packet_filter.queue[0][146]
    * - scan_in[3] to scan_out[3]
      - 417
      - 0
      - 0
      - inverted
-     - u_predistorter.tributary[1].shaped10[1]
-     - u_predistorter.tributary[1].p_sum11[24]
+     - u_packet_filter.queue[0][212]
+     - u_packet_filter.queue_read[3]
    * - scan_in[4] to scan_out[4]
      - 417
      - 0
      - 0
      - inverted
-     - u_predistorter.tributary[1].p_sum11[14]
-     - u_predistorter.tributary[1].u_sum9[6]
+     - u_packet_filter.queue_read[2]
+     - u_predistorter.tributary[1].shaped8[0]
    * - scan_in[5] to scan_out[5]
-     - 417
+     - 416
      - 0
      - 0
-     - inverted
-     - u_predistorter.tributary[1].u_sum9[5]
-     - u_learner.weight[415]
+     - not inverted
+     - u_predistorter.tributary[1].shaped9[20]
+     - u_learner.update_delta_q[0]
    * - scan_in[6] to scan_out[6]
      - 416
      - 0
      - 0
      - not inverted
-     - u_learner.update_new_q[5]
-     - u_learner.weight[84]
+     - u_learner.update_delta_q[19]
+     - u_learner.weight[352]
    * - scan_in[7] to scan_out[7]
      - 416
      - 0
      - 0
      - not inverted
-     - u_learner.weight[108]
-     - u_predistorter.tributary[1].t8[38]
+     - u_learner.update_old_q[3]
+     - u_packet_filter.stream_words[3]
    * - scan_in[8] to scan_out[8]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].t8[65]
-     - u_predistorter.tributary[0].p12[1]
+     - u_packet_filter.stream_words[7]
+     - u_predistorter.tributary[1].u_carry9[84]
    * - scan_in[9] to scan_out[9]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].p12[3]
-     - u_packet_filter.queue[1][35]
+     - u_predistorter.tributary[1].u_carry9[85]
+     - u_learner.coef_q[0][6]
    * - scan_in[10] to scan_out[10]
      - 416
      - 0
      - 0
      - not inverted
-     - u_packet_filter.queue[0][134]
-     - u_predistorter.bank.fir_taps[64]
+     - u_packet_filter.payload[21]
+     - u_predistorter.bank.shadow_poly[184]
    * - scan_in[11] to scan_out[11]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.bank.fir_taps[48]
-     - u_predistorter.tributary[0].shaped8[18]
+     - u_predistorter.tributary[1].square6_last[29]
+     - u_predistorter.tributary[1].shaper.sum_rows[89]
    * - scan_in[12] to scan_out[12]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].shaped9[23]
-     - u_predistorter.tributary[0].shaped7[13]
+     - u_predistorter.tributary[1].shaper.sum_rows[64]
+     - u_predistorter.bank.coef_a1[22]
    * - scan_in[13] to scan_out[13]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].shaped7[9]
-     - u_predistorter.tributary[1].t_carry7[90]
+     - u_predistorter.bank.coef_a1[23]
+     - u_predistorter.tributary[0].shaper.sum_rows[83]
    * - scan_in[14] to scan_out[14]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].t_sum7[90]
-     - u_predistorter.tributary[0].shaper.sum_rows[43]
+     - u_predistorter.tributary[0].shaper.sum_rows[59]
+     - u_predistorter.tributary[0].u_sum9[48]
    * - scan_in[15] to scan_out[15]
      - 416
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].shaper.sum_rows[42]
-     - u_predistorter.tributary[0].t_sum7[44]
+     - u_predistorter.tributary[0].u_carry9[49]
+     - u_predistorter.tributary[0].t_carry7[45]
 
 16 registers are on no chain (12 DFFHQNx1_ASAP7_75t_L, 4
 DFFASRHQNx1_ASAP7_75t_L). They are the stages of u_capture.u_sync_cap_ack,

@@ -43,33 +43,33 @@ Figures
 .. Written from the check log and the sign-off folder, so edit the generator instead.
 
 This part is written by scripts/write_hold_report.py. The figures in it are
-from run r13. The hold-buffer figures are taken from the log of
+from run r15. The hold-buffer figures are taken from the log of
 ``make check-hold-buffers`` (build/checks/hold-buffers.log) on
 build/kalinite_dpd/results/asap7/kalinite_dpd/eco/6_final.odb, and the slack
 figures from the sign-off report of the same database in
-build/signoff/kalinite_dpd-eco (SHA-256 7a28080d82e4a731). They are not timed
+build/signoff/kalinite_dpd-eco (SHA-256 f052cfb12c339301). They are not timed
 again here.
 
-.. list-table:: Hold buffers, run r13
+.. list-table:: Hold buffers, run r15
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
-   * - Hold buffers (instances named hold<N>)
-     - 3,833
+   * - Hold buffers (instances named hold<N> and hold_shift<N>)
+     - 3,873
    * - Insertions reported by the flow logs
-     - 3,683 (4_1_cts.log, 5_1_grt.log, 6_0_eco.log)
+     - 2,530 (4_1_cts.log, 5_1_grt.log, 6_0_eco.log)
    * - Hold-buffer area
-     - 279.4 um2
+     - 282.3 um2
    * - Standard-cell area
-     - 7,417.5 um2
+     - 7,393.4 um2
    * - Share of the standard-cell area
-     - 3.77%, limit 8%
+     - 3.82%, limit 8%
    * - Check verdict
      - PASS
 
-.. list-table:: Hold buffers by contributor, run r13
+.. list-table:: Hold buffers by contributor, run r15
    :header-rows: 1
    :widths: 52 14 14 20
 
@@ -82,54 +82,54 @@ again here.
      - 0.0
      - 0.0%
    * - Registers into SRAM inputs
-     - 919
-     - 67.0
-     - 24.0%
+     - 939
+     - 68.5
+     - 24.3%
    * - Scan ports (scan_in, scan_en, scan_mode, scan_out)
-     - 18
-     - 1.3
-     - 0.5%
+     - 17
+     - 1.2
+     - 0.4%
    * - Functional ports
-     - 457
-     - 33.3
-     - 11.9%
+     - 454
+     - 33.1
+     - 11.7%
    * - Coefficient swap (shadow bank and swap strobe into the active groups)
-     - 37
-     - 2.7
-     - 1.0%
+     - 113
+     - 8.2
+     - 2.9%
    * - Shift hops between the clk_obs and clk_dsp trees
      - 0
      - 0.0
      - 0.0%
    * - Shift hops within one tree
-     - 2,174
-     - 158.5
-     - 56.7%
+     - 2,104
+     - 153.4
+     - 54.3%
    * - Other register-to-register paths
-     - 228
-     - 16.6
-     - 5.9%
+     - 246
+     - 17.9
+     - 6.3%
    * - Total
-     - 3,833
-     - 279.4
+     - 3,873
+     - 282.3
      - 100%
 
-Chains at SRAM pins, by macro type: fakeram7_128x64 436, fakeregfile_128x64
-326, fakeram7_256x32 159. A chain that reaches two macro types is counted
+Chains at SRAM pins, by macro type: fakeram7_128x64 424, fakeregfile_128x64
+317, fakeram7_256x32 198. A chain that reaches two macro types is counted
 under both.
 
-Chains at ports, by port: obs_data 261, samp_data 185, scan_in 18, samp_type
+Chains at ports, by port: obs_data 256, samp_data 187, scan_in 17, samp_type
 5, dac_code 4, stat_ready 2.
 
 Other register-to-register chains, by the unit of their first functional sink:
-u_predistorter 88, u_capture 75, u_coef_store 36, u_learner 14,
-u_packet_filter 13, u_dsp_reset_sync 1, u_obs_reset_sync 1.
+u_predistorter 91, u_coef_store 70, u_capture 65, u_packet_filter 16,
+u_dsp_reset_sync 1, u_obs_reset_sync 1, scan_lockup_0 1, u_learner 1.
 
-272 chains reach both a scan input and a functional pin and are counted in the
-functional rows. 497 traces had to pass a logic gate, and 0 stopped at the
+381 chains reach both a scan input and a functional pin and are counted in the
+functional rows. 631 traces had to pass a logic gate, and 0 stopped at the
 256-net bound of the trace.
 
-.. list-table:: Worst hold slack in ps, sign-off of run r13
+.. list-table:: Worst hold slack in ps, sign-off of run r15
    :header-rows: 1
    :widths: 8 8 12 32 10 30
 
@@ -141,42 +141,42 @@ functional rows. 497 traces had to pass a logic gate, and 0 stopped at the
      - Path
    * - func
      - SS
-     - +30.2
-     - u_capture.lb_raddr_q[2]/QN to u_learner.u_multiply_add.stage1_q[0][25]/SI
-     - +109.4
-     - u_packet_filter.stat_data[6]/QN to stat_data[6]
+     - +30.9
+     - u_predistorter.bank.coef_a5[20]/QN to u_predistorter.bank.shadow_poly[91]/SI
+     - +103.5
+     - u_packet_filter.stat_data[31]/QN to stat_data[31]
    * - func
      - TT
-     - +22.6
-     - u_predistorter.tributary[0].shaped9[16]/QN to u_predistorter.tributary[0].shaped9[19]/SI
-     - +74.9
-     - u_packet_filter.stat_data[6]/QN to stat_data[6]
+     - +21.1
+     - u_predistorter.tributary[0].shaped5[6]/QN to u_predistorter.bank.shadow_poly[42]/SI
+     - +70.5
+     - u_packet_filter.stat_data[31]/QN to stat_data[31]
    * - func
      - FF
-     - +12.6
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
-     - +54.7
-     - u_packet_filter.stat_data[6]/QN to stat_data[6]
+     - +12.9
+     - u_predistorter.tributary[0].shaped5[6]/QN to u_predistorter.bank.shadow_poly[42]/SI
+     - +51.1
+     - u_packet_filter.stat_data[31]/QN to stat_data[31]
    * - shift
      - SS
-     - +24.5
-     - scan_in[5] to u_learner.gain4_q[0][9]/SI
-     - +98.1
-     - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
+     - +27.9
+     - scan_in[12] to u_predistorter.tributary[1].shaper.sum_rows[9]/SI
+     - +97.1
+     - u_packet_filter.reply1_header[4]/QN to scan_out[9]
    * - shift
      - TT
-     - +22.6
-     - u_predistorter.tributary[0].shaped9[16]/QN to u_predistorter.tributary[0].shaped9[19]/SI
-     - +67.9
-     - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
+     - +19.7
+     - scan_in[12] to u_predistorter.tributary[1].shaper.sum_rows[9]/SI
+     - +65.7
+     - u_predistorter.tributary[0].shaper.sum_rows[37]/QN to scan_out[15]
    * - shift
      - FF
-     - +12.6
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
-     - +49.3
-     - u_predistorter.tributary[1].square_sum5[27]/QN to scan_out[11]
+     - +12.9
+     - u_predistorter.tributary[0].shaped5[6]/QN to u_predistorter.bank.shadow_poly[42]/SI
+     - +47.4
+     - u_predistorter.tributary[0].shaper.sum_rows[37]/QN to scan_out[15]
 
-.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run r13
+.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run r15
    :header-rows: 1
    :widths: 14 10 10 28 28 10
 
@@ -188,40 +188,40 @@ functional rows. 497 traces had to pass a logic gate, and 0 stopped at the
      - SRAM pin
    * - func TT
      - clk_dsp
-     - +22.6
-     - u_predistorter.tributary[0].shaped9[16]
-     - u_predistorter.tributary[0].shaped9[19]
+     - +21.1
+     - u_predistorter.tributary[0].shaped5[6]
+     - u_predistorter.bank.shadow_poly[42]
      - no
    * - func TT
      - clk_obs
-     - +23.5
-     - u_capture.u_sync_cap_req.stage1_q
-     - u_capture.u_sync_cap_req.q
+     - +24.3
+     - u_capture.u_sync_dsp_running.stage1_q
+     - u_capture.u_sync_dsp_running.q
      - no
    * - func FF
      - clk_dsp
-     - +12.6
-     - u_capture.lb_raddr_q[2]
-     - u_capture.g_bank[2].u_loopback_ram.u_ram
-     - yes
+     - +12.9
+     - u_predistorter.tributary[0].shaped5[6]
+     - u_predistorter.bank.shadow_poly[42]
+     - no
    * - func FF
      - clk_obs
-     - +15.0
-     - u_capture.u_sync_cap_req.stage1_q
-     - u_capture.u_sync_cap_req.q
+     - +15.1
+     - u_capture.obs_prev_q[14]
+     - u_capture.obs_prev_q[17]
      - no
    * - shift TT
      - clk_scan
-     - +22.6
-     - u_predistorter.tributary[0].shaped9[16]
-     - u_predistorter.tributary[0].shaped9[19]
+     - +19.7
+     - scan_in[12]
+     - u_predistorter.tributary[1].shaper.sum_rows[9]
      - no
    * - shift FF
      - clk_scan
-     - +12.6
-     - u_capture.lb_raddr_q[2]
-     - u_capture.g_bank[2].u_loopback_ram.u_ram
-     - yes
+     - +12.9
+     - u_predistorter.tributary[0].shaped5[6]
+     - u_predistorter.bank.shadow_poly[42]
+     - no
 
 Sign-off times every path from or to a macro pin with the macros' typical
 Liberty at all three corners, and says so in its slack check ("paths that
@@ -231,7 +231,7 @@ SRAM rows of the contributor table, the rows marked yes in the path table
 above, and the following endpoints, whose worst hold path starts or ends at an
 SRAM pin.
 
-.. list-table:: Hold endpoints on SRAM paths, sign-off of run r13
+.. list-table:: Hold endpoints on SRAM paths, sign-off of run r15
    :header-rows: 1
    :widths: 8 8 16 14 54
 
@@ -242,34 +242,34 @@ SRAM pin.
      - Path
    * - func
      - SS
-     - 654 of 11,344
-     - +92.9
-     - u_capture.out_data_q[28]/QN to u_capture.g_bank[0].u_capture_ram.u_ram/wd_in[28]
+     - 654 of 11,342
+     - +89.8
+     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
    * - func
      - TT
-     - 654 of 11,344
-     - +43.1
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
+     - 654 of 11,342
+     - +42.8
+     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
    * - func
      - FF
-     - 654 of 11,344
-     - +12.6
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
+     - 654 of 11,342
+     - +15.2
+     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
    * - shift
      - SS
-     - 645 of 11,247
-     - +92.9
-     - u_capture.out_data_q[28]/QN to u_capture.g_bank[0].u_capture_ram.u_ram/wd_in[28]
+     - 640 of 11,240
+     - +89.8
+     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
    * - shift
      - TT
-     - 645 of 11,247
-     - +43.1
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
+     - 640 of 11,240
+     - +42.8
+     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
    * - shift
      - FF
-     - 645 of 11,247
-     - +12.6
-     - u_capture.lb_raddr_q[2]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/raddr_in[2]
+     - 640 of 11,240
+     - +15.2
+     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
 
 The verdict of this sign-off report is PASS. Every hold item of its slack
 check passed.

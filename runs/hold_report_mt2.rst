@@ -33,33 +33,33 @@ Figures
 .. Written from the check log and the sign-off folder, so edit the generator instead.
 
 This part is written by scripts/write_hold_report.py. The figures in it are
-from run m04. The hold-buffer figures are taken from the log of
+from run m05. The hold-buffer figures are taken from the log of
 ``make check-hold-buffers`` (build/checks_mt2/hold-buffers.log) on
 build/kalinite_dpd_mt2/results/asap7/kalinite_dpd_mt2/eco/6_final.odb, and the
 slack figures from the sign-off report of the same database in
-build/signoff/kalinite_dpd_mt2-eco (SHA-256 05e16206eea35228). They are not
+build/signoff/kalinite_dpd_mt2-eco (SHA-256 1c7bfdfbe881f863). They are not
 timed again here.
 
-.. list-table:: Hold buffers, run m04
+.. list-table:: Hold buffers, run m05
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Hold buffers (instances named hold<N> and hold_shift<N>)
-     - 4,548
+     - 4,346
    * - Insertions reported by the flow logs
-     - 523 (4_1_cts.log, 5_1_grt.log, 6_0_eco.log)
+     - 541 (4_1_cts.log, 5_1_grt.log, 6_0_eco.log)
    * - Hold-buffer area
-     - 331.5 um2
+     - 316.8 um2
    * - Standard-cell area
-     - 9,796.1 um2
+     - 9,835.0 um2
    * - Share of the standard-cell area
-     - 3.38%, limit 8%
+     - 3.22%, limit 8%
    * - Check verdict
      - PASS
 
-.. list-table:: Hold buffers by contributor, run m04
+.. list-table:: Hold buffers by contributor, run m05
    :header-rows: 1
    :widths: 52 14 14 20
 
@@ -72,54 +72,54 @@ timed again here.
      - 0.0
      - 0.0%
    * - Registers into SRAM inputs
-     - 838
-     - 61.1
-     - 18.4%
+     - 738
+     - 53.8
+     - 17.0%
    * - Scan ports (scan_in, scan_en, scan_mode, scan_out)
-     - 17
+     - 16
      - 1.2
      - 0.4%
    * - Functional ports
-     - 525
-     - 38.3
-     - 11.6%
+     - 512
+     - 37.3
+     - 11.8%
    * - Coefficient swap (shadow bank and swap strobe into the active groups)
-     - 413
-     - 30.1
-     - 9.1%
+     - 401
+     - 29.2
+     - 9.2%
    * - Shift hops between the clk_obs and clk_dsp trees
      - 0
      - 0.0
      - 0.0%
    * - Shift hops within one tree
-     - 2,513
-     - 183.2
-     - 55.3%
+     - 2,504
+     - 182.5
+     - 57.6%
    * - Other register-to-register paths
-     - 242
-     - 17.6
-     - 5.3%
+     - 175
+     - 12.8
+     - 4.0%
    * - Total
-     - 4,548
-     - 331.5
+     - 4,346
+     - 316.8
      - 100%
 
-Chains at SRAM pins, by macro type: fakeram7_128x64 432, fakeregfile_128x64
-246, fakeram7_256x32 160. A chain that reaches two macro types is counted
+Chains at SRAM pins, by macro type: fakeram7_128x64 387, fakeregfile_128x64
+197, fakeram7_256x32 156. A chain that reaches two macro types is counted
 under both.
 
-Chains at ports, by port: obs_data 302, samp_data 214, scan_in 17, samp_type
-6, stat_ready 3.
+Chains at ports, by port: obs_data 308, samp_data 196, scan_in 16, samp_type
+5, dac_code 2, stat_ready 1.
 
 Other register-to-register chains, by the unit of their first functional sink:
-u_capture 77, u_predistorter 75, u_coef_store 69, u_packet_filter 12,
-u_learner 7, u_dsp_reset_sync 1, u_obs_reset_sync 1.
+u_predistorter 101, u_capture 43, u_coef_store 17, u_packet_filter 7,
+u_learner 5, u_obs_reset_sync 1, u_dsp_reset_sync 1.
 
-568 chains reach both a scan input and a functional pin and are counted in the
-functional rows. 841 traces had to pass a logic gate, and 0 stopped at the
+467 chains reach both a scan input and a functional pin and are counted in the
+functional rows. 701 traces had to pass a logic gate, and 0 stopped at the
 256-net bound of the trace.
 
-.. list-table:: Worst hold slack in ps, sign-off of run m04
+.. list-table:: Worst hold slack in ps, sign-off of run m05
    :header-rows: 1
    :widths: 8 8 12 32 10 30
 
@@ -131,42 +131,42 @@ functional rows. 841 traces had to pass a logic gate, and 0 stopped at the
      - Path
    * - func
      - SS
-     - +23.1
-     - u_predistorter.tributary[1].t_carry7[84]/QN to u_predistorter.bank.shadow_poly[121]/SI
-     - +114.2
-     - u_packet_filter.stat_data[26]/QN to stat_data[26]
+     - +30.4
+     - u_predistorter.bank.coef_a5[33]/QN to u_predistorter.bank.shadow_poly[129]/SI
+     - +117.0
+     - u_predistorter.dac_code[5]/QN to dac_code[5]
    * - func
      - TT
-     - +19.3
-     - u_predistorter.tributary[1].t_carry7[84]/QN to u_predistorter.bank.shadow_poly[121]/SI
-     - +78.7
-     - u_packet_filter.stat_data[26]/QN to stat_data[26]
+     - +20.7
+     - u_coef_store.wb_read_p1/QN to u_learner.wb_req/SI
+     - +79.8
+     - u_predistorter.dac_code[5]/QN to dac_code[5]
    * - func
      - FF
-     - +13.1
-     - u_capture.lb_ren_q[0]/QN to u_capture.g_bank[0].u_loopback_ram.u_ram/ren_in
-     - +57.9
-     - u_packet_filter.stat_data[26]/QN to stat_data[26]
+     - +14.9
+     - u_predistorter.bank.shadow_poly[50]/QN to u_predistorter.bank.shadow_poly[51]/SI
+     - +57.7
+     - u_predistorter.dac_code[5]/QN to dac_code[5]
    * - shift
      - SS
-     - +23.1
-     - u_predistorter.tributary[1].t_carry7[84]/QN to u_predistorter.bank.shadow_poly[121]/SI
-     - +106.2
-     - u_predistorter.tributary[0].shaped7[13]/QN to scan_out[12]
+     - +30.4
+     - u_predistorter.bank.coef_a5[33]/QN to u_predistorter.bank.shadow_poly[129]/SI
+     - +121.7
+     - u_predistorter.tributary[0].shaper.sum_rows[83]/QN to scan_out[13]
    * - shift
      - TT
-     - +19.3
-     - u_predistorter.tributary[1].t_carry7[84]/QN to u_predistorter.bank.shadow_poly[121]/SI
-     - +74.4
-     - u_predistorter.tributary[0].shaped7[13]/QN to scan_out[12]
+     - +20.7
+     - u_coef_store.wb_read_p1/QN to u_learner.wb_req/SI
+     - +83.3
+     - u_learner.coef_q[0][6]/QN to scan_out[9]
    * - shift
      - FF
-     - +13.1
-     - u_capture.lb_ren_q[0]/QN to u_capture.g_bank[0].u_loopback_ram.u_ram/ren_in
-     - +55.8
-     - u_learner.weight[415]/QN to scan_out[5]
+     - +14.9
+     - u_predistorter.bank.shadow_poly[50]/QN to u_predistorter.bank.shadow_poly[51]/SI
+     - +59.8
+     - u_learner.coef_q[0][6]/QN to scan_out[9]
 
-.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run m04
+.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run m05
    :header-rows: 1
    :widths: 14 10 10 28 28 10
 
@@ -178,40 +178,40 @@ functional rows. 841 traces had to pass a logic gate, and 0 stopped at the
      - SRAM pin
    * - func TT
      - clk_dsp
-     - +19.3
-     - u_predistorter.tributary[1].t_carry7[84]
-     - u_predistorter.bank.shadow_poly[121]
+     - +20.7
+     - u_coef_store.wb_read_p1
+     - u_learner.wb_req
      - no
    * - func TT
      - clk_obs
-     - +24.8
-     - u_capture.obs_prev_q[46]
-     - u_capture.obs_prev_q[54]
+     - +24.6
+     - u_capture.u_sync_cap_req.stage1_q
+     - u_capture.u_sync_cap_req.q
      - no
    * - func FF
      - clk_dsp
-     - +13.1
-     - u_capture.lb_ren_q[0]
-     - u_capture.g_bank[0].u_loopback_ram.u_ram
-     - yes
+     - +14.9
+     - u_predistorter.bank.shadow_poly[50]
+     - u_predistorter.bank.shadow_poly[51]
+     - no
    * - func FF
      - clk_obs
-     - +15.2
-     - u_capture.obs_prev_q[39]
-     - u_capture.lb_wdata_q[47]
-     - no
+     - +15.0
+     - u_capture.lb_wdata_q[1]
+     - u_capture.g_bank[1].u_loopback_ram.u_ram
+     - yes
    * - shift TT
      - clk_scan
-     - +19.3
-     - u_predistorter.tributary[1].t_carry7[84]
-     - u_predistorter.bank.shadow_poly[121]
+     - +20.7
+     - u_coef_store.wb_read_p1
+     - u_learner.wb_req
      - no
    * - shift FF
      - clk_scan
-     - +13.1
-     - u_capture.lb_ren_q[0]
-     - u_capture.g_bank[0].u_loopback_ram.u_ram
-     - yes
+     - +14.9
+     - u_predistorter.bank.shadow_poly[50]
+     - u_predistorter.bank.shadow_poly[51]
+     - no
 
 Sign-off times every path from or to a macro pin with the macros' typical
 Liberty at all three corners, and says so in its slack check ("paths that
@@ -221,7 +221,7 @@ SRAM rows of the contributor table, the rows marked yes in the path table
 above, and the following endpoints, whose worst hold path starts or ends at an
 SRAM pin.
 
-.. list-table:: Hold endpoints on SRAM paths, sign-off of run m04
+.. list-table:: Hold endpoints on SRAM paths, sign-off of run m05
    :header-rows: 1
    :widths: 8 8 16 14 54
 
@@ -232,34 +232,34 @@ SRAM pin.
      - Path
    * - func
      - SS
-     - 654 of 13,968
-     - +80.1
-     - u_capture.lb_wdata_q[46]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wdata_in[46]
+     - 654 of 13,966
+     - +78.7
+     - u_capture.lb_wdata_q[1]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[1]
    * - func
      - TT
-     - 654 of 13,968
-     - +40.0
-     - u_capture.lb_wdata_q[46]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wdata_in[46]
+     - 654 of 13,966
+     - +38.2
+     - u_capture.lb_wdata_q[1]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[1]
    * - func
      - FF
-     - 654 of 13,968
-     - +13.1
-     - u_capture.lb_ren_q[0]/QN to u_capture.g_bank[0].u_loopback_ram.u_ram/ren_in
+     - 654 of 13,966
+     - +15.0
+     - u_capture.lb_wdata_q[1]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[1]
    * - shift
      - SS
-     - 645 of 13,871
-     - +80.1
-     - u_capture.lb_wdata_q[46]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wdata_in[46]
+     - 640 of 13,864
+     - +78.7
+     - u_capture.lb_wdata_q[1]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[1]
    * - shift
      - TT
-     - 645 of 13,871
-     - +40.0
-     - u_capture.lb_wdata_q[46]/QN to u_capture.g_bank[2].u_loopback_ram.u_ram/wdata_in[46]
+     - 640 of 13,864
+     - +38.2
+     - u_capture.lb_wdata_q[1]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[1]
    * - shift
      - FF
-     - 645 of 13,871
-     - +13.1
-     - u_capture.lb_ren_q[0]/QN to u_capture.g_bank[0].u_loopback_ram.u_ram/ren_in
+     - 640 of 13,864
+     - +15.0
+     - u_capture.lb_wdata_q[1]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[1]
 
 The verdict of this sign-off report is PASS. Every hold item of its slack
 check passed.

@@ -1,6 +1,6 @@
 # Release netlist check
 
-NETLIST_FIGURE := flow/kalinite_dpd_release_1v1.netlist
+NETLIST_FIGURE := flow/kalinite_dpd_release_1v3.netlist
 NETLIST_SYNTH ?= $(WORK_HOME)/results/asap7/kalinite_dpd/base/1_2_yosys.v
 NETLIST_CHECK_DIR ?= build/netlist_check
 NETLIST_FIGURE_SCRIPT = python3 scripts/netlist_figure.py --check $(NETLIST_FIGURE)
@@ -14,7 +14,7 @@ netlist-synthesized:
 	@if [ ! -f $(NETLIST_SYNTH) ]; then \
 		echo "FAIL netlist-check: no netlist at $(NETLIST_SYNTH), which make synth writes"; exit 1; fi
 
-# Compare the synthesized one-tap slice with release 1.1
+# Compare the synthesized one-tap slice with release 1.3
 netlist-check: netlist-synthesized
 	@$(NETLIST_FIGURE_SCRIPT) $(NETLIST_SYNTH)
 
