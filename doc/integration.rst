@@ -549,6 +549,7 @@ asserted, because no ASAP7 scan flop has an asynchronous reset, so keep both
 clocks running while you reset. To reset the slice:
 
 #. Hold scan_mode and scan_en at 0 and clk_scan low, as in functional use.
+   After a scan test, leave shift in the order of section Test.
 #. Pull rst_dsp_n and rst_obs_n low. dac_code is 0 from the first clk_dsp
    edge after rst_dsp_n falls, and stat_valid is 0.
 #. Release each reset. If E0 is the first rising edge of a domain's clock
@@ -669,8 +670,8 @@ func and shift modes are signed off.
      - 1 selects clk_scan at both clock muxes. Static, 0 in functional use.
    * - scan_en
      - Shift enable of every scan flop and test enable of every clock
-       gate. It holds the SRAM write enables off, so a shift disturbs
-       neither the captures nor the coefficient store.
+       gate. It holds the SRAM chip and write enables off, so a shift
+       disturbs neither the captures nor the coefficient store.
    * - clk_scan
      - Shift clock, 100 MHz. clk_dsp and clk_obs must be held low in shift
        mode.
@@ -824,8 +825,21 @@ u_capture.u_sync_sync_req, u_dsp_reset_sync, u_obs_reset_sync.
 
 .. end of the scan chain part written by scripts/write_integration_tables.py
 
-After a scan test, return scan_mode and scan_en to 0 and reset both domains
-(section Resets), because the registers then hold shifted data.
+After a shift the registers that drive the SRAMs hold chain data, and the
+SRAMs would sample it at the first clock edge that resets them. Each SRAM's
+chip and write enables are therefore held off while scan_en is 1 and while
+its domain's synchronized reset is asserted, which follows rst_dsp_n or
+rst_obs_n low at once. Leave a scan test in this order:
+
+#. Stop clk_scan low, with clk_dsp and clk_obs low.
+#. Pull rst_dsp_n and rst_obs_n low.
+#. Return scan_en to 0, then scan_mode to 0.
+#. Run clk_dsp for at least four rising edges and clk_obs for at least two
+   with both resets low, then release them as in section Resets.
+
+A clk_dsp, clk_obs or clk_scan edge after scan_en falls and before the resets
+are low writes chain data into the coefficient store or the capture memories.
+`make check-scan-exit` simulates this order on the synthesized netlist.
 
 Regenerating the tables
 =======================

@@ -96,8 +96,9 @@ Ports
      - in
      - 1
      - static
-     - Shift enable and test enable of every clock gate. Holds the SRAM write
-       enables off.
+     - Shift enable and test enable of every clock gate. Holds the SRAM chip
+       and write enables off, as does each domain's reset. Pull both resets
+       low before scan_en falls (*Kalinite-DPD integration*, section Test).
    * - scan_in
      - in
      - 16
@@ -341,7 +342,9 @@ saturates at 0xFFFF. You can therefore pair every reply with its command by
 order, and the tag and DROPS tell you what was lost.
 
 Occupancy counts every word not yet transferred, including the word on
-stat_data and the reserved data word of a STORE_READ. When a READOUT header
+stat_data and the reserved data word of a STORE_READ. A word that transfers at
+edge k, the edge that captures slot k, frees its room for the command of
+slot k. When a READOUT header
 transfers, its 2 × count data words follow directly from the capture memories,
 ahead of any later queue word. While they stream, later replies collect in the
 queue, and commands that find it full are dropped (review R5). The time from a
@@ -425,7 +428,8 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes.
    * - 6
      - Counters synchronized
    * - 7
-     - Calibration valid (DELAY written since the last reset of either domain)
+     - Calibration valid (DELAY written since the last reset of either domain).
+       A DELAY write while bit 5 is set leaves it clear.
    * - 8
      - Capture valid
    * - 11
@@ -623,8 +627,12 @@ first checked for a valid capture and then for an owner.
      - OK
 
 A LEARN during a capture finds no valid capture, because capture valid clears
-when a capture starts. A readout owns the memories until its last data word has
-transferred, however long you hold stat_ready low. A READOUT after an aborted
+when a capture starts. A readout owns the memories, and sets STATUS bit 4, from
+the slot after its READOUT until its last data word has transferred, however
+long you hold stat_ready low. When that word transfers at edge k + 1 or earlier,
+where edge k is the edge that captures slot k, the memories are free for the
+command of slot k. A learner run, with its write-back, owns the memories and
+sets STATUS bit 3 until its last write-back word. A READOUT after an aborted
 capture is accepted and returns what was written.
 
 Learner and its target set
@@ -661,8 +669,8 @@ A LEARN with write back 0 only updates the weights.
 Register access
 ---------------
 
-A REG_READ returns the value in the cycle of its decode, after every earlier
-command. A DELAY written while a capture runs applies to the next capture,
+A REG_READ of slot k returns the state at the end of cycle k, after that
+cycle's steps and every earlier command. A DELAY written while a capture runs applies to the next capture,
 because the running one holds its own copy.
 
 
@@ -704,12 +712,14 @@ behind it is in reset.
        set if a capture was running.
    * - Coefficients
      - Both banks identity. A load or write-back is abandoned, and store words
-       already written stay.
+       already written stay. A STORE_WRITE in any of the three slots before
+       the first clk_dsp edge with rst_dsp_n low is not written.
      - Unaffected
    * - Capture, learner
      - Idle, capture valid 0, weights identity
      - A running capture aborts and capture valid stays 0, so LEARN is refused
-       with NOT_READY until a new capture completes.
+       with NOT_READY until a new capture completes. A valid capture with none
+       running stays valid.
 
 After either reset the counters are synchronized again once both domains are
 out of reset, and STATUS bit 6 shows it. Until then CAPTURE is refused with

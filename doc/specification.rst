@@ -335,12 +335,14 @@ word is written. The write-back timing is not cycle-exact in the model.
 The RTL times the write-back exactly, and you can rely on it. A pass has no
 wait states, so for a given LEARN_CTRL and MEMORY_TAPS its write-back starts at
 the same distance from the LEARN slot every time, unless a load of S holds it
-off. Let w be the first cycle in which a STORE_WRITE to S is refused. With no
-other store command from cycle w on, the write-back reads word 13 in cycle
-w + 1, writes word 4 + i in cycle w + 22 + 7i and releases S after cycle w + 79,
-so a STORE_WRITE to S is accepted again from cycle w + 80. A store command in a
-cycle in which the write-back needs the port delays the rest of it by one
-cycle.
+off. Let w be the first cycle in which a STORE_WRITE to S is refused. If a load
+of S holds the write-back off, w is the second cycle after the one in which the
+load writes word 13. With no other store command from cycle w on, the
+write-back reads word 13 in cycle w + 1, writes word 4 + i in cycle w + 22 + 7i
+and releases S after cycle w + 79, so a STORE_WRITE to S is accepted again from
+cycle w + 80. An accepted STORE_WRITE or a STORE_READ in a cycle in which the
+write-back needs the port delays the rest of it by one cycle. A refused
+STORE_WRITE does not take the port.
 
 A clk_dsp reset in the middle of a load or a write-back abandons it. Both banks
 return to the identity set and waiting commands are dropped. Store words that a
@@ -792,8 +794,9 @@ one hold buffer on each SRAM input (R8):
    * - Left for ports and short paths at FF
      - 319
 
-Repair runs at SS and FF together with about 15 ps of hold margin, and the
-project's own script checks TT hold. If the shift hops take more than planned,
+Repair runs at SS and FF together with about 15 ps of hold margin. TT hold is
+checked by sign-off, whose figures the README and the hold report quote. The
+project has no script of its own for it. If the shift hops take more than planned,
 the chain order is revisited after the clock tree.
 
 Timing ECO targets

@@ -311,3 +311,26 @@ mNN. The columns are those of the table above.
      - 7,486 (56,556 cells), 55.3% utilization routed
      - routed SIGNOFF FAIL on hold goals and FF slew (signoff/pending);
        repaired SIGNOFF PASS with nine goals (runs/g02_40g_first_pass.rst)
+   * - r15 (release 1.3, one-tap)
+     - 839492b
+     - ``make release`` from a clean checkout, mended RTL, 106 minutes
+     - +25.7 base; +30.9 / met ECO
+     - 0
+     - +5.0 base, +12.9 ECO (FF)
+     - 0
+     - 0 router markers in the flow, 64 in the ECO's own report, 0 judged
+       DRC markers
+     - 7,393 (55,520 cells, 3,873 hold buffers)
+     - base and ECO SIGNOFF PASS at ``--release`` (runs/r15_m05_release.rst)
+   * - m05 (release 1.3, two-tap)
+     - 839492b
+     - ``make PRODUCT=kalinite_dpd_mt2 release`` from a clean checkout,
+       mended RTL, 129 minutes
+     - +44.2 / met repaired
+     - 0
+     - +14.9 repaired (FF)
+     - 0
+     - 0 router markers in the flow, 201 in the repair's own report, 0
+       judged DRC markers
+     - 9,835 (74,612 cells, 4,346 hold buffers)
+     - repaired SIGNOFF PASS at ``--release`` (runs/r15_m05_release.rst)

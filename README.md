@@ -2,116 +2,77 @@
 
 Kalinite-DPD is one slice of an adaptive transmit predistortion array, in ASAP7 at 1.125 GHz. It takes two 10-bit samples per clock on the I and Q tributaries of one polarization, shapes them with a 4-tap FIR, predistorts them with a real odd-order memory polynomial and drives four 8-bit DAC codes every cycle without stalls. A capture unit records 2,048 samples per tributary of its output and of the receive-side loopback, and a learner fits new coefficients from that pair by indirect learning with a decimated LMS update. Configuration rides the sample stream, and replies leave on a 32-bit status port. The block is implemented flat as `kalinite_dpd`, with nine fakeram macros.
 
+
 <img src="doc/images/routed.png" width="420" alt="routed kalinite_dpd, 170 x 115 um">
 
-The picture is the ECO's routed database of release run r13, 170 x 115 um, with the coefficient store at the north-west, the capture memories along the south edge and the signal routing on M2 to M7 (`make picture`).
+The picture is the ECO's routed database of release run r15, 170 x 115 um, with the coefficient store at the north-west, the capture memories along the south edge and the signal routing on M2 to M7 (`make picture`).
 
 ## Products
 
 | product | top and configuration | MEMORY_TAPS | outline | state |
 |---|---|---|---|---|
-| one-tap slice | `kalinite_dpd`, signoff/kalinite_dpd_eco.toml (release), signoff/kalinite_dpd.toml (base flow) | 1 | 170 x 115 um | release 1.1, signed off |
-| two-tap derivative | `kalinite_dpd_mt2`, signoff/kalinite_dpd_mt2.toml with `-D variant=eco` (release) | 2 | 170 x 138.24 um | release 1.2, signed off |
-| 40 GS/s speed grade | `kalinite_dpd` from rtl/g40/, signoff/kalinite_dpd_40g.toml with `-D variant=eco` | 1 | 170 x 115 um | RTL frozen, first full pass (run g02), not signed off |
+| one-tap slice | `kalinite_dpd`, signoff/kalinite_dpd_eco.toml (release), signoff/kalinite_dpd.toml (base flow) | 1 | 170 x 115 um | release 1.3, signed off |
+| two-tap derivative | `kalinite_dpd_mt2`, signoff/kalinite_dpd_mt2.toml with `-D variant=eco` (release) | 2 | 170 x 138.24 um | release 1.3, signed off |
+| 40 GS/s speed grade | `kalinite_dpd` from rtl/g40/, signoff/kalinite_dpd_40g.toml with `-D variant=eco` | 1 | 170 x 115 um | RTL frozen, not signed off at the current RTL |
 
-All three products are built from the same RTL units. The derivative's top, rtl/mt2/kalinite_dpd_mt2.sv, is written by scripts/write_mt2_top.sh from the one-tap top with MEMORY_TAPS = 2, and `make PRODUCT=kalinite_dpd_mt2 TARGET` runs any flow or check target for it, with its own flow settings (flow/kalinite_dpd_mt2.mk) and build folder. The default product is the one-tap slice, whose flow, scripts and netlist stay as released: CI compares its synthesized netlist with release 1.1's (`make netlist-check`).
+All three products are built from the same RTL units. The derivative's top, rtl/mt2/kalinite_dpd_mt2.sv, is written by scripts/write_mt2_top.sh from the one-tap top with MEMORY_TAPS = 2, and `make PRODUCT=kalinite_dpd_mt2 TARGET` runs any flow or check target for it, with its own flow settings (flow/kalinite_dpd_mt2.mk) and build folder. The default product is the one-tap slice. CI compares its synthesized netlist with release 1.3's (`make netlist-check`).
 
-## Release 1.1
+## Release 1.3
 
-Release 1.1 is release 1.0 with a timing ECO on its routed database, which readies the slice for a chip that places it 32 times and times it flat. It changes no RTL and relaxes no target. The ECO (`make eco`, flow/eco.tcl and flow/eco_route.tcl) adds 218 hold buffers, flattens the gain register's buffer chain and sizes or swaps six cells, with only the new cells placed and only the touched nets rerouted. `signoff run signoff/kalinite_dpd_eco.toml --release` gave **SIGNOFF PASS** on the ECO's database and GDS in func and shift at SS, TT and FF, with nothing open: 30 checks passed, among them the frozen table against release 1.0's database (ports, pins, pin order, outline, clock tree, logic and placement), the record and the ECO's own goals, which the specification's hold budget states. In the same run `signoff run signoff/kalinite_dpd.toml --release` gave **SIGNOFF PASS** on the rebuilt base database, which equals release 1.0's.
+Release 1.3 is commit 839492b, at which both the one-tap slice and the two-tap derivative were laid out again from clean checkouts and signed off at the release bars. Its RTL mends four faults in the shared units that releases 1.0 to 1.2 carry (design review F1 to F4): each SRAM's chip and write enables are held off in its domain's reset as well as in shift, so chain data can't be written at the first edge after a scan test; a LEARN is checked for a valid capture before an owner; a STORE_WRITE refused with SET_IN_USE no longer takes the store port from the learner's write-back; and CAPTURE is judged on the state that a STATUS read of the same cycle shows. Leaving a scan test now has a required order (doc/integration.rst, section Test).
 
-`make release` ran in one piece from a clean checkout of commit f97bf4b with an empty build folder, in 137 minutes on eight threads (run r13, runs/r13_release.rst). During its base sign-off, before the ECO started, the checkout was fast-forwarded to c7b4b35, which adds only run r12's record and its row in runs/signoff.csv. The setup report and the hand-off views with one standalone SDC per mode and their read-back passed in that run. The hold-buffer check and the hold report failed there on two faults of the project's scripts, fixed in 8e80084 and e8cf00f, and `make checks`, the hold report and the integration tables then ran again on the same databases and passed. The figures below are from run r13, and this commit brings the documents up to it.
+`make release REPORT_RUN=r15` (106 minutes) and `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=m05` (129 minutes) ran side by side on eight threads each, from clean clones of 839492b with empty build folders, and both ended with status 0 (runs/r15_m05_release.rst). The one-tap run builds the base database, signs it off, runs the timing ECO on it (flow/eco.tcl and flow/eco_route.tcl: hold buffers, the gain register's buffer chain, sizing) and signs off the ECO's database, whose [frozen] table holds it to the base; the derivative's run repairs its routed database by mode. Each then ran `make checks`, the setup report by startpoint group, the hand-off views with their check, the hold report, the integration tables and the picture on the final database.
 
-The outline is the 170 x 115 um fixed at RTL freeze (die 19,550 um2, core 167.8 x 112.9 um). One RTL change was made after freeze, for release 1.0: the FIR taps are registered one cycle ahead of the swap strobe (design review C1, runs/r10_setup_margin.rst, `make formal`). The ECO's four reasons are design review rows E1 to E4.
-
-| target | limit | ECO target | run r13 (release 1.1) | run r11 (release 1.0) | source |
-|---|---|---|---|---|---|
-| setup at SS, func | slack >= 0 | at least +20 ps | +31.5 ps | +11.9 ps | sign-off |
-| setup at SS, shift | slack >= 0 | at least +203.1 ps | +207.7 ps | +203.1 ps | sign-off |
-| hold at TT, func / shift | slack >= 0 | at least +10 ps | +22.6 / +22.6 ps | +16.7 / +6.3 ps | sign-off, runs/hold_report.rst |
-| hold at FF, func / shift | slack >= 0 | at least +10 ps | +12.6 / +12.6 ps | +6.8 / +5.2 ps | sign-off |
-| hold at SS, func / shift | slack >= 0 | | +30.2 / +24.5 ps | +23.5 / +7.1 ps | sign-off |
-| throughput | 4 codes per cycle | | 4.0 | 4.0 | sign-off |
-| latency, sample in to DAC out | at most 18 cycles | | 16 | 16 | sign-off |
-| outline | at most 19,550 um2, 170 x 115 um | | 19,550 um2 | 19,550 um2 | sign-off, goals |
-| SLVT share of cells | at most 35% | | 12.7% (7,108 of 55,862) | 12.8% (7,105 of 55,644) | `make checks` |
-| skew per domain | within 80 ps | | 55.2 ps | 55.4 ps | sign-off and `make checks` |
-| insertion delay, port through the mux, SS, both modes | at most 350 ps | | 316.4 ps | 316.2 ps | `make checks` |
-| hold buffers | at most 8% of cell area | | 3.77% (3,833 buffers, 279.4 um2) | 3.56% (3,615 buffers, 263.5 um2) | `make checks`, runs/hold_report.rst |
-| static IR drop per rail, SS | within 3% | | 2.50% VDD, 2.55% VSS | 2.50% VDD, 2.55% VSS | sign-off |
-| utilization, cells, taps and macros over the core | 56% at RTL freeze | | 55.0% | 54.9% | `make checks` |
-| placed cells | about 50,000 | | 55,862 (49,087 logic cells) | 55,644 | sign-off |
-| ECO changes against release 1.0 | frozen table | | 218 cells added, 6 resized, 0 moved, 481 nets rerouted | | sign-off, frozen |
-| DRC, LVS, routing | no marker | | 0 judged DRC markers, LVS clean, 0 router markers | the same | sign-off |
-| coverage | 90% of lines and branches | | 99.5% lines, 98.3% branches | the same | sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | | 30 of 30, 19 of 20 | the same | sign-off |
-| gate-level simulation | every run, synthesized and final netlists | | 11 of 11 runs on both | the same | sign-off |
-| hand-off SDC against sign-off, SS and FF | within 5 ps | | at most 3.6 ps apart | not checked | `make views-check` |
-| power, workload run | none set | | 74.3 mW (51.5 mW in the SRAMs) | 74.3 mW | sign-off |
-
-What is closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at MEMORY_TAPS = 1, the self-checking testbench (11 runs), coverage, mutants and the tap-register proof in CI, constraints for both modes, the floorplan, power grid, pin placement, scan with 16 balanced chains, the clock trees, routing, GDS, the timing ECO and its frozen check, every sign-off check at the release bars on both the base and the ECO's database, the project's own checks (each seen to fail on a bad input), the hand-off views with standalone SDC files, the hold report (runs/hold_report.rst) and the integration notes (doc/integration.rst). Nothing of the one-tap slice is pending in signoff/. What stays open is listed under Known weaknesses.
-
-### Rebuilding release 1.0
-
-Release 1.0 is commit b6f828c, whose database is the base of release 1.1. Check it out and run `make signoff REPORT_RUN=r11` with an empty build folder: it rebuilt the same database (6_final.odb MD5 9ce058ffe91c659c3f22ebce7deab9cc) and gave SIGNOFF PASS in 79 minutes (run r11, runs/r11_release.rst). At release 1.1, `make final` followed by `signoff run signoff/kalinite_dpd.toml --release` gives the same database and sign-off, and `make release` runs both as its first part.
-
-### Rebuilding release 1.1
-
-Release 1.1 is commit 43a7ee8. Run `make release REPORT_RUN=rNN` with an empty build folder, at that commit or at any later one, since the one-tap slice's defaults did not change with the derivative: it builds release 1.0's base database, signs it off, runs the ECO and signs off release 1.1's database, in about 140 minutes on eight threads. Run r14 did so from a clean checkout of commit df84262, release 1.2's commit, beside the derivative's release run (runs/r14_release.rst): its base 6_final.odb has release 1.0's MD5 sum 9ce058ffe91c659c3f22ebce7deab9cc and its ECO 6_final.odb release 1.1's ea5b22193ec5ae18d6ac44ae20a263e1, and both sign-offs passed at the release bars.
-
-## Two-tap derivative kalinite_dpd_mt2, release 1.2
-
-The derivative is the same slice at the two memory taps of the plan, for a modulator whose memory the one-tap slice cannot correct: on the model's Wiener modulator, seven learning passes leave 2.655 codes of residual at two taps and 13.859 at one (`python3 model/closed_loop.py --memory-taps N`). Its RTL is frozen at the RTL of commit 985ce72, and its outline at freeze is 170 x 138.24 um (die area 23,500.8 um2, core 167.84 x 136.08 um, 504 rows), which the locked limits bound at 23,501 um2. Run m02, the first full pass, used 512 rows (170 x 140.4 um) and measured 55.2% utilization; the same area on 504 rows is 56.0% (design review X3).
-
-Release 1.2 is the derivative at commit df84262, signed off. `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=m04` ran in one piece from a clean checkout of that commit with an empty build folder (release run m04, runs/m04_release.rst): the flow to GDS, sign-off's timing group on the routed database, the post-route repair, `signoff run signoff/kalinite_dpd_mt2.toml -D variant=eco --release` with **SIGNOFF PASS** and nothing open, `make checks`, the setup report by startpoint group, the hand-off views with their read-back and SDC timing, the hold report (runs/hold_report_mt2.rst), the integration tables (doc/integration.rst, section Two-tap derivative) and the picture. It ended after 176 minutes with status 0, and rebuilt run m03's routed and repaired databases exactly (repaired 6_final.odb MD5 a22f596b7b0ba38445f726c21128e228). In the same session and from the same commit, `make release` rebuilt release 1.1 beside it (run r14).
-
-The routed database before the repair is judged only by sign-off's timing group (`signoff run signoff/kalinite_dpd_mt2.toml --only timing`), whose extraction the repair reads: it passes its eight checks, and its hold at FF (+6.9 ps in func, +6.2 ps in shift) is under the hand-off goal of +10 ps, which only the repair meets. Every other check, the goals among them, judges the repaired database.
-
-The repair stage (`make PRODUCT=kalinite_dpd_mt2 eco`, flow/eco.tcl and flow/eco_route.tcl under the derivative's variables) times func with the func and scan SDCs and shift with the shift and scan SDCs, each in sessions of its own as sign-off does, adds hold buffers and reroutes the touched nets and their neighbours. After the tree, post_cts.tcl puts each register on a leaf of its tree within 40 um and clocks the lock-up latch a buffer earlier (design review X5 to X7, runs/m03_mt2_closure.rst).
-
-| target | limit or goal | release run m04 | run m02, 170 x 140.4 um | source |
+| target | limit or goal | one-tap, run r15 (ECO) | two-tap, run m05 (repaired) | source |
 |---|---|---|---|---|
-| setup at SS, func | at least +20 ps | +30.0 ps | +30.3 ps | sign-off, goals |
-| setup at SS, shift | slack >= 0 | +195.6 ps | +189.8 ps | sign-off |
-| hold at TT, func / shift | at least +10 ps | +19.3 / +19.3 ps | +20.6 / +20.6 ps | sign-off, goals, runs/hold_report_mt2.rst |
-| hold at FF, func / shift | at least +10 ps | +13.1 / +13.1 ps | +13.8 / +13.8 ps | sign-off, goals |
-| hold at SS, both modes | slack >= 0 | +23.1 ps | +27.1 ps | sign-off |
+| setup at SS, func | slack >= 0, goal +20 ps | +30.9 ps | +44.2 ps | sign-off, goals |
+| setup at SS, shift | slack >= 0 | +225.1 ps | +192.9 ps | sign-off |
+| hold at TT, func / shift | slack >= 0, goal +10 ps | +21.1 / +19.7 ps | +20.7 / +20.7 ps | sign-off, goals, hold reports |
+| hold at FF, func / shift | slack >= 0, goal +10 ps | +12.9 / +12.9 ps | +14.9 / +14.9 ps | sign-off, goals |
+| hold at SS, func / shift | slack >= 0 | +30.9 / +27.9 ps | +30.4 / +30.4 ps | sign-off |
 | throughput | 4 codes per cycle | 4.0 | 4.0 | sign-off |
 | latency, sample in to DAC out | at most 18 cycles | 16 | 16 | sign-off |
-| outline | at most 23,501 um2, 170 x 138.24 um | 23,500.8 um2 | 23,868 um2 | sign-off, goals |
-| utilization, cells, taps and macros over the core | 56% at RTL freeze | 56.0% | 55.2% | `make checks` |
-| placed cells | at most 160,000 | 74,394 (66,417 logic cells) | 74,379 | sign-off |
-| SLVT share of cells | at most 35% | 16.2% | 16.2% | `make checks` |
-| clock skew | at most 60 ps (goal), 80 ps (limit) | 37.4 ps (43.3 ps per tree by `make checks`) | 76.0 ps | sign-off, goals |
-| clock slew, worst clock pin | at most 54 ps at TT (goal) | 43.0 ps at TT, 46.6 ps at SS | 56.3 ps at TT | sign-off |
-| registers more than 40 um from their leaf buffer | none | 0 | 4 | post_cts.tcl |
-| insertion delay, SS | at most 350 ps | 295.4 ps (305.6 ps to an SRAM clock pin by `make checks`) | 306.1 ps | sign-off, goals |
-| hold buffers | at most 8% of cell area | 3.38% (4,548 buffers, 331.5 um2) | 3.37% (4,524) | `make checks`, runs/hold_report_mt2.rst |
-| static IR drop per rail, SS | within 3% | 2.50% VDD, 2.55% VSS | the same | sign-off |
+| outline | 19,550 um2 (one tap), 23,501 um2 (two taps) | 19,550 um2, 170 x 115 um | 23,500.8 um2, 170 x 138.24 um | sign-off, goals |
+| placed cells | about 50,000 (one tap), at most 160,000 (two taps) | 55,520 (48,894 logic cells) | 74,612 (66,852 logic cells) | sign-off |
+| SLVT share of cells | at most 35% | 16.6% | 17.9% | `make checks` |
+| clock skew | within 80 ps | 61.3 ps | 35.2 ps (43.7 ps per tree) | sign-off, `make checks` |
+| insertion delay, SS | at most 350 ps | 313.2 ps | 313.6 ps | `make checks` |
+| hold buffers | at most 8% of cell area | 3.82% (3,873 buffers) | 3.22% (4,346 buffers) | `make checks` |
+| static IR drop per rail, SS | within 3% | 2.55% | 2.56% | sign-off |
+| utilization | 56% at RTL freeze | 54.8% | 56.2% | `make checks` |
+| scan | every chain | 16 chains of 334 to 335 flops | 16 chains of 416 to 417 flops | `make checks` |
 | DRC, LVS, routing | no marker | 0 judged DRC markers, LVS clean, 0 router markers | the same | sign-off |
-| repair's own router markers and restarts | none | 0, none | 84, one DRT-1231 restart | the repair's log |
-| bench, coverage, mutants | 11 runs, 90% lines and branches | 11 of 11 runs, 99.5% lines, 98.3% branches, mutants 30 of 30 and 20 of 20 | the same | sign-off |
-| scan shift | every chain | 16 chains of 416 to 417 flops | the same | `make checks` |
-| hand-off SDC against sign-off, SS and FF | within 5 ps | at most 2.2 ps apart | not made | `make views-check` |
-| power, workload run, SS | none set | 82.4 mW (51.5 mW in the SRAMs) | 82.3 mW | sign-off |
+| ECO or repair's own router markers | none | 64, one DRT-1231 restart | 201, one DRT-1231 restart | the stage's log |
+| coverage | 90% of lines and branches | 99.5% lines, 98.0% branches | 99.5% lines, 98.1% branches | sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 30 of 30, 20 of 20 | sign-off |
+| hand-off SDC against sign-off, SS and FF | within 5 ps | passed | passed | `make views-check` |
+| power, workload run, SS | none set | 74.8 mW | 82.7 mW | sign-off |
+
+The bench figures in this table are from the bench as it stood at 839492b. The tests of the four faults were added after it (design review F1 to F4), and CI runs them on every landing.
+
+What is closed for both products: the specification and interface documents, the bit-exact model and its cases, the RTL, the self-checking testbench, coverage, mutants and the tap-register proof in CI, constraints for both modes, the floorplans, power grid, pin placement, scan, the clock trees, routing, GDS, the one-tap timing ECO and the derivative's repair, every sign-off check at the release bars, the project's own checks, the hand-off views with standalone SDC files, the hold reports (runs/hold_report.rst, runs/hold_report_mt2.rst) and the integration notes. What stays open is listed under Known weaknesses.
+
+### Earlier releases
+
+Releases 1.0 (b6f828c, one-tap), 1.1 (43a7ee8, one-tap with the timing ECO) and 1.2 (df84262, two-tap) carry the four faults above. At their own commits, `make signoff` rebuilds release 1.0 and `make release` release 1.1 (run r14 rebuilt both, base 6_final.odb MD5 9ce058ffe91c659c3f22ebce7deab9cc and ECO 6_final.odb ea5b22193ec5ae18d6ac44ae20a263e1), and `make PRODUCT=kalinite_dpd_mt2 release` rebuilds release 1.2 (run m04, repaired 6_final.odb a22f596b7b0ba38445f726c21128e228). Their records are runs/r11_release.rst, runs/r13_release.rst, runs/r14_release.rst and runs/m04_release.rst.
+
+### Rebuilding release 1.3
+
+Check out commit 839492b, or a later one that leaves the RTL and flows as they are, and run `make release REPORT_RUN=rNN` and `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=mNN` with an empty build folder, on eight threads each and about 24 GB of memory each. Run r15's databases have the MD5 sums cd35469686a7e6188bdbc132119cd683 (base 6_final.odb) and a6a163d1213f0d609e3eb7399de3330a (ECO), and run m05's 67c2f5fec9b5bc93c24cfdcf088cc140 (routed) and 5f96912f303d94a7206b170bfd740282 (repaired).
+
+The two-tap derivative is the same slice at the two memory taps of the plan, for a modulator whose memory the one-tap slice cannot correct: on the model's Wiener modulator, seven learning passes leave 2.655 codes of residual at two taps and 13.859 at one (`python3 model/closed_loop.py --memory-taps N`). Its outline at freeze is 170 x 138.24 um (die area 23,500.8 um2, core 167.84 x 136.08 um, 504 rows), which the locked limits bound at 23,501 um2. Its repair stage (`make PRODUCT=kalinite_dpd_mt2 eco`, flow/eco.tcl and flow/eco_route.tcl under the derivative's variables) times func and shift each in sessions of its own as sign-off does, adds hold buffers and reroutes the touched nets, and post_cts.tcl puts each register on a leaf of its tree within 40 um (design review X5 to X7, runs/m03_mt2_closure.rst).
 
 <img src="doc/images/routed_mt2.png" width="420" alt="routed kalinite_dpd_mt2, 170 x 138.24 um">
 
-The picture is the repaired database of release run m04, 170 x 138.24 um, with the same floorplan as the one-tap slice (`make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco picture`).
-
-What is closed for the derivative: its specification section, cases, generated top and testbench with all eleven runs, coverage and mutants in CI, the floorplan at 170 x 138.24 um, the clock trees with no register far from its leaf, the repair stage by mode with a clean router, release run m04 with SIGNOFF PASS at the release bars, the project's checks, the hand-off views and standalone SDC files (build/views_mt2), the setup report, the hold report and the integration notes, and design review rows D1 to D4 and X1 to X7. What stays open is listed under Known weaknesses. The figures in this section are from release run m04 at commit df84262; run m03 (runs/m03_mt2_closure.rst) built the same databases stage by stage at commit 98b262f's flow.
-
-### Rebuilding release 1.2
-
-Check out commit df84262 (or any later one that leaves the derivative's flow as it is) and run `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=mNN` with an empty build folder, on a machine with 8 free threads and about 24 GB of memory: it took 176 minutes in run m04, and its repaired database has the MD5 sum a22f596b7b0ba38445f726c21128e228. At the same commit, `make release REPORT_RUN=rNN` rebuilds release 1.1 (run r14, below).
+The picture is the repaired database of release run m05, 170 x 138.24 um, with the same floorplan as the one-tap slice (`make PRODUCT=kalinite_dpd_mt2 FLOW_VARIANT=eco picture`).
 
 ## Speed grade kalinite_dpd_40g at 1.25 GHz
 
-The speed grade is the one-tap slice at clk_dsp 1.25 GHz and clk_obs 625 MHz, for a transmit path of 40 GS/s per tributary. It keeps the one-tap slice's function cycle for cycle, its ports, pin positions, macro places and 170 x 115 um outline, so that the chip takes either grade in the same site, and it runs the locked one-tap testbench unchanged at its clock periods. Its top is rtl/g40/kalinite_dpd.sv, written by scripts/write_40g_top.sh from the one-tap top with the same module name, which sets packet_filter's READY_SELECT_LAST so that stat_ready selects between precomputed next states with one AO22 cell per bit (design review G1). `make PRODUCT=kalinite_dpd_40g TARGET` builds it with flow/kalinite_dpd_40g.mk in build/kalinite_dpd_40g, and signoff/kalinite_dpd_40g.toml signs it off, with `-D variant=eco` for the repaired database. Its SDCs are written by scripts/write_grade_sdc.py from the one-tap slice's with the clocks of constraints/kalinite_dpd_40g.clocks; the released products' SDCs are unchanged.
+The speed grade is the one-tap slice at clk_dsp 1.25 GHz and clk_obs 625 MHz, for a transmit path of 40 GS/s per tributary. It keeps the one-tap slice's function cycle for cycle, its ports, pin positions, macro places and 170 x 115 um outline, so that the chip takes either grade in the same site, and it runs the one-tap testbench unchanged at its clock periods. Its top is rtl/g40/kalinite_dpd.sv, written by scripts/write_40g_top.sh from the one-tap top with the same module name, which sets packet_filter's READY_SELECT_LAST so that stat_ready selects between precomputed next states with one AO22 cell per bit (design review G1). `make PRODUCT=kalinite_dpd_40g TARGET` builds it with flow/kalinite_dpd_40g.mk in build/kalinite_dpd_40g, and signoff/kalinite_dpd_40g.toml signs it off, with `-D variant=eco` for the repaired database. Its SDCs are written by scripts/write_grade_sdc.py from the one-tap slice's with the clocks of constraints/kalinite_dpd_40g.clocks; the released products' SDCs are unchanged.
 
-**RTL freeze.** The grade's RTL is frozen at the RTL of commit bbf34eb (*Kalinite-DPD specification*, section Speed grade at 40 GS/s). A later RTL change needs a reason from a report, a review or a failing test, and must keep releases 1.1 and 1.2 as they are.
+**RTL freeze.** The grade's RTL is frozen at the RTL of commit 839492b, release 1.3's, which mends the four faults of design review F1 to F4 in the units that the grade shares (*Kalinite-DPD specification*, section Speed grade at 40 GS/s). A later RTL change needs a reason from a report, a review or a failing test, and must keep release 1.3 as it is.
 
-The grade is not released. Run g01 (runs/g01_40g_synth_place.rst) synthesized and placed it: with the RTL as released, placed setup at SS was −33.6 ps (shaper) with stat_ready at −29.5 ps, inside the −40 ps bar; with the late select it was +8.8 ps with stat_ready at +53.8 ps, at 53.0% utilization. Run g02 (runs/g02_40g_first_pass.rst) is the first full pass, from g01's placement with release 1.1's pins through the trees, routing, GDS and the post-route repair by mode, on eight threads at commit f45097b's flow (`make g40-pass`). `signoff run signoff/kalinite_dpd_40g.toml -D variant=eco` gave **SIGNOFF PASS** on the repaired database, with all nine goals. The routed database before the repair failed the hold goals at FF in func and at TT and FF in shift, and the slew limit at FF on 7 pins; those misses stand in signoff/pending. Closure, release views and release 1.3 follow.
+The grade is not released, and no database of it at the current RTL has been signed off: runs g01 and g02 below are of the RTL before the mend, and the release run g03 of commit 839492b (`make PRODUCT=kalinite_dpd_40g release`, which runs the derivative's release steps for the grade) has no result in this commit. Run g01 (runs/g01_40g_synth_place.rst) synthesized and placed it: with the RTL as released, placed setup at SS was −33.6 ps (shaper) with stat_ready at −29.5 ps, inside the −40 ps bar; with the late select it was +8.8 ps with stat_ready at +53.8 ps, at 53.0% utilization. Run g02 (runs/g02_40g_first_pass.rst) is the first full pass, from g01's placement with release 1.1's pins through the trees, routing, GDS and the post-route repair by mode, on eight threads at commit f45097b's flow (`make g40-pass`). `signoff run signoff/kalinite_dpd_40g.toml -D variant=eco` gave **SIGNOFF PASS** on the repaired database, with all nine goals. The routed database before the repair failed the hold goals at FF in func and at TT and FF in shift, and the slew limit at FF on 7 pins; those misses stand in signoff/pending.
 
 | target | limit or goal | run g02, repaired | run g02, routed | source |
 |---|---|---|---|---|
@@ -139,11 +100,11 @@ The grade is not released. Run g01 (runs/g01_40g_synth_place.rst) synthesized an
 
 The picture is the repaired database of run g02, 170 x 115 um, on the one-tap slice's floorplan and pins (`make PRODUCT=kalinite_dpd_40g FLOW_VARIANT=eco picture`).
 
-Release bars as a trial: `signoff run signoff/kalinite_dpd_40g.toml -D variant=eco --release --out build/signoff/g40_release_probe` on run g02's repaired database, with commit 6aaf079's configuration, gave **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), setup +33.3 ps and hold +13.8 ps as in the full run. It is not a release: release 1.3 rebuilds the database from a clean checkout and adds the project's checks, views and reports.
+Release bars as a trial: `signoff run signoff/kalinite_dpd_40g.toml -D variant=eco --release --out build/signoff/g40_release_probe` on run g02's repaired database, with commit 6aaf079's configuration, gave **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), setup +33.3 ps and hold +13.8 ps as in the full run. It is not a release.
 
-Hand-off views as a trial: `make PRODUCT=kalinite_dpd_40g FLOW_VARIANT=eco views views-check views-check-sdc-selftest` ran on run g02's repaired database at commit 0688222. The views carry the top module's name, kalinite_dpd, so that the chip takes either grade, and lie in build/views_40g. Every view was read back, with 210 signal and 2 supply pins agreeing across LEF, Liberty at SS, TT and FF and the netlists; the standalone func and shift SDCs timed within 1.61 ps of sign-off's worst setup and hold slack at SS and FF, and the selftest's clk_dsp shortened to 780 ps was caught. They are not release views: that database is not released, and release 1.3 writes its own.
+Hand-off views as a trial: `make PRODUCT=kalinite_dpd_40g FLOW_VARIANT=eco views views-check views-check-sdc-selftest` ran on run g02's repaired database at commit 0688222. The views carry the top module's name, kalinite_dpd, so that the chip takes either grade, and lie in build/views_40g. Every view was read back, with 210 signal and 2 supply pins agreeing across LEF, Liberty at SS, TT and FF and the netlists; the standalone func and shift SDCs timed within 1.61 ps of sign-off's worst setup and hold slack at SS and FF, and the selftest's clk_dsp shortened to 780 ps was caught. They are not release views, since that database is not released.
 
-What is closed for the grade: its specification section and design review rows G1 to G4, its limits, SDCs from one clocks file, design file and sign-off configuration, the late stat_ready select with its proof, the generated top, the locked bench with coverage and mutants on it, the site check against release 1.1, the RTL freeze, and run g02's repaired database with SIGNOFF PASS. What stays open: the routed database's misses in signoff/pending, which the repair clears, CI's time with three products (23.2 to 26.2 minutes against the 20-minute aim, design review G4), the items under Known weaknesses, and closure, release views and release 1.3. The figures in this section are from runs g01 and g02 at the commits they name.
+What is closed for the grade: its specification section and design review rows G1 to G4, its limits, SDCs from one clocks file, design file and sign-off configuration, the late stat_ready select with its proof, the generated top, the locked bench with coverage and mutants on it, the site check against release 1.1's pins and macros, the RTL freeze, its release target, and run g02's repaired database with SIGNOFF PASS at the RTL before the mend. What stays open: the routed database's misses in signoff/pending, which the repair clears, CI's time with three products (23.2 to 26.2 minutes against the 20-minute aim, design review G4), the items under Known weaknesses, and a release run at the current RTL with its views. The figures in this section are from runs g01 and g02 at the commits they name.
 
 ## Tools
 
@@ -153,7 +114,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 
 | command | does |
 |---|---|
-| `make ci` | the test command, six halves side by side: for the one-tap slice, model tests, case check, the four-state check, the tap-register proof and `signoff --only lock,design,bench,coverage,mutants`, and its flow through placement with its checks, the site check, `signoff --early` and the netlist comparison with release 1.1; for the derivative, the checks of its generated top, testbench and cases, its four-state check and its function sign-off, and its flow through placement with the same checks and `signoff --early`; for the speed grade, its SDC and top comparisons, the proof of the late select, its four-state check and its function sign-off, and its flow through placement with the same checks, the site check and `signoff --early`. The three function halves run at a lower priority than the three layout halves |
+| `make ci` | the test command, six halves side by side: for the one-tap slice, model tests, case check, the four-state check, the tap-register proof and `signoff --only lock,design,bench,coverage,mutants`, and its flow through placement with its checks, the site check, `signoff --early` and the netlist comparison with release 1.3; for the derivative, the checks of its generated top, testbench and cases, its four-state check and its function sign-off, and its flow through placement with the same checks and `signoff --early`; for the speed grade, its SDC and top comparisons, the proof of the late select, its four-state check and its function sign-off, and its flow through placement with the same checks, the site check and `signoff --early`. The three function halves run at a lower priority than the three layout halves |
 | `make PRODUCT=kalinite_dpd_mt2 TARGET` | any flow, check or report target for the two-tap derivative, in build/kalinite_dpd_mt2 and its own check folders |
 | `make PRODUCT=kalinite_dpd_40g TARGET` | any flow, check or report target for the 40 GS/s speed grade, in build/kalinite_dpd_40g and its own check folders |
 | `make g40-pass` | run g02's first full pass of the speed grade: its flow to GDS, `signoff --only timing` and every check on the routed database, the post-route repair by mode, `signoff run -D variant=eco` and `make checks` on the repaired database |
@@ -164,7 +125,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make mt2-pass` | run m02's full pass: the derivative's flow to GDS, `signoff run` on it, the post-route repair, `signoff run -D variant=eco` and `make checks` on the repaired database |
 | `make mt2-bench`, `make mt2-function`, `make mt2-bench-selftest` | the derivative's `signoff --only lock,design,bench` and with coverage and mutants, and its swap and learn checks on faults in the testbench's reference |
 | `make mt2-top-check`, `make mt2-bench-check`, `make mt2-cases-check` | the derivative's top, testbench and cases compared with their generators' output |
-| `make netlist-check`, `make netlist-check-selftest` | the one-tap synthesized netlist compared with release 1.1's (flow/kalinite_dpd_release_1v1.netlist), and the same on a copy with one pin rewired |
+| `make netlist-check`, `make netlist-check-selftest` | the one-tap synthesized netlist compared with release 1.3's (flow/kalinite_dpd_release_1v3.netlist), and the same on a copy with one pin rewired |
 | `make model` | the model's tests and the closed-loop learner run |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make formal`, `make formal-selftest` | the proof that no shadow FIR word is written on the edge after a swap issue, and the same proof on a sequencer that must fail it |
@@ -173,8 +134,9 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make timing-place` | worst slack per clock at SS on the placed database |
 | `make cts`, `make clock-tree` | the clock-tree stage, and skew and insertion per tree, mode and corner on its database |
 | `make route final` | routing, fill, the final database and the GDS |
-| `make release REPORT_RUN=rNN` | the flow from the sources to GDS and `signoff run --release` on it, the timing ECO and `signoff run --release` of its configuration, then `make checks`, `make setup-groups`, `make views views-check`, the generated parts of the hold report and the integration notes, and the picture, all on the ECO's database (137 minutes in run r13) |
-| `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=mNN` | release 1.2: the derivative's flow to GDS, `signoff --only timing` on it, the repair and `signoff run -D variant=eco --release`, then checks, setup groups, views and their check, the hold report, the integration tables and the picture on the repaired database, into build/views_mt2, build/checks_mt2, runs/hold_report_mt2.rst and doc/integration.rst |
+| `make release REPORT_RUN=rNN` | the flow from the sources to GDS and `signoff run --release` on it, the timing ECO and `signoff run --release` of its configuration, then `make checks`, `make setup-groups`, `make views views-check`, the generated parts of the hold report and the integration notes, and the picture, all on the ECO's database (106 minutes in run r15) |
+| `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=mNN` | the derivative's release (129 minutes in run m05): flow to GDS, `signoff --only timing` on it, the repair and `signoff run -D variant=eco --release`, then checks, setup groups, views and their check, the hold report, the integration tables and the picture on the repaired database, into build/views_mt2, build/checks_mt2, runs/hold_report_mt2.rst and doc/integration.rst |
+| `make PRODUCT=kalinite_dpd_40g release REPORT_RUN=gNN` | the speed grade's release in the derivative's order: flow to GDS, `signoff --only timing`, the repair, `signoff run -D variant=eco --release`, checks, setup groups, views and their check and the picture, into build/views_40g and build/checks_40g; the hold report and integration tables are not generated for the grade |
 | `make eco` | the timing ECO on the base flow's final database, with sign-off's extraction of it (flow/eco.tcl, flow/eco_route.tcl), into the eco variant's folder |
 | `make signoff REPORT_RUN=rNN` | release 1.0's target: the flow from the sources to GDS, then `signoff run --release`, the checks, views and reports on the base database (79 minutes in run r11) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final database (scan shift through every chain, four-state run, utilization, skew and insertion per domain and mode, SLVT share, hold-buffer area and its contributors), and each one on a bad input |
@@ -205,8 +167,9 @@ The project needs the sign-off command `signoff`, installed on the build machine
 
 ## Known weaknesses
 
+- One mutant of the one-tap draw survives at release 1.3: `capture.sv:226`, `!cap_req_q` stuck at 1 in cap_ready. cap_req_q is set only while cap_busy_q is (it rises the cycle after a capture starts and falls with cap_busy_q at completion, abort and reset), so the term is redundant and no test can tell the mutant apart; sign-off did not prove it equivalent. This was found by reading the RTL, not by a proof.
 - One mutant of the control draw survives the bench: `packet_filter.sv:155` (line 137 before the speed grade's select was added above it), a store-write pulse that loses its reset. It differs from the RTL only in the first edge of a clk_dsp reset, where a STORE_WRITE decoded in that cycle still reaches the store sequencer. reset_sync holds the reset for two more edges and the sequencer is in reset as well, so the RAM's chip and write enables stay at 0 and only its address and data pins change, for one cycle. Two tests were tried on the mutant netlist, and neither tells it apart, so neither is in the bench. STORE_WRITEs in each of the eight slots around the fall of rst_dsp_n, read back after the reset, return the same words with and without the mutant, and every output of every run matches the unmutated netlist in every cycle. Sign-off sets the mutant aside on its idle-pins rule in some runs and counts it as a survivor in others. The first draw's former survivor, `coef_store.sv:237` (the write-back grant inverted), ends a write-back one cycle early when the port is free. *Kalinite-DPD specification*, section Coefficient store sequencer, now gives the RTL's write-back timing, and test=learn catches the mutant with a STORE_WRITE to the set in the last cycle of a write-back with the port free.
-- The one-tap slice has MEMORY_TAPS = 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst), so its memory polynomial has no memory term. The two-tap derivative, release 1.2, has one.
+- The one-tap slice has MEMORY_TAPS = 1, because two taps synthesize to 74,643 cells against the planned 50,000 (runs/r01_synth_memory_taps.rst), so its memory polynomial has no memory term. The two-tap derivative has one.
 - Derivative: the capture clock gate's own clock pin is 41.3 um from the buffer that drives it on the tree builder's tree for macros and gates. post_cts.tcl keeps registers within 40 um of their leaf, and sign-off's sink table holds no clock gate, so neither measures the gate. The lock-up latch hangs on a branch net 33 um from its buffer by design (design review X5).
 - Derivative: the tree builder clusters only nets with more sinks than a fixed count (155 and 54 sinks were not clustered, 275 and more were), so the registers of the capture gate's and the packet filter's nets sit on the leaves of plain H-trees, placed by post_cts.tcl's nearest-leaf rule rather than by clustering.
 - Derivative: the repair stage reroutes every signal net beside a new cell (1,977 of 2,485 nets in run m03), which its own session does not time; their slack comes from sign-off's extraction of the repaired database. It mends shift hold with one buffer per 8 ps at the endpoint and checks the result only in its shift session. Three shaper endpoints stay at +28.2 to +29.5 ps of setup at SS, under the repair's 30 ps margin and over the +20 ps goal.
@@ -216,16 +179,16 @@ The project needs the sign-off command `signoff`, installed on the build machine
 - Speed grade: the late select changed ABC's mapping of the whole netlist, whose SLVT share rose from 20.6% to 31.6% of the synthesized cells without a setting changing; the share after routing is 23.3%, under the 35% limit. ABC's speed script gives the same netlist at 800 ps as at 888.9 ps, so the synthesis period is no lever in this flow.
 - Speed grade: the clock-tree check read 349.8 ps of insertion at SS after the tree, 0.2 ps under the limit, at a capture register that gets a clock buffer of its own; sign-off's extracted latency is 305.2 ps. The derivative's nearest-leaf rules were not tried on the grade.
 - Speed grade: the repair's detailed router stopped once on DRT-1231 (`u_learner.weight[362]` D) and ended its second run with 98 markers of its own, which sign-off's router check, DRC and LVS do not find; they were not traced one by one.
-- Speed grade: its mutant draw leaves `learner.sv:537` (a result bit of the learner's multiply-add stuck at 0 in the saturation test) and `packet_filter.sv:155` surviving. The one-tap testbench is locked for the grade, so no test was added. `packet_filter.sv:155` is the one-tap draw's survivor above. For `learner.sv:537`, reading the RTL and the mutant's description: it holds the sign at 0 in one bit of saturate16's range test on the coefficient product (DEST_COEF), so a negative coefficient in range would be written back as 0x8000. A copy of the bench with one print added to its reference write-back (outside the repository; the locked bench is unchanged) ran test=learn on the grade's RTL: all 54 coefficients of its three write-backs lie between 0 and 8,365, so no bench run writes back a negative coefficient and the mutant can't be seen. A learn run towards negative coefficients would catch it, once the bench may change.
+- Speed grade: its mutant draw leaves `learner.sv:537` (a result bit of the learner's multiply-add stuck at 0 in the saturation test) and `packet_filter.sv:155` surviving. No test was added for it yet. `packet_filter.sv:155` is the one-tap draw's survivor above. For `learner.sv:537`, reading the RTL and the mutant's description: it holds the sign at 0 in one bit of saturate16's range test on the coefficient product (DEST_COEF), so a negative coefficient in range would be written back as 0x8000. A copy of the bench with one print added to its reference write-back (outside the repository; the bench is unchanged) ran test=learn on the grade's RTL: all 54 coefficients of its three write-backs lie between 0 and 8,365, so no bench run writes back a negative coefficient and the mutant can't be seen. A learn run towards negative coefficients would catch it; none has been written yet.
 - Speed grade: placement g01a, which shows the need for the late select, ran on four threads, so it is not the project's pinned run.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
-- Setup at SS has 31.5 ps to spare in func mode after the ECO (run r13), on the path from the stat_ready port into `u_packet_filter.stream_words[0]`, with the shaper's sample side at +32.0 ps. The gain register's buffer chain was flattened by the ECO, not by registering copies of the gain, which would change the RTL.
-- Hold has 12.6 ps to spare at FF in both modes after the ECO (run r13), 2.6 ps above its own target. Flat timing of the slice at a chip was not run, so the 4 to 6 ps that flat timing has cost a block elsewhere is taken from that measurement and not from this design.
+- Setup at SS has 30.9 ps to spare in func mode after the ECO (run r15). Outside the shaper's rows the worst path runs from the stat_ready port into `u_packet_filter.queue_words[3]`, at +34.7 ps (`make setup-groups`). The gain register's buffer chain was flattened by the ECO, not by registering copies of the gain, which would change the RTL.
+- Hold has 12.9 ps to spare at FF in both modes after the ECO (run r15), 2.9 ps above its own target. Flat timing of the slice at a chip was not run, so the 4 to 6 ps that flat timing has cost a block elsewhere is taken from that measurement and not from this design.
 - The ECO's hold repair relies on a rule of its own for the endpoints that the resizer passes without a new cell on their path (its estimate of a changed net reads slower than the extraction): one BUFx2 for every 8 ps that the endpoint lacked. In run r12's first round the resizer alone left three SRAM inputs at +7.2 to +8.0 ps while reading them as repaired; the rule added 19 buffers at 18 endpoints in release run r13.
-- The one-tap ECO's detailed router stops once on `u_coef_store.ram_address[5]/SI` (DRT-1231, a pin without an access point next to a new cell), and the stage starts it again with that net routed afresh, which adds about 15 minutes. Its own report ends with 64 markers, of the classes that the derivative's repair cleared (design review X7): 49 spacing markers of clock nets under the tree's non-default rule, 47 of them against the supply rails, 11 between new buffers' nets and untouched M2 wires, one M4 short between a new net and VDD, and 3 not sorted. Sign-off's router check, which holds those nets to the LEF's spacing, finds none, and DRC and LVS pass. The one-tap ECO is left as released.
+- The one-tap ECO's detailed router stops once with DRT-1231, a pin without an access point next to a new cell (`u_packet_filter.payload[28]` D in run r15, `u_coef_store.ram_address[5]` SI in r13), and the stage starts it again with that net routed afresh. Its own report ends with 64 markers in both runs, which were sorted on r13 (49 spacing markers of clock nets under the tree's non-default rule, 11 between new buffers' nets and untouched M2 wires, one M4 short against VDD, 3 not sorted) and not on r15. The derivative's repair in run m05 ended the same way, on `u_predistorter.tributary[1].shaped7[5]` SI, with 201 markers, not traced. Sign-off's router check, which holds those nets to the LEF's spacing, finds none, and DRC and LVS pass.
 - Each standalone SDC refers to one reference register per clock for all three corners, where sign-off picks one per corner; their timing differs from sign-off's by up to 3.9 ps on run r11's database and stays within the 5 ps that views-check allows. OpenSTA skips the clock gates' CLK to GCLK arc in shift mode with the platform's libraries, so a chip timer must be checked for that (doc/integration.rst).
-- Three capture registers that lie far from their leaf buffers get a clock buffer of their own after the tree. They arrive about 17 ps after the rest of the clk_dsp tree and set the skew, 55.2 ps in run r13 (55.4 ps in r11) against 40.4 ps in run r08, and the largest insertion delay.
+- Three capture registers that lie far from their leaf buffers get a clock buffer of their own after the tree. They arrive about 17 ps after the rest of the clk_dsp tree and set the skew, 61.3 ps in run r15 (55.2 ps in r13) against 40.4 ps in run r08, and the largest insertion delay.
 - The rtl check pairs the reply queue and the learner's fetch_dest registers with the RTL only through the [[retimed]] entry, because synthesis merges their write ports into wide words and renames their bits; the registers that they feed rest on random cycles where the proof does not reach. In runs r11 and r13, 2 of 17,344 compare points (`u_learner.gain4_q[*][17]`) rest on 64 random runs of 20,000 cycles rather than a proof.
 - The SRAMs have typical-only timing views, so every path that touches them is an estimate at SS and FF (sign-off derates them by 10%). The hold report lists the endpoints that rest on them.
 - Hold at TT is taken from sign-off's slack check, which times each mode at TT on its own extraction; the hold report quotes it and the project keeps no separate TT timing script, since it would repeat that check.
