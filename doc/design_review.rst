@@ -780,3 +780,58 @@ grade's first synthesis and placement and run g02 its first full pass.
        steps that ended after 21.3 minutes (ABC's mapping 4.9 minutes,
        global placement 8.0), so the aim is not met on this machine.
      - open
+
+Faults found in the shared RTL after release 1.2
+================================================
+
+Four faults were shown with failing cases in the RTL units that all three
+products share. Each was mended at its cause in commit 839492b, and release 1.3
+(runs r15 and m05) laid out the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 10 24 26 10
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - F1
+     - Chain data left by a shift in the coefficient store's enable, address
+       and data registers is written into the store at the first clk_dsp edge
+       after shift, before the registers take their reset value. The capture
+       memories are built the same way.
+     - high
+     - Each SRAM wrapper holds its chip and write enables off while its
+       domain's synchronized reset is asserted as well as in shift, and the
+       integration notes give the exit order (section Test).
+     - A gate-level scan-exit check on the synthesized netlist is being
+       written and is not in this commit. Runs r15 and m05 signed off the
+       mended RTL.
+     - open
+   * - F2
+     - A LEARN during a capture, or during a readout with no valid capture, is
+       answered BUSY instead of NOT_READY with ERRORS bit 2.
+     - medium
+     - The packet filter checks for a valid capture, counting a capture
+       accepted in the slot before as none, before it checks for an owner.
+     - A bench test is being written and is not in this commit.
+     - open
+   * - F3
+     - STORE_WRITEs to the set being written back, refused with SET_IN_USE,
+       take the store port from the write-back and stall it.
+     - medium
+     - The write-back is arbitrated against the accepted port accesses, not
+       the decoded commands.
+     - A bench test is being written and is not in this commit.
+     - open
+   * - F4
+     - A CAPTURE in the slot after a STATUS read that shows the clk_obs domain
+       in reset is accepted, because cap_ready is one cycle older than STATUS.
+     - medium
+     - cap_ready is computed from the same-cycle state that STATUS shows.
+     - A bench test is being written and is not in this commit.
+     - open
+

@@ -72,7 +72,7 @@ The speed grade is the one-tap slice at clk_dsp 1.25 GHz and clk_obs 625 MHz, fo
 
 **RTL freeze.** The grade's RTL is frozen at the RTL of commit 839492b, release 1.3's, which mends the four faults of design review F1 to F4 in the units that the grade shares (*Kalinite-DPD specification*, section Speed grade at 40 GS/s). A later RTL change needs a reason from a report, a review or a failing test, and must keep release 1.3 as it is.
 
-The grade is not released, and no database of it at the current RTL has been signed off: runs g01 and g02 below are of the RTL before the mend, and the release run g03 of commit 839492b (`make PRODUCT=kalinite_dpd_40g release`, which runs the derivative's release steps for the grade) has no result in this commit. Run g01 (runs/g01_40g_synth_place.rst) synthesized and placed it: with the RTL as released, placed setup at SS was −33.6 ps (shaper) with stat_ready at −29.5 ps, inside the −40 ps bar; with the late select it was +8.8 ps with stat_ready at +53.8 ps, at 53.0% utilization. Run g02 (runs/g02_40g_first_pass.rst) is the first full pass, from g01's placement with release 1.1's pins through the trees, routing, GDS and the post-route repair by mode, on eight threads at commit f45097b's flow (`make g40-pass`). `signoff run signoff/kalinite_dpd_40g.toml -D variant=eco` gave **SIGNOFF PASS** on the repaired database, with all nine goals. The routed database before the repair failed the hold goals at FF in func and at TT and FF in shift, and the slew limit at FF on 7 pins; those misses stand in signoff/pending.
+The grade is not released, and no database of it at the current RTL has been signed off: runs g01 and g02 below are of the RTL before the mend, and the release run g03 of commit 839492b (`make PRODUCT=kalinite_dpd_40g release`, which runs the derivative's release steps for the grade) stopped after its flow to GDS: sign-off's timing group on the routed database failed only because signoff/pending still held run g02's slew row at FF, under which nothing failed any more. The row is removed, and the release is to be run again. Run g01 (runs/g01_40g_synth_place.rst) synthesized and placed it: with the RTL as released, placed setup at SS was −33.6 ps (shaper) with stat_ready at −29.5 ps, inside the −40 ps bar; with the late select it was +8.8 ps with stat_ready at +53.8 ps, at 53.0% utilization. Run g02 (runs/g02_40g_first_pass.rst) is the first full pass, from g01's placement with release 1.1's pins through the trees, routing, GDS and the post-route repair by mode, on eight threads at commit f45097b's flow (`make g40-pass`). `signoff run signoff/kalinite_dpd_40g.toml -D variant=eco` gave **SIGNOFF PASS** on the repaired database, with all nine goals. The routed database before the repair failed the hold goals at FF in func and at TT and FF in shift, and the slew limit at FF on 7 pins; those misses stand in signoff/pending.
 
 | target | limit or goal | run g02, repaired | run g02, routed | source |
 |---|---|---|---|---|
