@@ -807,31 +807,42 @@ products share. Each was mended at its cause in commit 839492b, and release 1.3
      - Each SRAM wrapper holds its chip and write enables off while its
        domain's synchronized reset is asserted as well as in shift, and the
        integration notes give the exit order (section Test).
-     - A gate-level scan-exit check on the synthesized netlist is being
-       written and is not in this commit. Runs r15 and m05 signed off the
-       mended RTL.
-     - open
+     - ``make check-scan-exit`` on the one-tap synthesized netlist deposits
+       chain data into the enable, address and data registers of the store,
+       one capture and one loopback memory, leaves shift in the documented
+       order and reads the memories back. It fails on the netlist of the RTL
+       before the mend (store word 0x35 = 0xdeadbeef) and passes after it,
+       and its selftest (a clock edge before the resets) fails. It is not
+       yet in CI.
+     - passed
    * - F2
      - A LEARN during a capture, or during a readout with no valid capture, is
        answered BUSY instead of NOT_READY with ERRORS bit 2.
      - medium
      - The packet filter checks for a valid capture, counting a capture
        accepted in the slot before as none, before it checks for an owner.
-     - A bench test is being written and is not in this commit.
-     - open
+     - test=owners: LEARN 200 slots into a capture, in the slot after an
+       accepted CAPTURE, and during a readout with no valid capture, each
+       NOT_READY with ERRORS 0006. Fails on the RTL before the mend.
+     - passed
    * - F3
      - STORE_WRITEs to the set being written back, refused with SET_IN_USE,
        take the store port from the write-back and stall it.
      - medium
      - The write-back is arbitrated against the accepted port accesses, not
        the decoded commands.
-     - A bench test is being written and is not in this commit.
-     - open
+     - test=learn: a STORE_WRITE to the set in every slot for 2,000 slots
+       from w - 2 is refused from w to w + 79 and accepted from w + 80, at
+       one and two taps. Fails on the RTL before the mend.
+     - passed
    * - F4
      - A CAPTURE in the slot after a STATUS read that shows the clk_obs domain
        in reset is accepted, because cap_ready is one cycle older than STATUS.
      - medium
      - cap_ready is computed from the same-cycle state that STATUS shows.
-     - A bench test is being written and is not in this commit.
-     - open
+     - test=reset_obs: a STATUS read and a CAPTURE in the next slot, swept
+       over the slots around the fall of rst_obs_n; a read that shows bit 5
+       set or bit 6 clear must be followed by NOT_READY. Fails on the RTL
+       before the mend.
+     - passed
 

@@ -49,6 +49,24 @@ check-four-state-selftest:
 	$(call run_selftest,four-state,python3 scripts/check_four_state.py --design $(DESIGN_JSON) --work $(CHECKS_DIR)/selftest/four_state \
 		--fault lost_reset,^FAIL four-state: stat_valid is [xz])
 
+.PHONY: check-scan-exit check-scan-exit-selftest scan-exit-product
+
+# Stop unless the product is the one-tap slice, whose synthesized netlist NETLIST_SYNTH names
+scan-exit-product:
+	@if [ "$(or $(PRODUCT),kalinite_dpd)" != kalinite_dpd ]; then \
+		echo "FAIL scan-exit: the check runs on the one-tap slice's netlist, not on $(PRODUCT)'s"; exit 1; fi
+
+# SRAM words kept through a shift that leaves every memory enable set, the exit from shift and the
+# reset, on the synthesized netlist in Icarus
+check-scan-exit: scan-exit-product
+	$(call run_check,scan-exit,python3 scripts/check_scan_exit.py --netlist $(NETLIST_SYNTH) --work $(CHECKS_DIR)/scan_exit)
+
+# The same with one clk_dsp and one clk_obs edge between scan_en falling and the resets, which must
+# write the chain data into all three memories
+check-scan-exit-selftest: scan-exit-product
+	$(call run_selftest,scan-exit,python3 scripts/check_scan_exit.py --netlist $(NETLIST_SYNTH) \
+		--work $(CHECKS_DIR)/selftest/scan_exit --fault broken_exit,^FAIL scan-exit: chain data written into 3 of 3 memories)
+
 # Cells, taps and macros over the core
 check-utilization:
 	$(call run_check,utilization,CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_utilization.tcl)

@@ -17,6 +17,7 @@ module kalinite_dpd_mt2_tb;
   localparam int WRITEBACK_CYCLES = 80;
   localparam int MEMORY_TAPS = 2;
   localparam int MEMORY_A1_MIN = 512;
+  localparam int REFUSED_STREAM = 2000;
 
   typedef logic [31:0] set_t [16];
 
@@ -84,6 +85,7 @@ module kalinite_dpd_mt2_tb;
   bit obs_hold_reset = 1'b1;
   int obs_pulse_left = 0;
   int obs_release_dsp_cycle = NEVER;
+  int obs_assert_dsp_cycle = NEVER;
 
   // Stimulus state
   int sample_mode = 0;
@@ -423,6 +425,8 @@ module kalinite_dpd_mt2_tb;
     want_reset = obs_hold_reset || (obs_pulse_left > 0);
     if (obs_pulse_left > 0)
       obs_pulse_left--;
+    if (want_reset && rst_obs_n)
+      obs_assert_dsp_cycle = cycle;
     if (!want_reset && !rst_obs_n)
       obs_release_dsp_cycle = cycle;
     rst_obs_n = !want_reset;
@@ -1468,6 +1472,42 @@ module kalinite_dpd_mt2_tb;
     end
   endtask
 
+  // Pulse rst_obs_n for three clk_obs cycles, with a STATUS read in slot fall + offset and a
+  // CAPTURE in the slot after it, where fall is the first slot after rst_obs_n falls
+  task automatic capture_behind_status_read(input int offset, output logic [15:0] status, output int capture_status);
+    int ids [2];
+    int r;
+    int fall;
+
+    // Start from a synchronized, idle slice with the handshake back at idle
+    wait_synchronized();
+    wait_cycles(100);
+
+    // Start the pulse at the fourth clk_obs rising edge from here. rst_obs_n then falls at the next
+    // clk_obs falling edge, exactly nine clk_dsp falling edges on, since no clk_obs edge meets one.
+    @(posedge clk_obs);
+    fall = cycle + 9;
+    issue(OP_REG_READ, {REG_STATUS, 24'h0}, ids[0], fall + offset);
+    issue(OP_CAPTURE, 32'h0, ids[1], fall + offset + 1);
+    repeat (4) @(posedge clk_obs);
+    obs_pulse_left = 3;
+
+    // Collect both replies
+    expect_reply(ids[0], ST_OK, 1, r);
+    status = word_log[rep_pos[r]][15:0];
+    next_reply(r);
+    capture_status = int'(rep_hdr[r][23:20]);
+    if (rep_hdr[r][31:28] != OP_CAPTURE || rep_hdr[r][27:24] != cmd_tag[ids[1]] || rep_hdr[r][10:0] != 0)
+      fail($sformatf("CAPTURE reply %08h", rep_hdr[r]));
+    if (obs_assert_dsp_cycle != fall || cmd_cycle[ids[0]] != fall + offset || cmd_cycle[ids[1]] != fall + offset + 1)
+      fail("rst_obs_n, the read or the CAPTURE missed its slot");
+
+    // Let an accepted capture abort, then clear ERRORS
+    if (capture_status == ST_OK)
+      wait_status(16'h0004, 16'h0000, 4000, 16, "capture busy after rst_obs_n");
+    reg_write(REG_ERRORS, 16'h0007);
+  endtask
+
   task automatic run_reset_obs();
     int output_base;
     int loop_base;
@@ -1477,6 +1517,9 @@ module kalinite_dpd_mt2_tb;
     int id;
     int start;
     int prior_release;
+    int capture_status;
+    int shown;
+    int hidden;
     logic [15:0] status;
 
     start_run(4);
@@ -1518,6 +1561,23 @@ module kalinite_dpd_mt2_tb;
     reg_write(REG_DELAY, 16'(delay_value));
     capture_check(0, 1'b1, output_base, loop_base);
     reg_expect(REG_ERRORS, 16'h0007, 16'h0000, "ERRORS after a good capture");
+
+    phase("STATUS read and CAPTURE in consecutive slots around the fall of rst_obs_n");
+    shown = 0;
+    hidden = 0;
+    for (int offset = -3; offset <= 6; offset++) begin
+      capture_behind_status_read(offset, status, capture_status);
+      $display("  read %0d slots from the fall: STATUS %04h, next slot's CAPTURE status %0d", offset, status, capture_status);
+      if (status[5] || !status[6]) begin
+        if (status[5])
+          shown++;
+        if (capture_status != ST_NOT_READY)
+          fail($sformatf("CAPTURE in the slot after a read of STATUS %04h: status %0d, expected NOT_READY", status, capture_status));
+      end else if (shown == 0)
+        hidden++;
+    end
+    if (shown == 0 || hidden == 0)
+      fail("STATUS reads did not span the fall of rst_obs_n");
   endtask
 
   task automatic run_reset_dsp();
@@ -1893,6 +1953,67 @@ module kalinite_dpd_mt2_tb;
              WRITEBACK_CYCLES - 1, WRITEBACK_CYCLES);
   endtask
 
+  // Send LEARN with write-back to the set in slot L, then a STORE_WRITE to word 15 of the set in
+  // every slot of 2,000 from w - 2, where w = L + 3 + the length of the fit is the first cycle of
+  // the write-back. Refused writes leave the port to the write-back, so only w to w + 79 are refused.
+  task automatic writeback_under_refused_writes(input int set_number, input logic [31:0] learn_payload, input int dshift);
+    int learn_id;
+    int first_id;
+    int id;
+    int r;
+    int fit;
+    int start;
+    int slot;
+    int expected;
+    int refused;
+    int refused_first;
+    int refused_last;
+    int mismatches;
+    issue(OP_LEARN, learn_payload, learn_id);
+    expect_reply(learn_id, ST_OK, 0, r);
+    fit = 2 * ((2049 - memory_taps + (1 << dshift) - 1) >> dshift) * (10 * memory_taps + 30);
+    start = cmd_cycle[learn_id] + 3 + fit;
+    $display("  LEARN in slot %0d, fit of %0d cycles, write-back from cycle %0d", cmd_cycle[learn_id], fit, start);
+
+    // Queue the writes, one a slot
+    first_id = cmd_count;
+    for (int k = 0; k < REFUSED_STREAM; k++)
+      issue(OP_STORE_WRITE, store_write_payload(set_number * 16 + 15, 16'(k)), id, start - 2 + k);
+
+    // Compare each reply with the write-back window
+    refused = 0;
+    refused_first = NEVER;
+    refused_last = -NEVER;
+    mismatches = 0;
+    for (int k = 0; k < REFUSED_STREAM; k++) begin
+      id = first_id + k;
+      next_reply(r);
+      slot = cmd_cycle[id] - start;
+      expected = (slot >= 0 && slot < WRITEBACK_CYCLES) ? ST_SET_IN_USE : ST_OK;
+      if (cmd_cycle[id] != start - 2 + k)
+        fail("a refused-write probe missed its slot");
+      else if (rep_hdr[r][31:28] != OP_STORE_WRITE || rep_hdr[r][27:24] != cmd_tag[id] || rep_hdr[r][10:0] != 0)
+        fail($sformatf("probe reply %08h", rep_hdr[r]));
+      if (rep_hdr[r][23:20] == 4'(ST_SET_IN_USE)) begin
+        refused++;
+        if (refused_first == NEVER)
+          refused_first = slot;
+        refused_last = slot;
+      end
+      if (rep_hdr[r][23:20] != 4'(expected)) begin
+        if (mismatches == 0)
+          fail($sformatf("STORE_WRITE to set %0d in cycle w + %0d: status %0d, expected %0d", set_number, slot,
+                         rep_hdr[r][23:20], expected));
+        mismatches++;
+      end
+    end
+    $display("  %0d STORE_WRITEs to set %0d from w - 2, %0d refused from w + %0d to w + %0d, %0d off the expected window",
+             REFUSED_STREAM, set_number, refused, refused_first, refused_last, mismatches);
+    if (mismatches != 0)
+      fail($sformatf("%0d of %0d STORE_WRITEs from w - 2 differ from refused in w to w + %0d", mismatches,
+                     REFUSED_STREAM, WRITEBACK_CYCLES - 1));
+  endtask
+
   task automatic wait_learner();
     wait_status(16'h0008, 16'h0000, 200000, 200, "learner");
   endtask
@@ -2123,6 +2244,18 @@ module kalinite_dpd_mt2_tb;
     check_weights("third pass");
     check_store_set(8, learned, "write-back under store reads");
 
+    phase("write-back under a refused STORE_WRITE in every slot");
+    wait_learner();
+    write_set(11, start_set);
+    reg_write(REG_LEARN_CTRL, 16'h0076);
+    command(OP_LEARN_CLEAR, 32'h0, ST_OK, r);
+    reference_clear();
+    writeback_under_refused_writes(11, 32'h0000_001B, 7);
+    wait_learner();
+    reference_pass(6, 7);
+    check_weights("pass under refused writes");
+    check_store_set(11, reference_writeback(start_set), "write-back under refused writes");
+
     phase("write-back timing with the port free");
     wait_learner();
     write_set(10, start_set);
@@ -2255,6 +2388,26 @@ module kalinite_dpd_mt2_tb;
     check_reset_values("after rst_dsp_n in a readout");
   endtask
 
+  // Send CAPTURE, then LEARN the given number of slots after it and read ERRORS. The capture
+  // clears capture valid, so the LEARN is refused NOT_READY and sets ERRORS bit 2.
+  task automatic learn_during_capture(input int distance, output int accept);
+    int ids [3];
+    int r;
+    issue(OP_CAPTURE, 32'h0, ids[0], cycle + 2);
+    issue(OP_LEARN, 32'h0000_0005, ids[1], cycle + 2 + distance);
+    issue(OP_REG_READ, {REG_ERRORS, 24'h0}, ids[2]);
+    expect_reply(ids[0], ST_OK, 0, r);
+    expect_reply(ids[1], ST_NOT_READY, 0, r);
+    expect_reply(ids[2], ST_OK, 1, r);
+    if (cmd_cycle[ids[1]] != cmd_cycle[ids[0]] + distance)
+      fail($sformatf("LEARN was not %0d slots after the CAPTURE", distance));
+    $display("  LEARN %0d slots after CAPTURE: reply %08h, ERRORS %04h", cmd_cycle[ids[1]] - cmd_cycle[ids[0]],
+             rep_hdr[r - 1], word_log[rep_pos[r]][15:0]);
+    if (word_log[rep_pos[r]][2:0] != 3'b110)
+      fail($sformatf("LEARN %0d slots into a capture: ERRORS %04h, expected 0006", distance, word_log[rep_pos[r]][15:0]));
+    accept = cmd_cycle[ids[0]];
+  endtask
+
   task automatic run_owners();
     set_t old_set;
     set_t new_set;
@@ -2377,6 +2530,42 @@ module kalinite_dpd_mt2_tb;
     if (!seen_new || window_mismatches(old_set, window_first[0], window_last[0], 1'b0) != 0)
       fail("loads did not span the write-back");
     $display("  %0d loads during the fit", window_first.size());
+
+    phase("LEARN 200 slots into a capture");
+    reg_expect(REG_STATUS, 16'h017C, 16'h0140, "STATUS before the capture");
+    reg_write(REG_ERRORS, 16'h0007);
+    learn_during_capture(200, accept);
+    capture_wait(accept);
+
+    phase("LEARN in the slot after an accepted CAPTURE");
+    reg_write(REG_ERRORS, 16'h0007);
+    learn_during_capture(1, accept);
+    capture_wait(accept);
+
+    phase("LEARN during a readout with no valid capture");
+    pulse_dsp_reset(2);
+    wait_synchronized();
+    reg_expect(REG_STATUS, 16'h0114, 16'h0000, "STATUS after rst_dsp_n");
+    ready_mode = 0;
+    issue(OP_READOUT, readout_payload(1'b0, 0, 512), readout, cycle + 2);
+    issue(OP_LEARN, 32'h0000_0005, ids[0], cycle + 10);
+    issue(OP_REG_READ, {REG_STATUS, 24'h0}, ids[1]);
+    issue(OP_REG_READ, {REG_ERRORS, 24'h0}, ids[2]);
+    wait_sent(ids[2]);
+    wait_cycles(8);
+    ready_mode = 1;
+    if (cmd_cycle[ids[0]] != cmd_cycle[readout] + 8)
+      fail("LEARN was not 8 slots after the READOUT");
+    expect_reply(readout, ST_OK, 1024, r);
+    expect_reply(ids[0], ST_NOT_READY, 0, r);
+    expect_reply(ids[1], ST_OK, 1, r);
+    if ((word_log[rep_pos[r]] & 32'h0114) != 32'h0010)
+      fail($sformatf("STATUS %04h after the LEARN, expected a readout without a valid capture", word_log[rep_pos[r]][15:0]));
+    expect_reply(ids[2], ST_OK, 1, r);
+    $display("  LEARN %0d slots after READOUT: reply %08h, ERRORS %04h", cmd_cycle[ids[0]] - cmd_cycle[readout],
+             rep_hdr[r - 2], word_log[rep_pos[r]][15:0]);
+    if (word_log[rep_pos[r]][2:0] != 3'b110)
+      fail($sformatf("LEARN during a readout with no valid capture: ERRORS %04h, expected 0006", word_log[rep_pos[r]][15:0]));
   endtask
 
   // Main sequence
