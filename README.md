@@ -48,7 +48,7 @@ Release 1.3 is commit 839492b, at which both the one-tap slice and the two-tap d
 | hand-off SDC against sign-off, SS and FF | within 5 ps | passed | passed | `make views-check` |
 | power, workload run, SS | none set | 74.8 mW | 82.7 mW | sign-off |
 
-The bench figures in this table are from the bench as it stood at 839492b. The tests of the four faults were added after it (design review F1 to F4), and CI runs them on every landing.
+The bench figures in this table are from the bench as it stood at 839492b. The bench tests of three of the faults were added after it and run in CI on every landing. The gate-level scan-exit check of the fourth (`make check-scan-exit`, `make check-scan-exit-selftest`, design review F1) passes on the mended netlist but is not yet in CI.
 
 What is closed for both products: the specification and interface documents, the bit-exact model and its cases, the RTL, the self-checking testbench, coverage, mutants and the tap-register proof in CI, constraints for both modes, the floorplans, power grid, pin placement, scan, the clock trees, routing, GDS, the one-tap timing ECO and the derivative's repair, every sign-off check at the release bars, the project's own checks, the hand-off views with standalone SDC files, the hold reports (runs/hold_report.rst, runs/hold_report_mt2.rst) and the integration notes. What stays open is listed under Known weaknesses.
 
