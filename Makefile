@@ -184,6 +184,23 @@ bench:
 function:
 	signoff run signoff/kalinite_dpd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# Cross-domain latencies of the capture unit over 16 clk_obs phases, in clk_dsp edges: figures
+# for the bounds in the specification, section Capture and alignment (no metastability modelled)
+CDC_BOUNDS_DIR = build/cdc_bounds
+CDC_BOUNDS_PHASES = 0.3 1.7 2.9 4.1 5.6 6.3 7.8 9.2 10.4 11.9 13.1 14.6 15.3 16.8 17.7 19.4
+.PHONY: cdc-bounds
+cdc-bounds:
+	rm -rf $(CDC_BOUNDS_DIR)
+	mkdir -p $(CDC_BOUNDS_DIR)
+	iverilog -g2012 -o $(CDC_BOUNDS_DIR)/sim tests/cdc_bounds/capture_bounds_tb.sv tests/cdc_bounds/cells.sv \
+		rtl/capture.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/capture_ram_128x64.sv \
+		rtl/loopback_ram_128x64.sv tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv \
+		> $(CDC_BOUNDS_DIR)/build.log 2>&1 || { cat $(CDC_BOUNDS_DIR)/build.log; exit 1; }
+	@for ph in $(CDC_BOUNDS_PHASES); do \
+		vvp -n $(CDC_BOUNDS_DIR)/sim +ph=$$ph > $(CDC_BOUNDS_DIR)/ph_$$ph.log 2>&1 || { cat $(CDC_BOUNDS_DIR)/ph_$$ph.log; exit 1; }; \
+		grep "^CDC-BOUNDS ph=" $(CDC_BOUNDS_DIR)/ph_$$ph.log || { echo "cdc-bounds: no figures at phase $$ph"; exit 1; }; \
+	done
+
 # Proof that no shadow FIR word is written on the edge after a swap issue, which lets the bank
 # register its taps one cycle ahead of the strobe
 .PHONY: formal formal-selftest

@@ -722,7 +722,13 @@ behind it is in reset.
        running stays valid.
 
 After either reset the counters are synchronized again once both domains are
-out of reset, and STATUS bit 6 shows it. Until then CAPTURE is refused with
+out of reset, and STATUS bit 6 shows it. Bit 6 is set at most 24 clk_dsp
+cycles after the later of rst_dsp_n and rst_obs_n rises. STATUS bit 5 is set
+at most 5 clk_dsp cycles after rst_obs_n falls and clear at most 11 after it
+rises. A capture completes at most 10 clk_dsp cycles after the later of its
+last output slot and its last loopback word, and CAPTURE is accepted again at
+most 11 cycles after that (*Kalinite-DPD specification*, section Capture and
+alignment, which derives these bounds). Until then CAPTURE is refused with
 NOT_READY, which is also the reply to a CAPTURE in the first slot after either
 reset ends. You then write DELAY again, because the counter offset has changed
 (review S1). A SWAP in slot E2 installs the identity set, and a LOAD in slot E2

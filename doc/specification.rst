@@ -404,6 +404,58 @@ T + DELAY + n. You calibrate once after each reset by correlating the two
 readouts of one capture and writing the loop delay to DELAY, which sets STATUS
 bit 7. The pairing then holds for every later capture.
 
+Bounds across the domains
+   Every crossing is a sync_2ff, whose output follows its input at the second
+   or third rising edge of its own clock, the third when the first edge
+   samples the input as it changes. reset_sync releases at the second or third
+   edge after its port rises for the same reason. clk_obs runs at half the
+   clk_dsp rate in both clock grades, so a clk_obs edge follows any instant
+   within two clk_dsp cycles. The bounds below add these worst cases, with
+   both clocks at their nominal rates, and count clk_dsp rising edges after
+   the event. A REG_READ of STATUS shows a change from the slot of the edge
+   given here on.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 44 8 48
+
+      * - Event
+        - Edges
+        - Made up of
+      * - STATUS bit 5 set after rst_obs_n falls
+        - 5
+        - clk_obs edge that clears the domain's running flag (2), sync_2ff (3)
+      * - STATUS bit 5 clear after rst_obs_n rises
+        - 11
+        - reset_sync release and the running flag at the next clk_obs edge (8),
+          sync_2ff (3)
+      * - STATUS bit 6 set after the later of rst_dsp_n and rst_obs_n rises
+        - 24
+        - bit 5 clear (11), request raised (1), request through sync_2ff on
+          clk_obs (6), acknowledge and cnt_obs load at the next clk_obs edge
+          (2), acknowledge through sync_2ff (3), bit 6 (1). With rst_dsp_n
+          released last the sum is 18.
+      * - Capture complete (STATUS bit 2 clear, bit 8 set) after the later
+          of the edge at which dac_code carries the last output slot (earlier
+          sample index T + 2046) and the clk_obs edge that registers the
+          obs_data word holding loopback sample X + 2047
+        - 10
+        - last regfile word at the first or, with shift 0, the second clk_obs
+          edge (4), acknowledge at the next clk_obs edge (2), sync_2ff (3),
+          completion (1). From the last output slot alone the capture
+          completes at the next edge.
+      * - Handshake idle, so that CAPTURE is accepted again, after the edge
+          at which the capture completes
+        - 11
+        - request low through sync_2ff on clk_obs (6), acknowledge low at the
+          next clk_obs edge (2), sync_2ff (3)
+
+   ``make cdc-bounds`` simulates the capture unit with both reset_sync
+   instances over 16 phases of clk_obs and eight loop delays. On the RTL of
+   commit 839492b it stays within 4, 8, 17, 8 and 7 edges. It models no
+   metastability, so the third-edge cases do not occur in it, and it judges
+   nothing.
+
 
 Learner
 =======
