@@ -239,14 +239,15 @@ ci-function:
 	$(MAKE) formal formal-selftest
 	$(MAKE) function
 
-# The one-tap netlist is compared with release 1.1's beside placement, and the placed database's
-# checks run side by side
+# The one-tap netlist is compared with release 1.3's and run through a scan exit beside placement,
+# and the placed database's checks run side by side
 ci-layout:
 	$(MAKE) synth
 	$(MAKE) -j2 ci-layout-place ci-layout-netlist
 
 ci-layout-netlist:
 	$(MAKE) -O -j2 netlist-check netlist-check-selftest
+	$(MAKE) -O -j2 check-scan-exit check-scan-exit-selftest
 
 ci-layout-place:
 	$(MAKE) place
@@ -470,6 +471,7 @@ release-one-tap:
 	$(ECO_MAKE) views views-check || status=1; \
 	$(ECO_MAKE) hold-report integration-tables || status=1; \
 	$(ECO_MAKE) picture || status=1; \
+	$(ECO_MAKE) site-check SITE_ODB='$$(RESULTS)/6_final.odb' || status=1; \
 	exit $$status
 
 # The derivative's release: its flow to GDS, sign-off's timing group on the routed database,
@@ -511,6 +513,7 @@ release-g40:
 	$(G40_RELEASE_MAKE) setup-groups SETUP_GROUPS_SPEF=build/signoff/kalinite_dpd_40g-eco/parasitics/SS.spef || status=1; \
 	$(G40_RELEASE_MAKE) views views-check || status=1; \
 	$(G40_RELEASE_MAKE) picture || status=1; \
+	$(G40_RELEASE_MAKE) site-check SITE_ODB='$$(RESULTS)/6_final.odb' || status=1; \
 	exit $$status
 
 # The two-tap derivative's full pass: its flow to GDS and sign-off in both modes at every corner,

@@ -812,8 +812,8 @@ products share. Each was mended at its cause in commit 839492b, and release 1.3
        one capture and one loopback memory, leaves shift in the documented
        order and reads the memories back. It fails on the netlist of the RTL
        before the mend (store word 0x35 = 0xdeadbeef) and passes after it,
-       and its selftest (a clock edge before the resets) fails. It is not
-       yet in CI.
+       and its selftest (a clock edge before the resets) fails. Both run in
+       CI.
      - passed
    * - F2
      - A LEARN during a capture, or during a readout with no valid capture, is

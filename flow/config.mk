@@ -55,8 +55,11 @@ export MACRO_PLACE_HALO = 2 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# Pins and placement
+# Pins and placement. Every signal pin stands at release 1.1's place, read from the site figure,
+# so that each release fits the same site: the IO placer follows the netlist, and the RTL mend of
+# release 1.3 moved 188 of its pin shapes.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_place.tcl
+export KALINITE_PIN_SITE = $(PROJECT_DIR)/flow/kalinite_dpd_release_1v1.site
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export PLACE_DENSITY = 0.62

@@ -9,6 +9,9 @@ export VERILOG_FILES = $(sort $(wildcard $(MT2_PROJECT_DIR)/rtl/*.sv)) $(MT2_PRO
 
 include $(MT2_PROJECT_DIR)/flow/config.mk
 
+# The derivative has an outline of its own, so the IO placer places its pins
+export KALINITE_PIN_SITE =
+
 export DESIGN_NAME = kalinite_dpd_mt2
 export DESIGN_NICKNAME = kalinite_dpd_mt2
 

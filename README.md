@@ -48,7 +48,7 @@ Release 1.3 is commit 839492b, at which both the one-tap slice and the two-tap d
 | hand-off SDC against sign-off, SS and FF | within 5 ps | passed | passed | `make views-check` |
 | power, workload run, SS | none set | 74.8 mW | 82.7 mW | sign-off |
 
-The bench figures in this table are from the bench as it stood at 839492b. The bench tests of three of the faults were added after it and run in CI on every landing. The gate-level scan-exit check of the fourth (`make check-scan-exit`, `make check-scan-exit-selftest`, design review F1) passes on the mended netlist but is not yet in CI.
+The bench figures in this table are from the bench as it stood at 839492b. The bench tests of three of the faults were added after it and run in CI on every landing. The gate-level scan-exit check of the fourth (`make check-scan-exit`, `make check-scan-exit-selftest`, design review F1) passes on the mended netlist and runs in CI beside the netlist comparison.
 
 What is closed for both products: the specification and interface documents, the bit-exact model and its cases, the RTL, the self-checking testbench, coverage, mutants and the tap-register proof in CI, constraints for both modes, the floorplans, power grid, pin placement, scan, the clock trees, routing, GDS, the one-tap timing ECO and the derivative's repair, every sign-off check at the release bars, the project's own checks, the hand-off views with standalone SDC files, the hold reports (runs/hold_report.rst, runs/hold_report_mt2.rst) and the integration notes. What stays open is listed under Known weaknesses.
 
@@ -126,6 +126,8 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make mt2-bench`, `make mt2-function`, `make mt2-bench-selftest` | the derivative's `signoff --only lock,design,bench` and with coverage and mutants, and its swap and learn checks on faults in the testbench's reference |
 | `make mt2-top-check`, `make mt2-bench-check`, `make mt2-cases-check` | the derivative's top, testbench and cases compared with their generators' output |
 | `make netlist-check`, `make netlist-check-selftest` | the one-tap synthesized netlist compared with release 1.3's (flow/kalinite_dpd_release_1v3.netlist), and the same on a copy with one pin rewired |
+| `make check-scan-exit`, `make check-scan-exit-selftest` | the one-tap synthesized netlist in Icarus: chain data deposited in the enable, address and data registers of the coefficient store, one capture and one loopback memory, the documented exit from shift and the reset, and the memories read back; the same with a clock edge before the resets, which must write the chain data |
+| `make cdc-bounds` | the capture unit with both reset synchronizers over 16 clk_obs phases: the clk_dsp edges to STATUS bits 5 and 6, capture completion and handshake idle, printed beside the bounds in the specification, section Capture and alignment (figures only, no verdict) |
 | `make model` | the model's tests and the closed-loop learner run |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make formal`, `make formal-selftest` | the proof that no shadow FIR word is written on the edge after a swap issue, and the same proof on a sequencer that must fail it |
