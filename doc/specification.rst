@@ -1389,8 +1389,9 @@ of sign-off and of the checks.
 RTL freeze
 ----------
 
-The grade's RTL is frozen at the RTL of commit bbf34eb, in the one-tap
-slice's outline. It is the one-tap slice's units, with packet_filter's late
+The grade's RTL is frozen at the RTL of commit 839492b, which mends the four
+faults of design review F1 to F4 in the shared units, in the one-tap slice's
+outline. It is the one-tap slice's units, with packet_filter's late
 select of stat_ready, and the generated top rtl/g40/kalinite_dpd.sv in place of
 rtl/kalinite_dpd.sv. After freeze, an RTL change needs a reason from a report,
 a review or a failing test, and a change to a shared unit must keep the
