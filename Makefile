@@ -512,6 +512,7 @@ release-g40:
 	$(G40_RELEASE_MAKE) checks || status=1; \
 	$(G40_RELEASE_MAKE) setup-groups SETUP_GROUPS_SPEF=build/signoff/kalinite_dpd_40g-eco/parasitics/SS.spef || status=1; \
 	$(G40_RELEASE_MAKE) views views-check || status=1; \
+	$(G40_RELEASE_MAKE) hold-report || status=1; \
 	$(G40_RELEASE_MAKE) picture || status=1; \
 	$(G40_RELEASE_MAKE) site-check SITE_ODB='$$(RESULTS)/6_final.odb' || status=1; \
 	exit $$status

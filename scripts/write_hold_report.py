@@ -15,6 +15,7 @@ END = ".. end of the part written by scripts/write_hold_report.py"
 REPORTS = {
     "kalinite_dpd": os.path.join(REPO, "runs", "hold_report.rst"),
     "kalinite_dpd_mt2": os.path.join(REPO, "runs", "hold_report_mt2.rst"),
+    "kalinite_dpd_40g": os.path.join(REPO, "runs", "hold_report_40g.rst"),
 }
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")

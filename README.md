@@ -138,7 +138,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make route final` | routing, fill, the final database and the GDS |
 | `make release REPORT_RUN=rNN` | the flow from the sources to GDS and `signoff run --release` on it, the timing ECO and `signoff run --release` of its configuration, then `make checks`, `make setup-groups`, `make views views-check`, the generated parts of the hold report and the integration notes, and the picture, all on the ECO's database (106 minutes in run r15) |
 | `make PRODUCT=kalinite_dpd_mt2 release REPORT_RUN=mNN` | the derivative's release (129 minutes in run m05): flow to GDS, `signoff --only timing` on it, the repair and `signoff run -D variant=eco --release`, then checks, setup groups, views and their check, the hold report, the integration tables and the picture on the repaired database, into build/views_mt2, build/checks_mt2, runs/hold_report_mt2.rst and doc/integration.rst |
-| `make PRODUCT=kalinite_dpd_40g release REPORT_RUN=gNN` | the speed grade's release in the derivative's order: flow to GDS, `signoff --only timing`, the repair, `signoff run -D variant=eco --release`, checks, setup groups, views and their check and the picture, into build/views_40g and build/checks_40g; the hold report and integration tables are not generated for the grade |
+| `make PRODUCT=kalinite_dpd_40g release REPORT_RUN=gNN` | the speed grade's release in the derivative's order: flow to GDS, `signoff --only timing`, the repair, `signoff run -D variant=eco --release`, checks, setup groups, views and their check, the hold report (runs/hold_report_40g.rst), the picture and the site check on the repaired database, into build/views_40g and build/checks_40g; the integration tables are not generated for the grade, whose pins and macros are the one-tap slice's |
 | `make eco` | the timing ECO on the base flow's final database, with sign-off's extraction of it (flow/eco.tcl, flow/eco_route.tcl), into the eco variant's folder |
 | `make signoff REPORT_RUN=rNN` | release 1.0's target: the flow from the sources to GDS, then `signoff run --release`, the checks, views and reports on the base database (79 minutes in run r11) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final database (scan shift through every chain, four-state run, utilization, skew and insertion per domain and mode, SLVT share, hold-buffer area and its contributors), and each one on a bad input |
