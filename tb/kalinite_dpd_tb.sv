@@ -209,9 +209,12 @@ module kalinite_dpd_tb;
     return int'(sample_state % limit);
   endfunction
 
+  // Mode 2 is taken by the two-tap bench's loop with memory
   function automatic int loop_model(int code);
     if (loop_mode == 1)
       return cubic_loop(code);
+    if (loop_mode == 3)
+      return int'(sat(-cubic_loop(code), 8));
     return code;
   endfunction
 
@@ -1907,6 +1910,28 @@ module kalinite_dpd_tb;
     start_set = identity_set();
     start_set[13] = 32'h0200_0200;
     write_set(7, start_set);
+
+    // Fit an inverted loopback, whose post-inverse has negative a1, a3 and a5
+    phase("pass with write-back through an inverted loop");
+    loop_mode = 3;
+    capture_check(0, 1'b1, output_base, loop_base);
+    write_set(12, start_set);
+    reg_write(REG_LEARN_CTRL, 16'h0070);
+    command(OP_LEARN_CLEAR, 32'h0, ST_OK, r);
+    command(OP_LEARN, 32'h0000_001C, ST_OK, r);
+    wait_learner();
+    reference_clear();
+    reference_pass(0, 7);
+    check_weights("pass through the inverted loop");
+    learned = reference_writeback(start_set);
+    check_store_set(12, learned, "write-back through the inverted loop");
+    for (int t = 0; t < 2; t++) begin
+      $display("  tributary %0d a1 %0d a3 %0d a5 %0d", t, coefficient(learned, t * 9),
+               coefficient(learned, t * 9 + 1), coefficient(learned, t * 9 + 2));
+      if (coefficient(learned, t * 9) >= 0 || coefficient(learned, t * 9) <= -32768)
+        fail($sformatf("inverted loop: tributary %0d a1 %0d is not negative in range", t, coefficient(learned, t * 9)));
+    end
+    loop_mode = 1;
 
     phase("capture with the identity set");
     capture_check(0, 1'b1, output_base, loop_base);
