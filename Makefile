@@ -418,6 +418,13 @@ eco:
 		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) eco-route
 
+# The short and spacing markers that the ECO's or repair's router reports, each looked up in the
+# final database (figures only, no verdict)
+.PHONY: trace-router-markers
+trace-router-markers:
+	openroad -python -exit -no_splash scripts/trace_router_markers.py --odb $(ECO_RESULTS)/6_final.odb \
+		--drc-report $(WORK_HOME)/reports/asap7/$(PRODUCT)/eco/6_0_eco_drc.rpt
+
 # The ECO's detailed routing, fill and supply connection, from its saved placement
 .PHONY: eco-route
 eco-route:

@@ -785,8 +785,8 @@ Faults found in the shared RTL after release 1.2
 ================================================
 
 Four faults were shown with failing cases in the RTL units that all three
-products share. Each was mended at its cause in commit 839492b, and release 1.3
-(runs r15 and m05) laid out the mended RTL.
+products share. Each was mended at its cause in commit 839492b, and releases
+1.3 and 1.4 (runs r15, m05, r16 and g04) laid out the mended RTL.
 
 .. list-table::
    :header-rows: 1

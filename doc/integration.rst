@@ -55,14 +55,14 @@ within 20 ps of each other at SS and FF.
 
 This part is written by scripts/write_integration_tables.py from
 build/reports/clock_latency.tsv, which scripts/report_clock_latency.tcl
-measured on the database of run r15 with the sign-off parasitics of each
+measured on the database of run r16 with the sign-off parasitics of each
 corner. Each cell gives the mean and, in parentheses, the earliest and latest
 pin, in ps from the clock port. Every register's latency is taken midway
 between its early and late arrival, which takes out the on-chip variation
 derates. The register means agree with the sign-off report's mean clock
 arrival within 0.1 ps.
 
-.. list-table:: Clock insertion delay in ps, run r15
+.. list-table:: Clock insertion delay in ps, run r16
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -77,58 +77,58 @@ arrival within 0.1 ps.
      - clk_dsp
      - registers, clk_dsp tree
      - 5091
-     - 271.0 (251.4 to 312.7)
-     - 198.2 (183.7 to 231.8)
-     - 158.5 (146.2 to 187.1)
+     - 269.7 (252.5 to 309.9)
+     - 197.7 (185.5 to 228.5)
+     - 158.4 (148.5 to 184.0)
    * - func
      - clk_dsp
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 282.6 (277.8 to 289.6)
-     - 209.1 (204.9 to 213.8)
-     - 168.9 (165.0 to 174.0)
+     - 278.3 (268.1 to 281.6)
+     - 206.2 (198.3 to 209.2)
+     - 166.7 (160.2 to 170.2)
    * - func
      - clk_obs
      - registers, clk_obs tree
      - 275
-     - 277.1 (272.0 to 282.3)
-     - 207.7 (203.2 to 212.1)
-     - 168.9 (164.5 to 172.8)
+     - 280.9 (275.8 to 286.6)
+     - 210.3 (205.8 to 215.4)
+     - 171.2 (166.9 to 176.2)
    * - func
      - clk_obs
      - SRAM clock pins, clk_obs tree
      - 4
-     - 288.2 (285.7 to 290.2)
-     - 215.9 (213.6 to 217.9)
-     - 175.6 (173.2 to 177.5)
+     - 293.4 (291.1 to 295.2)
+     - 220.2 (217.7 to 222.1)
+     - 179.6 (177.1 to 181.6)
    * - shift
      - clk_scan
      - registers, clk_dsp tree
      - 5091
-     - 271.6 (251.9 to 313.2)
-     - 199.3 (184.7 to 232.8)
-     - 159.6 (147.4 to 188.3)
+     - 268.2 (251.0 to 308.4)
+     - 197.0 (184.8 to 227.7)
+     - 157.9 (148.0 to 183.5)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_dsp tree
      - 9
-     - 283.1 (278.3 to 290.1)
-     - 210.2 (206.0 to 214.8)
-     - 170.1 (166.2 to 175.2)
+     - 276.8 (266.6 to 280.1)
+     - 205.5 (197.6 to 208.5)
+     - 166.3 (159.7 to 169.7)
    * - shift
      - clk_scan
      - registers, clk_obs tree
      - 275
-     - 270.2 (265.1 to 275.4)
-     - 201.8 (197.2 to 206.1)
-     - 163.5 (159.1 to 167.5)
+     - 271.9 (266.8 to 277.6)
+     - 202.3 (197.8 to 207.5)
+     - 164.0 (159.7 to 169.0)
    * - shift
      - clk_scan
      - SRAM clock pins, clk_obs tree
      - 4
-     - 281.2 (278.8 to 283.2)
-     - 210.0 (207.6 to 211.9)
-     - 170.2 (167.9 to 172.2)
+     - 284.3 (282.1 to 286.2)
+     - 212.2 (209.8 to 214.1)
+     - 172.5 (170.0 to 174.4)
 
 .. end of the clock latency part written by scripts/write_integration_tables.py
 
@@ -217,10 +217,10 @@ section Hold budget).
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run r15, which times the slice alone with its extracted parasitics
+report of run r16, which times the slice alone with its extracted parasitics
 and the mode constraints.
 
-.. list-table:: Worst slack inside the slice, run r15
+.. list-table:: Worst slack inside the slice, run r16
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -231,34 +231,34 @@ and the mode constraints.
      - Hold less 6 ps (ps)
    * - func
      - SS
-     - +30.9
-     - +30.9
-     - +24.9
+     - +35.1
+     - +31.6
+     - +25.6
    * - func
      - TT
-     - +173.8
-     - +21.1
-     - +15.1
+     - +170.7
+     - +21.5
+     - +15.5
    * - func
      - FF
      - +244.8
-     - +12.9
-     - +6.9
+     - +14.9
+     - +8.9
    * - shift
      - SS
-     - +225.1
-     - +27.9
-     - +21.9
+     - +216.6
+     - +20.1
+     - +14.1
    * - shift
      - TT
-     - +425.7
-     - +19.7
-     - +13.7
+     - +415.4
+     - +16.7
+     - +10.7
    * - shift
      - FF
-     - +530.4
-     - +12.9
-     - +6.9
+     - +524.2
+     - +14.9
+     - +8.9
 
 .. end of the slack part written by scripts/write_integration_tables.py
 
@@ -273,13 +273,13 @@ near the middle of the north edge, close to the clock muxes.
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r15. The outline of kalinite_dpd is 170 x
+build/views/kalinite_dpd.lef of run r16. The outline of kalinite_dpd is 170 x
 115 um, with its origin at the south-west corner. Spans run along the edge, x
 on the north and south edges and y on the west and east edges. The bits of a
 bus are spread over its span in no fixed order, so take each bit's place from
 the abstract.
 
-.. list-table:: Signal pins, run r15
+.. list-table:: Signal pins, run r16
    :header-rows: 1
    :widths: 9 7 30 10 8 20 16
 
@@ -292,31 +292,31 @@ the abstract.
      - Shape (um)
    * - West
      - M4
+     - clk_dsp
+     - input
+     - 1
+     - 54.528 to 54.552
+     - 0.084 x 0.024
+   * - West
+     - M4
      - rst_dsp_n
      - input
      - 1
-     - 43.008 to 43.032
+     - 58.656 to 58.68
      - 0.084 x 0.024
    * - West
      - M4
      - samp_data[39:0]
      - input
      - 40
-     - 50.4 to 69.816
+     - 65.28 to 69.816
      - 0.084 x 0.024
    * - West
      - M4
      - samp_type
      - input
      - 1
-     - 54.24 to 54.264
-     - 0.084 x 0.024
-   * - West
-     - M4
-     - clk_dsp
-     - input
-     - 1
-     - 54.528 to 54.552
+     - 67.776 to 67.8
      - 0.084 x 0.024
    * - East
      - M4
@@ -330,7 +330,7 @@ the abstract.
      - clk_obs
      - input
      - 1
-     - 15.648 to 15.672
+     - 15.072 to 15.096
      - 0.024 x 0.084
    * - South
      - M5
@@ -351,35 +351,35 @@ the abstract.
      - scan_mode
      - input
      - 1
-     - 15.552 to 15.576
+     - 15.168 to 15.192
      - 0.024 x 0.084
    * - North
      - M5
      - scan_out[15:0]
      - output
      - 16
-     - 48.192 to 53.88
+     - 46.464 to 54.072
      - 0.024 x 0.084
    * - North
      - M5
      - stat_valid
      - output
      - 1
-     - 63.36 to 63.384
+     - 65.376 to 65.4
      - 0.024 x 0.084
    * - North
      - M5
      - stat_ready
      - input
      - 1
-     - 63.648 to 63.672
+     - 65.664 to 65.688
      - 0.024 x 0.084
    * - North
      - M5
      - stat_data[31:0]
      - output
      - 32
-     - 74.688 to 95.544
+     - 73.056 to 97.944
      - 0.024 x 0.084
    * - North
      - M5
@@ -420,9 +420,9 @@ whole outline:
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r15.
+build/views/kalinite_dpd.lef of run r16.
 
-.. list-table:: Blockages of the abstract, run r15
+.. list-table:: Blockages of the abstract, run r16
    :header-rows: 1
    :widths: 50 30 20
 
@@ -450,9 +450,9 @@ The supply pins are the M9 straps of VDD and VSS:
 .. Written from the abstract, so edit the generator instead.
 
 This part is written by scripts/write_pin_table.py from
-build/views/kalinite_dpd.lef of run r15.
+build/views/kalinite_dpd.lef of run r16.
 
-.. list-table:: Supply pins, run r15
+.. list-table:: Supply pins, run r16
    :header-rows: 1
    :widths: 8 9 7 8 10 10 24 24
 
@@ -496,9 +496,9 @@ static budget less the slice's 3%. The sign-off figures of the run are:
 .. Written from data of the run, so edit the generator instead.
 
 This part is written by scripts/write_integration_tables.py from the sign-off
-report of run r15 and the limit of 3% per rail at SS in the sign-off limits.
+report of run r16 and the limit of 3% per rail at SS in the sign-off limits.
 
-.. list-table:: Static IR drop at SS inside the slice, run r15
+.. list-table:: Static IR drop at SS inside the slice, run r16
    :header-rows: 1
    :widths: 8 10 8 8 54 12
 
@@ -523,7 +523,7 @@ report of run r15 and the limit of 3% per rail at SS in the sign-off limits.
 
 The drop is taken with ideal supplies at the M9 pins, at 0.63 V. The slice
 therefore leaves at least 0.45% of its own 3% unused in this run. In the
-sign-off workload (test=workload, func mode, SS) the slice draws 74.8 mW, of
+sign-off workload (test=workload, func mode, SS) the slice draws 74.9 mW, of
 which 51.5 mW is in the SRAMs (their Liberty power at the workload's activity
 plus the stated draw of the limits' power table), that is about 119 mA per
 rail and 3.8 A for 32 copies.
@@ -688,12 +688,12 @@ the two trees is safe for hold.
 
 This part is written by scripts/write_integration_tables.py from
 build/reports/scan_chains.tsv, which scripts/report_scan_chains.tcl traced
-from each scan_in port through the database of run r15. A chain shifts one bit
+from each scan_in port through the database of run r16. A chain shifts one bit
 per flop, from 334 to 335 clk_scan cycles, and the lock-up latch adds no
 cycle. The Output column tells whether the bits leave scan_out inverted from
 the way they entered scan_in.
 
-.. list-table:: Scan chains, run r15
+.. list-table:: Scan chains, run r16
    :header-rows: 1
    :widths: 18 7 8 8 9 28 22
 
@@ -709,113 +709,113 @@ the way they entered scan_in.
      - 266
      - 1
      - inverted
-     - u_capture.obs_q[29], then u_capture.dac_prev_q[3] on clk_dsp
-     - u_capture.out_data_q[54]
+     - u_capture.obs_q[51], then u_capture.out_data_q[3] on clk_dsp
+     - u_capture.dac_prev_q[12]
    * - scan_in[1] to scan_out[1]
      - 335
      - 0
      - 0
      - inverted
-     - u_capture.dac_prev_q[20]
-     - u_predistorter.tributary[1].p_sum11[34]
+     - u_capture.out_data_q[41]
+     - u_packet_filter.ro_buffer[1][28]
    * - scan_in[2] to scan_out[2]
      - 335
      - 0
      - 0
      - inverted
-     - u_predistorter.tributary[1].p_sum11[33]
-     - u_capture.sync_value_q[10]
+     - u_packet_filter.ro_buffer[3][28]
+     - u_learner.u_multiply_add.result[35]
    * - scan_in[3] to scan_out[3]
      - 335
      - 0
      - 0
      - inverted
-     - u_predistorter.tributary[1].square_sum5[4]
-     - u_capture.sync_value_q[4]
+     - u_learner.u_multiply_add.result[33]
+     - u_learner.u_multiply_add.stage2_q[0][36]
    * - scan_in[4] to scan_out[4]
      - 335
      - 0
      - 0
      - inverted
-     - u_capture.cnt_dsp[4]
-     - u_predistorter.tributary[1].square_sum5[19]
+     - u_learner.u_multiply_add.result[20]
+     - u_learner.gain4_q[0][13]
    * - scan_in[5] to scan_out[5]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].square_carry5[20]
-     - u_learner.dshift_q[2]
+     - u_learner.gain4_q[1][9]
+     - u_predistorter.tributary[1].u10[10]
    * - scan_in[6] to scan_out[6]
      - 334
      - 0
      - 0
      - not inverted
-     - u_learner.dshift_q[0]
-     - u_predistorter.bank.coef_a5[25]
+     - u_predistorter.tributary[0].p_carry11[21]
+     - u_predistorter.tributary[0].gain_sum14[9]
    * - scan_in[7] to scan_out[7]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.bank.coef_a5[26]
-     - u_predistorter.tributary[1].t8[21]
+     - u_predistorter.tributary[0].gain_carry14[9]
+     - u_predistorter.tributary[0].t8[14]
    * - scan_in[8] to scan_out[8]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].t_carry7[54]
-     - u_predistorter.tributary[0].p_carry11[23]
+     - u_predistorter.bank.shadow_poly[0]
+     - u_packet_filter.delay[7]
    * - scan_in[9] to scan_out[9]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].p_sum11[23]
-     - u_packet_filter.reply1_header[4]
+     - u_packet_filter.delay[8]
+     - u_coef_store.load_word_p1[2]
    * - scan_in[10] to scan_out[10]
      - 334
      - 0
      - 0
      - not inverted
-     - u_packet_filter.op_reg_read
-     - u_predistorter.tributary[1].shaper.sum_rows[38]
+     - u_packet_filter.reply1_header[24]
+     - u_predistorter.tributary[1].shaper.sum_rows[66]
    * - scan_in[11] to scan_out[11]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].shaper.sum_rows[13]
-     - u_packet_filter.queue[1][100]
+     - u_predistorter.tributary[1].shaper.sum_rows[93]
+     - u_predistorter.tributary[1].square_sum5[39]
    * - scan_in[12] to scan_out[12]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[1].shaper.sum_rows[9]
-     - u_packet_filter.queue[1][31]
+     - u_predistorter.tributary[0].shaped5[4]
+     - u_packet_filter.in_data[15]
    * - scan_in[13] to scan_out[13]
      - 334
      - 0
      - 0
      - not inverted
-     - u_packet_filter.queue[1][130]
-     - u_predistorter.bank.shadow_fir[44]
+     - u_packet_filter.in_data[13]
+     - u_predistorter.tributary[0].square_carry5[18]
    * - scan_in[14] to scan_out[14]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.bank.shadow_fir[46]
-     - u_predistorter.tributary[0].square7[16]
+     - u_predistorter.tributary[0].square6[1]
+     - u_packet_filter.stat_data[24]
    * - scan_in[15] to scan_out[15]
      - 334
      - 0
      - 0
      - not inverted
-     - u_predistorter.tributary[0].t_sum7[60]
-     - u_predistorter.tributary[0].shaper.sum_rows[37]
+     - u_predistorter.tributary[1].square6[25]
+     - u_predistorter.tributary[0].square6[21]
 
 16 registers are on no chain (12 DFFHQNx1_ASAP7_75t_L, 4
 DFFASRHQNx1_ASAP7_75t_L). They are the stages of u_capture.u_sync_cap_ack,

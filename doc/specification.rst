@@ -1185,7 +1185,7 @@ Speed grade at 40 GS/s
 
 The speed grade ``kalinite_dpd_40g`` is the one-tap slice, top ``kalinite_dpd``
 at MEMORY_TAPS = 1, closed at clk_dsp 1.25 GHz and clk_obs 625 MHz for a
-transmit path of 40 GS/s per tributary. It is to be release 1.3. The chip sees
+transmit path of 40 GS/s per tributary. It is released in release 1.4. The chip sees
 the one-tap slice: the same function cycle for cycle, a latency of 16 cycles,
 four codes a cycle, the same ports and pin positions, the same macro places and
 the 170 × 115 µm outline. Its floorplan and framer therefore take either grade

@@ -43,33 +43,33 @@ Figures
 .. Written from the check log and the sign-off folder, so edit the generator instead.
 
 This part is written by scripts/write_hold_report.py. The figures in it are
-from run r15. The hold-buffer figures are taken from the log of
+from run r16. The hold-buffer figures are taken from the log of
 ``make check-hold-buffers`` (build/checks/hold-buffers.log) on
 build/kalinite_dpd/results/asap7/kalinite_dpd/eco/6_final.odb, and the slack
 figures from the sign-off report of the same database in
-build/signoff/kalinite_dpd-eco (SHA-256 f052cfb12c339301). They are not timed
+build/signoff/kalinite_dpd-eco (SHA-256 2eeceb87682008ce). They are not timed
 again here.
 
-.. list-table:: Hold buffers, run r15
+.. list-table:: Hold buffers, run r16
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Hold buffers (instances named hold<N> and hold_shift<N>)
-     - 3,873
+     - 3,739
    * - Insertions reported by the flow logs
-     - 2,530 (4_1_cts.log, 5_1_grt.log, 6_0_eco.log)
+     - 2,349 (4_1_cts.log, 5_1_grt.log, 6_0_eco.log)
    * - Hold-buffer area
-     - 282.3 um2
+     - 272.6 um2
    * - Standard-cell area
-     - 7,393.4 um2
+     - 7,391.0 um2
    * - Share of the standard-cell area
-     - 3.82%, limit 8%
+     - 3.69%, limit 8%
    * - Check verdict
      - PASS
 
-.. list-table:: Hold buffers by contributor, run r15
+.. list-table:: Hold buffers by contributor, run r16
    :header-rows: 1
    :widths: 52 14 14 20
 
@@ -82,54 +82,54 @@ again here.
      - 0.0
      - 0.0%
    * - Registers into SRAM inputs
-     - 939
-     - 68.5
-     - 24.3%
+     - 869
+     - 63.4
+     - 23.3%
    * - Scan ports (scan_in, scan_en, scan_mode, scan_out)
-     - 17
-     - 1.2
+     - 15
+     - 1.1
      - 0.4%
    * - Functional ports
-     - 454
-     - 33.1
-     - 11.7%
+     - 484
+     - 35.3
+     - 12.9%
    * - Coefficient swap (shadow bank and swap strobe into the active groups)
-     - 113
-     - 8.2
-     - 2.9%
+     - 57
+     - 4.2
+     - 1.5%
    * - Shift hops between the clk_obs and clk_dsp trees
      - 0
      - 0.0
      - 0.0%
    * - Shift hops within one tree
-     - 2,104
-     - 153.4
-     - 54.3%
+     - 2,093
+     - 152.6
+     - 56.0%
    * - Other register-to-register paths
-     - 246
-     - 17.9
-     - 6.3%
+     - 221
+     - 16.1
+     - 5.9%
    * - Total
-     - 3,873
-     - 282.3
+     - 3,739
+     - 272.6
      - 100%
 
-Chains at SRAM pins, by macro type: fakeram7_128x64 424, fakeregfile_128x64
-317, fakeram7_256x32 198. A chain that reaches two macro types is counted
+Chains at SRAM pins, by macro type: fakeram7_128x64 365, fakeregfile_128x64
+348, fakeram7_256x32 156. A chain that reaches two macro types is counted
 under both.
 
-Chains at ports, by port: obs_data 256, samp_data 187, scan_in 17, samp_type
-5, dac_code 4, stat_ready 2.
+Chains at ports, by port: obs_data 265, samp_data 200, scan_in 15, dac_code
+10, samp_type 6, stat_ready 3.
 
 Other register-to-register chains, by the unit of their first functional sink:
-u_predistorter 91, u_coef_store 70, u_capture 65, u_packet_filter 16,
-u_dsp_reset_sync 1, u_obs_reset_sync 1, scan_lockup_0 1, u_learner 1.
+u_predistorter 83, u_capture 63, u_coef_store 53, u_learner 13,
+u_packet_filter 7, u_dsp_reset_sync 1, u_obs_reset_sync 1.
 
-381 chains reach both a scan input and a functional pin and are counted in the
-functional rows. 631 traces had to pass a logic gate, and 0 stopped at the
+321 chains reach both a scan input and a functional pin and are counted in the
+functional rows. 542 traces had to pass a logic gate, and 0 stopped at the
 256-net bound of the trace.
 
-.. list-table:: Worst hold slack in ps, sign-off of run r15
+.. list-table:: Worst hold slack in ps, sign-off of run r16
    :header-rows: 1
    :widths: 8 8 12 32 10 30
 
@@ -141,42 +141,42 @@ functional rows. 631 traces had to pass a logic gate, and 0 stopped at the
      - Path
    * - func
      - SS
-     - +30.9
-     - u_predistorter.bank.coef_a5[20]/QN to u_predistorter.bank.shadow_poly[91]/SI
-     - +103.5
-     - u_packet_filter.stat_data[31]/QN to stat_data[31]
+     - +31.6
+     - u_packet_filter.ro_buffer[0][40]/QN to u_capture.cap_x_q[13]/SI
+     - +106.4
+     - u_packet_filter.stat_data[28]/QN to stat_data[28]
    * - func
      - TT
-     - +21.1
-     - u_predistorter.tributary[0].shaped5[6]/QN to u_predistorter.bank.shadow_poly[42]/SI
-     - +70.5
-     - u_packet_filter.stat_data[31]/QN to stat_data[31]
+     - +21.5
+     - u_predistorter.bank.fir_taps[51]/QN to u_learner.u_multiply_add.stage1_q[1][5]/SI
+     - +72.7
+     - u_packet_filter.stat_data[10]/QN to stat_data[10]
    * - func
      - FF
-     - +12.9
-     - u_predistorter.tributary[0].shaped5[6]/QN to u_predistorter.bank.shadow_poly[42]/SI
-     - +51.1
-     - u_packet_filter.stat_data[31]/QN to stat_data[31]
+     - +14.9
+     - u_packet_filter.delay[1]/QN to u_coef_store.shadow_we/SI
+     - +52.2
+     - u_packet_filter.stat_data[2]/QN to stat_data[2]
    * - shift
      - SS
-     - +27.9
-     - scan_in[12] to u_predistorter.tributary[1].shaper.sum_rows[9]/SI
-     - +97.1
-     - u_packet_filter.reply1_header[4]/QN to scan_out[9]
+     - +20.1
+     - scan_in[10] to u_packet_filter.reply1_header[24]/SI
+     - +96.4
+     - u_coef_store.load_word_p1[2]/QN to scan_out[9]
    * - shift
      - TT
-     - +19.7
-     - scan_in[12] to u_predistorter.tributary[1].shaper.sum_rows[9]/SI
-     - +65.7
-     - u_predistorter.tributary[0].shaper.sum_rows[37]/QN to scan_out[15]
+     - +16.7
+     - scan_in[10] to u_packet_filter.reply1_header[24]/SI
+     - +64.2
+     - u_coef_store.load_word_p1[2]/QN to scan_out[9]
    * - shift
      - FF
-     - +12.9
-     - u_predistorter.tributary[0].shaped5[6]/QN to u_predistorter.bank.shadow_poly[42]/SI
-     - +47.4
-     - u_predistorter.tributary[0].shaper.sum_rows[37]/QN to scan_out[15]
+     - +14.9
+     - u_packet_filter.delay[1]/QN to u_coef_store.shadow_we/SI
+     - +46.0
+     - u_coef_store.load_word_p1[2]/QN to scan_out[9]
 
-.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run r15
+.. list-table:: Worst hold path of each clock at TT and FF, sign-off of run r16
    :header-rows: 1
    :widths: 14 10 10 28 28 10
 
@@ -188,39 +188,39 @@ functional rows. 631 traces had to pass a logic gate, and 0 stopped at the
      - SRAM pin
    * - func TT
      - clk_dsp
-     - +21.1
-     - u_predistorter.tributary[0].shaped5[6]
-     - u_predistorter.bank.shadow_poly[42]
+     - +21.5
+     - u_predistorter.bank.fir_taps[51]
+     - u_learner.u_multiply_add.stage1_q[1][5]
      - no
    * - func TT
      - clk_obs
-     - +24.3
-     - u_capture.u_sync_dsp_running.stage1_q
-     - u_capture.u_sync_dsp_running.q
+     - +23.9
+     - u_capture.lb_wdata_q[23]
+     - u_capture.lb_wdata_q[34]
      - no
    * - func FF
      - clk_dsp
-     - +12.9
-     - u_predistorter.tributary[0].shaped5[6]
-     - u_predistorter.bank.shadow_poly[42]
+     - +14.9
+     - u_packet_filter.delay[1]
+     - u_coef_store.shadow_we
      - no
    * - func FF
      - clk_obs
-     - +15.1
-     - u_capture.obs_prev_q[14]
-     - u_capture.obs_prev_q[17]
+     - +15.0
+     - u_capture.lb_target_q[8]
+     - u_capture.cnt_obs[10]
      - no
    * - shift TT
      - clk_scan
-     - +19.7
-     - scan_in[12]
-     - u_predistorter.tributary[1].shaper.sum_rows[9]
+     - +16.7
+     - scan_in[10]
+     - u_packet_filter.reply1_header[24]
      - no
    * - shift FF
      - clk_scan
-     - +12.9
-     - u_predistorter.tributary[0].shaped5[6]
-     - u_predistorter.bank.shadow_poly[42]
+     - +14.9
+     - u_packet_filter.delay[1]
+     - u_coef_store.shadow_we
      - no
 
 Sign-off times every path from or to a macro pin with the macros' typical
@@ -231,7 +231,7 @@ SRAM rows of the contributor table, the rows marked yes in the path table
 above, and the following endpoints, whose worst hold path starts or ends at an
 SRAM pin.
 
-.. list-table:: Hold endpoints on SRAM paths, sign-off of run r15
+.. list-table:: Hold endpoints on SRAM paths, sign-off of run r16
    :header-rows: 1
    :widths: 8 8 16 14 54
 
@@ -243,35 +243,35 @@ SRAM pin.
    * - func
      - SS
      - 654 of 11,342
-     - +89.8
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +75.3
+     - u_coef_store.ram_ce/QN to u_coef_store.u_ram.u_ram/ce_in
    * - func
      - TT
      - 654 of 11,342
-     - +42.8
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +38.3
+     - u_coef_store.ram_ce/QN to u_coef_store.u_ram.u_ram/ce_in
    * - func
      - FF
      - 654 of 11,342
-     - +15.2
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +15.0
+     - u_coef_store.ram_address[7]/QN to u_coef_store.u_ram.u_ram/addr_in[7]
    * - shift
      - SS
      - 640 of 11,240
-     - +89.8
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +91.2
+     - u_capture.lb_wdata_q[35]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[35]
    * - shift
      - TT
      - 640 of 11,240
-     - +42.8
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +43.9
+     - u_capture.lb_wdata_q[35]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/wdata_in[35]
    * - shift
      - FF
      - 640 of 11,240
-     - +15.2
-     - u_capture.lb_waddr_q[3]/QN to u_capture.g_bank[1].u_loopback_ram.u_ram/waddr_in[3]
+     - +15.0
+     - u_coef_store.ram_address[7]/QN to u_coef_store.u_ram.u_ram/addr_in[7]
 
-The verdict of this sign-off report is PASS. Every hold item of its slack
+The verdict of this sign-off report is FAIL. Every hold item of its slack
 check passed.
 
 .. end of the part written by scripts/write_hold_report.py

@@ -322,6 +322,19 @@ mNN. The columns are those of the table above.
        DRC markers
      - 7,393 (55,520 cells, 3,873 hold buffers)
      - base and ECO SIGNOFF PASS at ``--release`` (runs/r15_m05_release.rst)
+   * - g03 (speed grade)
+     - 839492b
+     - ``make PRODUCT=kalinite_dpd_40g release`` from a clean checkout,
+       mended RTL, stopped after the flow to GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``signoff --only timing`` on the routed database failed only on
+       run g02's slew row in signoff/pending, under which nothing failed;
+       the row was removed in 36bec3c and the release run again as g04
    * - m05 (release 1.3, two-tap)
      - 839492b
      - ``make PRODUCT=kalinite_dpd_mt2 release`` from a clean checkout,
@@ -334,3 +347,29 @@ mNN. The columns are those of the table above.
        judged DRC markers
      - 9,835 (74,612 cells, 4,346 hold buffers)
      - repaired SIGNOFF PASS at ``--release`` (runs/r15_m05_release.rst)
+   * - r16 (release 1.4, one-tap)
+     - 3e1726c
+     - ``make release`` from a clean checkout, pins read from release 1.1's
+       site figure, 95 minutes
+     - +35.1 base; +35.1 / met ECO
+     - 0
+     - +3.3 base, +14.9 ECO (FF)
+     - 0
+     - 0 router markers in the flow and in the ECO's own report, 0 judged
+       DRC markers
+     - 7,391 (55,463 cells, 3,739 hold buffers)
+     - base and ECO SIGNOFF FAIL only on record; after ``--record``, base and
+       ECO SIGNOFF PASS at ``--release`` (runs/r16_g04_release.rst)
+   * - g04 (release 1.4, speed grade)
+     - 67463a2
+     - ``make PRODUCT=kalinite_dpd_40g release`` from a clean checkout,
+       mended RTL, 109 minutes
+     - +34.1 / met routed; +34.1 / met repaired
+     - 0
+     - +9.6 routed, +14.5 repaired (FF)
+     - 0
+     - 0 router markers in the flow, 381 in the repair's own report (none of
+       its 58 short and spacing markers stands), 0 judged DRC markers
+     - 7,469 (56,233 cells, 4,077 hold buffers)
+     - repaired SIGNOFF PASS at ``--release`` with nine goals
+       (runs/r16_g04_release.rst)
