@@ -84,7 +84,7 @@ The grade's release is run g04 (release 1.4 above, runs/r16_g04_release.rst): `m
 | stat_ready, worst path | inside 376 ps | +62.5 ps at SS into stat_data, +159.6 ps at TT | `make setup-groups` at SS, sign-off at TT |
 | slew, worst pin, SS / FF | at most 320 ps | 282.5 / 243.5 ps | sign-off |
 | clock latency | at most 350 ps | 283.8 ps | sign-off, goals |
-| routed database before the repair | hold goals | FF hold +9.6 ps in both modes, the rest met; signoff/pending keeps run g02's routed misses for a full sign-off of the base | the repair's log |
+| routed database before the repair | hold goals | FF hold +9.6 ps in both modes, the rest met; signoff/pending lists the two misses for a full sign-off of the routed database | sign-off's timing group on the routed database |
 
 <img src="doc/images/routed_40g.png" width="420" alt="routed kalinite_dpd_40g, 170 x 115 um">
 
