@@ -778,8 +778,11 @@ grade's first synthesis and placement and run g02 its first full pass.
        dropped. The derivative's layout half sets the time: its flow
        through placement as released is one chain of
        steps that ended after 21.3 minutes (ABC's mapping 4.9 minutes,
-       global placement 8.0), so the aim is not met on this machine.
-     - open
+       global placement 8.0), so the aim was not met on that machine.
+       In a clean checkout of commit 0654050 with an empty HOME, on the
+       idle 15 cores of a later build machine, CI took 12.2 minutes
+       (729 s), within the aim.
+     - met at 0654050
 
 Faults found in the shared RTL after release 1.2
 ================================================

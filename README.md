@@ -134,7 +134,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 | `make hold-report`, `make integration-tables`, `make reports-selftest` | the generated parts of runs/hold_report.rst and doc/integration.rst from a run's checks, views and sign-off folder, and each generator on a bad input |
 | `make picture` | doc/images/routed.png from the final database |
 
-`.ci/run` installs what CI needs and calls `make ci`. With three products it took 23.8 minutes (1,430 s) in a clean checkout of commit 1a3087d with an empty HOME and no other environment than PATH, on this machine's 15 cores with nothing else running, 23.2 minutes (1,391 s) in the same way at commit 02a0c36 and 26.2 minutes (1,569 s) at 29b8c21, whose derivative's ABC mapping took 5.4 minutes against 4.9; that is over the 20-minute aim (design review G4, open). The stream figures below are from the run at 1a3087d. The derivative's layout half sets the time: its synthesis ended after 6.3 minutes, its placement after 21.3 and its checks with `signoff --early` after 23.8. The one-tap and speed grade layout halves ended after 19.1 and 19.9 minutes, the three function halves after 8.0 to 10.8. Each layout half runs its checks on the placed database side by side (`make -O -j`), and the one-tap netlist comparison runs beside its placement; at commit a2f24af, where they ran one after another, CI took 32.3 minutes (1,936 s) on the same idle machine, and both runs wrote the same netlists, floorplans and placements for all three products (MD5). The derivative's flow through placement, which stays as released, is one chain of steps that ended after 21.3 minutes in that run: ABC's single-threaded mapping took 4.9 of its 6.1 minutes of synthesis and global placement 8.0 minutes, on one core and about two, so CI can't come under 20 minutes on this machine without changing that flow. The syntheses vary by about a minute from run to run (the derivative's took 6.0 to 7.4 minutes in five runs of the same steps). With two products, CI took 12.5 minutes (747 s) at commit 8cff2f9 on the machine of that session. The placements of the run at 1a3087d equal placements built from clean checkouts of the release commits with `make place` and `make PRODUCT=kalinite_dpd_mt2 place` (one-tap slice at 43a7ee8, release 1.1: 3_place.odb MD5 4797b8a2802b08a2ff705a545bdcc8c0; derivative at df84262, release 1.2: 2f1be40e00d282ae297c7a0de98c1a81), as do the floorplans, so the speed grade's changes to shared RTL, scripts and hooks leave both released products' flows through placement as they were.
+`.ci/run` installs what CI needs and calls `make ci`. With three products it took 12.2 minutes (729 s) in a clean checkout of commit 0654050 with an empty HOME and no other environment than PATH, on the 15 cores of the current build machine with nothing else running, within the 20-minute aim (design review G4). On an earlier session's machine it took 23.8 minutes (1,430 s) in the same way at commit 1a3087d, 23.2 minutes (1,391 s) at 02a0c36 and 26.2 minutes (1,569 s) at 29b8c21, whose derivative's ABC mapping took 5.4 minutes against 4.9. The stream figures below are from the run at 1a3087d on that machine. The derivative's layout half sets the time: its synthesis ended after 6.3 minutes, its placement after 21.3 and its checks with `signoff --early` after 23.8. The one-tap and speed grade layout halves ended after 19.1 and 19.9 minutes, the three function halves after 8.0 to 10.8. Each layout half runs its checks on the placed database side by side (`make -O -j`), and the one-tap netlist comparison runs beside its placement; at commit a2f24af, where they ran one after another, CI took 32.3 minutes (1,936 s) on the same idle machine, and both runs wrote the same netlists, floorplans and placements for all three products (MD5). The derivative's flow through placement, which stays as released, is one chain of steps that ended after 21.3 minutes in that run: ABC's single-threaded mapping took 4.9 of its 6.1 minutes of synthesis and global placement 8.0 minutes, on one core and about two, so CI can't come under 20 minutes on this machine without changing that flow. The syntheses vary by about a minute from run to run (the derivative's took 6.0 to 7.4 minutes in five runs of the same steps). With two products, CI took 12.5 minutes (747 s) at commit 8cff2f9 on the machine of that session. The placements of the run at 1a3087d equal placements built from clean checkouts of the release commits with `make place` and `make PRODUCT=kalinite_dpd_mt2 place` (one-tap slice at 43a7ee8, release 1.1: 3_place.odb MD5 4797b8a2802b08a2ff705a545bdcc8c0; derivative at df84262, release 1.2: 2f1be40e00d282ae297c7a0de98c1a81), as do the floorplans, so the speed grade's changes to shared RTL, scripts and hooks leave both released products' flows through placement as they were. Commits 839492b (the RTL mend) and 3e1726c (the one-tap pins read from release 1.1's site figure) change the one-tap placement on purpose.
 
 ## Layout of the repository
 
@@ -168,7 +168,7 @@ The project needs the sign-off command `signoff`, installed on the build machine
 - Speed grade: the late select changed ABC's mapping of the whole netlist, whose SLVT share rose from 20.6% to 31.6% of the synthesized cells without a setting changing; the share after the repair is 19.5% in run g04, under the 35% limit. ABC's speed script gives the same netlist at 800 ps as at 888.9 ps, so the synthesis period is no lever in this flow.
 - Speed grade: in run g02 the clock-tree check read 349.8 ps of insertion at SS after the tree on placement parasitics, 0.2 ps under the limit, at a capture register that gets a clock buffer of its own; on the repaired database of run g04 it reads 309.5 ps, and sign-off's extracted latency is 283.8 ps. The derivative's nearest-leaf rules were not tried on the grade.
 - Speed grade: the repair's detailed router stopped once on DRT-1231 in run g04 (`u_capture.lb_wdata_q[25]` SI, `u_learner.weight[362]` D in g02) and ended its second run with 381 markers of its own (98 in g02), which sign-off's router check, DRC and LVS do not find. `make PRODUCT=kalinite_dpd_40g trace-router-markers` found that at none of its 58 short and metal-spacing markers do both nets still have overlapping wire segments in the repaired database; vias, and the other 323 markers (200 of them recheck markers), were not traced.
-- Speed grade: its mutant draw left `learner.sv:537` (one bit of the replicated sign stuck at 0 in saturate16's range test, which saturates every negative coefficient in range to 0x8000) surviving in run g04, because the bench's compressive loop gave only positive coefficients. test=learn now also learns through an inverted loopback, whose a1, a3 and a5 come out negative, and checks the written-back set exactly; a build of the bench with the mutant in fails that phase on the one-tap, grade and two-tap tops. That build was made by hand with Verilator outside sign-off, and sign-off's own mutant run on the grade with the new bench is CI's. `packet_filter.sv:155` is the one-tap draw's survivor below.
+- Speed grade: its mutant draw left `learner.sv:537` (one bit of the replicated sign stuck at 0 in saturate16's range test, which saturates every negative coefficient in range to 0x8000) surviving in run g04, because the bench's compressive loop gave only positive coefficients. test=learn now also learns through an inverted loopback, whose a1, a3 and a5 come out negative, and checks the written-back set exactly. In CI at commit 0654050 test=learn catches the mutant, and the grade's draw reads 30 of 30 and 20 of 20. The release runs r16 and g04 ran the bench before that phase. `packet_filter.sv:155` is the one-tap draw's survivor below.
 - Speed grade: placement g01a, which shows the need for the late select, ran on four threads, so it is not the project's pinned run.
 - The learn run checks that the cubic error of the loop falls to below 0.85 of its start; it measures 0.79 (-0.0418 to -0.0331), a thin margin.
 - The checks of `make check-place` skip the unconstrained-endpoint check in shift mode, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1; sign-off times those registers itself.
