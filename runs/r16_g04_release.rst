@@ -152,6 +152,11 @@ restart. Vias were not examined. The same script reports a standing short for
 a report that names one net twice at one of its segments. The other 323
 markers were not traced.
 
+Its record check passed against run g02's figures, within 2%.
+``signoff run signoff/kalinite_dpd_40g.toml -D variant=eco --record`` on the
+repaired database (SIGNOFF PASS) then wrote g04's figures into
+runs/signoff.csv.
+
 Databases: base 6_final.odb MD5 492fd0a21a766d42d28fb53a309295c7, repaired
 6_final.odb MD5 f9cae8337a7718a5847ca70b42947cab.
 

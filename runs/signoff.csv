@@ -50,19 +50,19 @@ kalinite_dpd_40g-base,wire_length_um,260595
 kalinite_dpd_40g-eco,bench_cycles,6176
 kalinite_dpd_40g-eco,bench_latency_cycles,16
 kalinite_dpd_40g-eco,bench_samples_per_cycle,4
-kalinite_dpd_40g-eco,cell_area_um2,7486.14
+kalinite_dpd_40g-eco,cell_area_um2,7468.91
 kalinite_dpd_40g-eco,core_area_um2,18941.5
 kalinite_dpd_40g-eco,die_area_um2,19550
 kalinite_dpd_40g-eco,excepted_endpoints,650
 kalinite_dpd_40g-eco,exceptions,24
-kalinite_dpd_40g-eco,hold_slack_ns,0.013806
+kalinite_dpd_40g-eco,hold_slack_ns,0.014492
 kalinite_dpd_40g-eco,max_delays_ns,0.8
 kalinite_dpd_40g-eco,period_ns,0.8
-kalinite_dpd_40g-eco,power_mw,83.9938
-kalinite_dpd_40g-eco,setup_slack_ns,0.033258
-kalinite_dpd_40g-eco,synth_cells,54447
-kalinite_dpd_40g-eco,timed_endpoints,22875
-kalinite_dpd_40g-eco,wire_length_um,260689
+kalinite_dpd_40g-eco,power_mw,83.471
+kalinite_dpd_40g-eco,setup_slack_ns,0.034089
+kalinite_dpd_40g-eco,synth_cells,54037
+kalinite_dpd_40g-eco,timed_endpoints,22866
+kalinite_dpd_40g-eco,wire_length_um,262305
 kalinite_dpd_mt2-base,bench_cycles,6176
 kalinite_dpd_mt2-base,bench_latency_cycles,16
 kalinite_dpd_mt2-base,bench_samples_per_cycle,4
